@@ -1,0 +1,146 @@
+.. ==========================================================================
+.. design_review.rst
+.. Review findings on the plan and their fixes
+.. ==========================================================================
+
+=========================
+lle_port Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was worked through with concrete cases: traffic at full rate,
+limits of skew and clock offset, mode and reset changes, and the timing and
+area budgets. Each finding that could be shown with a failing case is
+listed in the following table with its severity, the fix taken into the
+specification and the test or run that covers it. Rows R1 to R10 come from
+the first review of the plan, and rows R11 to R14 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Back-to-back flits at full rate with an 8-beat receive buffer. Beat k
+       of the next flit lands on beat k of the last one eight cycles later,
+       before the error location of the last one is known, so every
+       corrected flit leaves damaged.
+     - high
+     - Two banks alternate by flit, so a bank is refilled only by the flit
+       after next, which arrives after the bank has been read out.
+     - bench run fec, correctable symbols in beats 0 and 7 of back-to-back
+       flits
+   * - R2
+     - Credit returns inserted after the replay store. A corrupted flit that
+       returned credits is replayed with none, so every injected error
+       drains the partner's pool until the receive direction stops.
+     - high
+     - Credit returns are written into the flit by the packer, ahead of the
+       store. A replay makes again only ack_seq, nak, CRC and FEC.
+     - message model credit invariant; bench run injection with the
+       partner's credit ledger
+   * - R3
+     - Scripted CRC bit flip applied after FEC generation. One wrong CRC bit
+       is one wrong symbol, which the partner's FEC corrects, so no Nak and
+       no replay follow.
+     - high
+     - The flip is applied between the CRC and FEC stages, so the FEC
+       covers the corrupted CRC.
+     - bench run nak_replay, scripted corruption answered by a Nak and a
+       clean replay
+   * - R4
+     - Depth 8, 5 ns of skew, rx clocks 600 ppm fast, 0.6 ns Gray bus. The
+       latest lane's mark is read about 3.6 ns after it is written, but the
+       earliest lane's entry is overwritten after 3.0 ns.
+     - high
+     - The write pointer is published one rx cycle ahead of the entry
+       write, with the entry path bounded, and overflow is detected on the
+       core side (specification section 6.3).
+     - bench run skew at +600 and -600 ppm for at least 4 us
+   * - R5
+     - Throughput counted only over cycles that carry flit data reads 8.0
+       for any design, even with an idle cycle after every flit.
+     - medium
+     - Every core cycle of the window counts, less only SKP cycles, over the
+       sequenced flits. The rx clocks run at the core period in that run.
+     - a sign-off fault that plants one idle cycle per flit
+   * - R6
+     - SKP ordered sets inserted inside lane_tx. A SKP at the first replayed
+       flit delays it past the Nak bound, the fixed part differs between
+       retries, and the displaced beats are lost.
+     - high
+     - SKP is a scheduler slot, issued only at flit boundaries, so SKP time
+       falls in the boundary wait.
+     - bench run nak_replay with a Nak meeting a due SKP; Nak latency report
+   * - R7
+     - Upper-left block at 86% before scan and repair, the strip under the
+       replay store at 108%, and pin channels about 7 um wide.
+     - medium
+     - Only the scheduler, packer and store interface stay under the store.
+       The later transmit stages move to the bottom bar. Channels get soft
+       blockages.
+     - region utilization table in the floorplan run record; floorplan
+       check in CI
+   * - R8
+     - CRC correction term, zero test and header decode in one stage come
+       to about 19 levels, 1.14 ns at RVT.
+     - medium
+     - The correction term is registered ahead of the zero test, and the
+       verdict register sits by the scheduler, which keeps the loop within
+       its budget.
+     - SS timing report of the correction and verdict paths at placement;
+       Nak latency report
+   * - R9
+     - Scan ports as full false paths in func leave scan_in unbounded, and
+       N chains need N ports.
+     - medium
+     - In func, scan ports are bounded with a maximum delay and no hold
+       check, with a written reason. scan_in and scan_out are 21 bits wide.
+     - early sign-off on the placed design with chains stitched
+   * - R10
+     - The cells limit of 100,000 lets a netlist of 150,000 cells pass
+       against an estimate of 50,000.
+     - medium
+     - No change. The limit is a ceiling against runaway synthesis. The
+       estimate is pursued with LANE_BUFFER_DEPTH and reported from every
+       synthesis.
+     - cell count of every synthesis in the run table
+   * - R11
+     - A PIPE word can start at any of 64 bit offsets. With lane 2 locked
+       13 bits off, no SKP is found and the port never comes up. After a
+       lane reset the descrambler has no source for its phase.
+     - high
+     - A 64-position bit aligner per lane locks on the SKP ordered set, and
+       SKP word 1 carries the LFSR state that reseeds the descrambler.
+     - bench run align over all offsets and lane resets
+   * - R12
+     - With rx clocks slow, a gap falls inside a flit that has a correctable
+       error in beat 0. A fixed 11-stage delay line lets beat 0 leave
+       before its error location is known.
+     - high
+     - The banks hold a flit until its verdict, and gaps add no beats.
+     - bench run fec with a gap at each beat position
+   * - R13
+     - Depth 8, 5 ns skew, 600 ppm fast and a SKP interval of 740 words or
+       more. The 0.4 entry of margin is used up in 667 cycles and the early
+       lane's words are overwritten.
+     - high
+     - A holding word per lane on the core side, bypassed for the latest
+       lane, adds one entry of margin. The supported SKP interval is stated
+       as 1024 data words.
+     - bench run skew with the longest interval at maximum skew
+   * - R14
+     - A write overlapping a short core reset is performed by the core and
+       still answered with PSLVERR, and a retry writes twice. presetn alone
+       was undefined.
+     - medium
+     - The core reset is caught in pclk by an asynchronous-assert
+       synchronizer, the core ignores requests until it sees the request
+       low, and presetn clears staging (specification section 5.2).
+     - bench runs resets and apb

@@ -1,0 +1,586 @@
+.. ==========================================================================
+.. specification.rst
+.. lle_port specification, floorplan and clocking
+.. ==========================================================================
+
+==========================
+lle_port Specification
+==========================
+
+1 Design
+========
+
+lle_port is one x4 link-layer exerciser port for 256-byte flits in the
+manner of Compute Express Link, implemented on ASAP7 as one flat level.
+The core runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). The port
+receives flits from a link partner over four PIPE lanes, corrects and
+checks them and passes them to a trace-capture block as a 256-bit stream
+with flags. It transmits flits whose content, errors and link management
+are driven by a script loaded over APB, keeps every transmitted flit in a
+replay store and answers the partner's Naks.
+
+A flit is 256 bytes, carried as eight 256-bit beats. Each beat is striped
+over four lanes of 64 bits. One flit every 8 core cycles in each direction
+is 32 GB/s.
+
+The cited documents are:
+
+- Compute Express Link Specification, Revision 3.0, section "256B Flit
+  Mode" (flit layout, link-layer retry, credit return).
+- PCI Express Base Specification, Revision 6.0, sections "Flit Mode",
+  "Data Scrambling" and "SKP Ordered Set" (FEC interleave, lane seeds,
+  LFSR carried in the SKP ordered set).
+- PHY Interface for the PCI Express, SATA, USB, DisplayPort and
+  USB4 Architectures (PIPE), Revision 6.x, section "SerDes Architecture"
+  (64-bit lane words, no alignment in the PHY).
+- ECMA-182, Data Interchange on 12,7 mm 48-Track Magnetic Tape Cartridges,
+  Annex B (the 64-bit CRC polynomial).
+- ITU-T Recommendation O.150, section 5.8 (the PRBS31 sequence).
+- Glitch-free clock multiplexers (reference note), section "DFx".
+- Clock constraints for clock muxes with asynchronous clocks (reference
+  note), section "Physically exclusive clocks".
+
+The port follows these documents where this specification says so, and
+otherwise defines its own exact formats below, so that a testbench can be
+written from this document alone.
+
+2 Flit format
+=============
+
+2.1 Byte and bit order
+----------------------
+
+Byte b of a flit (0 to 255) travels in beat b / 32, on lane (b mod 32) / 8,
+in bits [8n+7:8n] of that lane's 64-bit word, where n = b mod 8. In a
+256-bit beat, byte (32 k + i) of flit beat k occupies bits [8i+7:8i], and
+lane l carries beat bits [64l+63:64l]. Bit 0 of a lane word is the first
+bit on the wire.
+
+2.2 Layout
+----------
+
+The flit layout is given in the following table.
+
+======== ========== =====================================================
+Bytes    Field      Content
+======== ========== =====================================================
+0 to 1   header     H[15:0], H[7:0] in byte 0
+2 to 225 slots      14 slots of 16 bytes, slot s in bytes 2 + 16 s onward
+226-241  link slot  L[127:0], L[7:0] in byte 226
+242-249  CRC        C[63:0], byte 242 holds C[63:56], byte 249 C[7:0]
+250-255  FEC        two check bytes for each of three interleaves
+======== ========== =====================================================
+
+The header fields are given in the following table.
+
+========= ============ ==================================================
+Bits      Field        Values
+========= ============ ==================================================
+H[1:0]    type         0 idle, 1 payload, 2 ALMP, 3 reserved
+H[5:2]    slot format  number of payload slots that carry data, 0 to 14
+H[15:6]   sequence     flit sequence number, 0 for idle flits
+========= ============ ==================================================
+
+Payload and ALMP flits are sequenced. They take consecutive sequence
+numbers modulo 1024 and are held in the replay store. Idle flits are not
+sequenced, not stored and never replayed. A receiver treats type 3 and a
+slot format above 14 as a bad flit.
+
+The link slot fields are given in the following table. All other link-slot
+bits are 0.
+
+========== ============= ================================================
+Bits       Field         Meaning
+========== ============= ================================================
+L[9:0]     ack_seq       last sequence number received in order
+L[10]      nak           replay is requested from ack_seq + 1
+L[19:12]   credits       payload credits returned by this flit
+========== ============= ================================================
+
+Slots 0 to f - 1 of a payload flit with slot format f hold payload bytes,
+and slots f to 13 are 0. An ALMP flit has slot format 0, byte 2 holds the
+ALMP code and all other slot bytes are 0. An idle flit has slot format 0
+and all slot bytes 0.
+
+2.3 Payload
+-----------
+
+Payload bytes come from one PRBS31 sequence per transmitter (ITU-T O.150,
+x^31 + x^28 + 1). The generator state s[30:0] is all ones after a core
+reset. Each step computes b = s[30] xor s[27], outputs b and shifts it in as
+s = {s[29:0], b}. Output bit number m (from 0) is the m-th step's b, and
+payload byte n is {bit 8n+7, ..., bit 8n}. The k-th sequenced flit built
+since reset (k from 0, counting payload and ALMP flits, not replays) draws
+bytes 256 k to 256 k + 255. Flit byte b of a payload slot takes sequence
+byte 256 k + b. Other bytes do not draw on the sequence but still consume
+their position.
+
+2.4 CRC
+-------
+
+The CRC is CRC-64 with the polynomial of ECMA-182, Annex B,
+0x42F0E1EBA9EA3693, initial value 0, no reflection and no final inversion.
+It covers bytes 0 to 241 in order, most significant bit of each byte
+first. The check value of the ASCII string "123456789" is
+0x6C40DF5F0B497347.
+
+2.5 FEC
+-------
+
+The FEC is a three-way interleaved code over GF(2^8), in the manner of the
+Flit Mode FEC of the PCI Express Base Specification. The field uses the
+primitive polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02.
+Byte b belongs to interleave i = b mod 3 at position j = b / 3. The
+check bytes of each interleave are its last two positions, as follows.
+
+=========== ================ ============== ==============
+Interleave  Positions        Check byte p   Check byte q
+=========== ================ ============== ==============
+0           0 to 85          252 (j = 84)   255 (j = 85)
+1           0 to 84          250 (j = 83)   253 (j = 84)
+2           0 to 84          251 (j = 83)   254 (j = 84)
+=========== ================ ============== ==============
+
+An interleave with received bytes r_j is a codeword when both syndromes are
+zero: S0 = sum of r_j, and S1 = sum of r_j alpha^j. The encoder computes
+A = sum and B = weighted sum over the data positions, and sets
+c_p = (B + A alpha^q) / (alpha^p + alpha^q) and c_q = A + c_p.
+
+The receiver corrects at most one byte per interleave. With S0 = 0 and
+S1 = 0 the interleave is clean. With S0 not zero and S1 = S0 alpha^j for
+exactly one valid position j, byte j is corrected by adding S0. Any other
+case is uncorrectable, and the flit is bad.
+
+2.6 Scrambler and SKP ordered set
+---------------------------------
+
+Each lane scrambles its data words with its own 23-bit LFSR of polynomial
+x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1, as in the section "Data
+Scrambling" of the PCI Express Base Specification. Each step takes
+k = s[22], outputs k and sets s = {s[21:0], 0} xor (k ? 0x210125 : 0). Bit
+i of a scrambled word is the data bit xor the output of step i (bit 0
+first). Every data word advances the LFSR by 64 steps. The lane seeds after
+a core reset are 0x1DBFBC, 0x0607BB, 0x1EC760 and 0x18C0DB for lanes 0 to
+3.
+
+A SKP ordered set is two unscrambled words on every lane at once, and does
+not advance the LFSR. Word 0 is 0xAAAAAAAAAAAAAAAA. Word 1 holds 0xE1 in
+bits [7:0], the transmitter's LFSR state for the next data word in bits
+[30:8], and 0 in bits [63:31]. A receiver loads its descrambler from word
+1, so a lane regains the scrambler phase at every SKP ordered set.
+
+A SKP ordered set is sent only between flits. The first data word after it
+on every lane is beat 0 of a flit. The transmitter sends one SKP ordered
+set before its first flit after a core reset, and then one after every 64
+flit times (512 data words). The receiver supports intervals of up to 1024
+data words between SKP ordered sets (section 6.3).
+
+3 Link protocol
+===============
+
+3.1 Receiver
+------------
+
+The receiver keeps the expected sequence number E (0 after a core reset)
+and a Nak state. A flit is good when every interleave is clean or
+corrected, its CRC matches after correction and its type and slot format
+are legal. Each good or bad flit is handled once, in order, as follows.
+
+================================ =========================================
+Received flit                    Action
+================================ =========================================
+bad                              if not in Nak state: send a Nak, enter Nak state
+good, sequenced, seq = E         accept: E = E + 1, leave Nak state; a payload flit with slot format 1 or more owes one credit to the partner
+good, sequenced, seq in E-512 to E-1   duplicate: drop
+good, sequenced, other seq       if not in Nak state: send a Nak, enter Nak state; drop
+good, idle                       no sequence action
+================================ =========================================
+
+The link slot of every good flit, accepted or not, is passed to the
+transmitter (section 3.2). Its credits count only when the flit is
+accepted, so a replayed flit returns its credits exactly once.
+
+Every transmitted flit carries ack_seq = E - 1 (modulo 1024). A Nak to send
+sets nak in exactly one flit, the next one to be built. If that flit is lost
+the partner's replay timer recovers the link.
+
+3.2 Transmitter
+---------------
+
+The transmitter keeps the next sequence number N, the last acknowledged
+number A (1023 after a core reset, so nothing is outstanding) and the
+replay pointer. The outstanding flits are A + 1 to N - 1. A new sequenced
+flit may be built while fewer than 32 are outstanding, which the 32-flit
+replay store holds by sequence number modulo 32.
+
+For each good received flit with ack_seq = a: when a lies in A to N - 1
+(modulo 1024), A = a; otherwise the acknowledgement is stale and is
+ignored. When its nak bit is set and flits are outstanding, a replay of
+A + 1 to N - 1 starts at the next transmit flit boundary. A Nak during a
+replay restarts the replay from the new A + 1. A replay timer also starts
+one when 1024 core cycles pass with flits outstanding and no advance of A.
+During a replay no new flit is built.
+
+A replayed flit is sent exactly as stored, which includes its slots,
+sequence number and credit returns. Only ack_seq, nak, the CRC and the FEC
+are made again, and a scripted CRC corruption is not repeated.
+
+3.3 Credits
+-----------
+
+Each side grants the other 64 payload credits at reset. A payload flit with
+slot format 1 or more consumes one credit, and is built only when one is
+held. A payload flit with slot format 0 and every ALMP or idle flit consume
+none. The receiver owes one credit for each accepted payload flit with slot
+format 1 or more, and returns owed credits in the credits field of the next
+sequenced flit it builds, up to 255 at once. When credits are owed and no
+scripted flit is ready, the transmitter builds a payload flit with slot
+format 0 to carry them. Held, in-flight and returned credits therefore
+always add up to the pool of 64.
+
+3.4 Transmit schedule
+---------------------
+
+At each transmit flit boundary the scheduler picks, in this order: a SKP
+ordered set when one is due, the next flit of a replay, a scripted flit
+(section 4), a credit-only flit, and otherwise an idle flit. A SKP ordered
+set takes 2 cycles, a flit 8. No stage of the transmit pipeline stalls, so
+a new boundary comes every 8 cycles, or 2 after a SKP ordered set.
+
+3.5 Protocol models
+-------------------
+
+The message and scheduler rules above are checked in Murphi by make model,
+outside CI. Section 9 lists what the models hold, what they leave out and
+the cases that they found.
+
+4 Script sequencer
+==================
+
+The script memory holds 256 entries of 128 bits. The sequencer runs from
+SCRIPT_START when CTRL.start is written, or when CTRL.arm is set and
+trigger_in is sampled high. It fetches one entry per flit and hands the
+scheduler one flit action at a time. An entry is defined in the following
+table. Bits [127:43] are reserved and must be 0.
+
+========== ============== =================================================
+Bits       Field          Meaning
+========== ============== =================================================
+[1:0]      op             0 payload flit, 1 ALMP flit, 2 idle flit, 3 jump
+[5:2]      slot format    for op 0, 0 to 14
+[13:6]     ALMP code      for op 1
+[14]       corrupt        flip CRC bit C[index] of the first transmission
+[20:15]    index          CRC bit to flip, 0 to 63
+[21]       force replay   after this flit, replay A + 1 to N - 1
+[22]       force Nak      this flit carries nak = 1
+[23]       withhold       this flit returns no credits; they stay owed
+[31:24]    repeat         the entry issues repeat + 1 flits
+[39:32]    target         for op 3, the next entry
+[40]       stop           for op 3, stop the script instead of jumping
+[41]       trigger out    trigger_out is high for 8 cycles as the entry starts
+[42]       wait trigger   the entry waits until trigger_in is sampled high
+========== ============== =================================================
+
+The entry's actions apply to each of its flits. Ops 0 to 2 continue at the
+next entry, and entry 255 continues at entry 0. A jump takes one fetch and
+no flit time, as long as it resolves before the next flit boundary;
+otherwise the scheduler sends an idle flit there. A scripted payload flit
+waits for a credit, and a scripted flit waits for room in the replay store.
+While it waits the scheduler sends credit-only or idle flits. The
+scheduler sends idle and credit-only flits whenever no script runs.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed in the following table. Every clock is asynchronous to
+every other.
+
+========== ========= ========= ============================== =========== ======
+Clock      Port      Period    Clocks                         Insertion   Skew
+========== ========= ========= ============================== =========== ======
+core_clk   core_clk  1.000 ns  transmit, flit logic, SRAMs,   350 ps max  80 ps
+                               lane read sides, APB core side
+rx_clk k   rx_clk k  0.9994 ns write side of lane k           350 ps max  80 ps
+pclk       pclk      10.0 ns   APB slave, bridge pclk side    none given  80 ps
+========== ========= ========= ============================== =========== ======
+
+The four rx clocks are recovered from one partner transmitter, so they
+share one frequency, within 600 ppm of core_clk, with independent phases.
+Lane-to-lane skew is therefore constant between SKP ordered sets.
+
+Crossings use two-flop synchronizers behind one wrapper (sync_cell), Gray
+pointers for the lane buffers and a four-phase request and acknowledge
+handshake for the APB bridge.
+
+5.2 Resets
+----------
+
+Each domain has its own asynchronous active-low reset, released through a
+reset synchronizer (reset_sync) in its domain. Logic uses the synchronized
+reset synchronously, because the kit's scan flops have no asynchronous
+reset. What a reset of each domain alone does is given in the following
+table.
+
+================ ==========================================================
+Reset            Effect
+================ ==========================================================
+core_rst_n       Clears all core logic, the lane read sides and, through
+                 them, all four lane write sides. Link state, credits and
+                 counters restart, the transmitter sends a SKP ordered set
+                 first, and the script stops. SRAM contents are kept.
+                 Outputs: pipe_tx_data 0, cap_valid 0, trigger_out 0.
+rx_rst_n k       Clears lane k's write side and read side. Lane k is down
+                 and empty until it finds the bit alignment and a SKP
+                 ordered set again. The merge drops alignment at once, so
+                 flits in flight are lost and the link protocol recovers
+                 them by Nak and replay.
+presetn          Clears the APB slave, the pclk side of the bridge and the
+                 script entry staging. An access in progress is abandoned.
+                 A core register write that the core had already taken
+                 completes in the core, and one that it had not is lost.
+================ ==========================================================
+
+The core reset is signalled to the pclk side by a reset synchronizer in
+pclk whose asynchronous input is core_rst_n, so a core reset of any length
+is seen there. After every core reset the core ignores the request line
+until it has seen it low. An APB access that overlaps a core reset
+therefore ends with PSLVERR, registers keep their reset values, and a
+script entry commit in it may or may not have been written. An access
+that starts while the core is in reset, or its indication is still held,
+ends with PSLVERR and no effect. No port accepts a transfer while the logic
+behind it is in reset.
+
+5.3 Modes
+---------
+
+There are two modes. In func, test_mode = 0 and scan_en = 0. In shift,
+test_mode = 1 and scan_en = 1, and pclk at 10 ns reaches all six clock
+roots. Each of the five functional roots has a test-clock mux
+(clock_test_mux, a kit mux cell behind a wrapper) ahead of its tree, with
+test_mode as its static select. As the reference note on glitch-free clock
+multiplexers advises for DFx, the test clock bypasses the functional clock
+directly, with no synchronizing switch. test_mode may change only while
+every domain reset is asserted, so a short pulse at the change cannot
+alter state. Each mode is timed with case analysis on the select, which is
+the physically exclusive case of the reference note on constraints for
+clock muxes.
+
+Scan chains stay within one domain: 16 core chains balanced within 10%,
+one chain for each lane's rx domain and one for pclk. Reset synchronizers,
+synchronizer stages and test-clock mux cells are not scanned. SRAM chip
+enables are held off while scan_en is high.
+
+6 Receive path
+==============
+
+6.1 Lane receive
+----------------
+
+Each lane_rx works on raw 64-bit words from its PIPE lane, taken only when
+pipe_rx_valid is high. A bit aligner searches every one of the 64 bit
+offsets for SKP word 0 followed by 0xE1 in the low byte of word 1, and
+locks to the offset where it finds them. It relocks whenever it finds them
+at another offset. The aligned words then pass the SKP remover and the
+descrambler. SKP ordered sets are not written to the lane buffer. Word 1
+loads the descrambler, and the first data word after a SKP ordered set is
+written with its mark bit set. A lane is up once it has locked and loaded
+its descrambler. Lane reset is the only way down.
+
+The lane buffer is an elastic and deskew buffer of LANE_BUFFER_DEPTH
+entries (8, and 6 to 12 accepted), each 64 data bits and the mark. The
+write side publishes its Gray-coded write pointer one rx cycle ahead of the
+entry write, and the entry's path to the core side is bounded so that the
+entry is stable before the core can see the pointer (section 8.3). The
+core side synchronizes the pointer in two stages and keeps one holding
+word, filled as soon as a word is visible. The lane presents the holding
+word, or the buffer's head directly when the holding word is empty, so
+that the latest lane is read with no extra cycle. Occupancy is computed on
+the core side, where an overflow empties the lane's read side and is
+counted.
+
+6.2 Merge, deskew and flit alignment
+------------------------------------
+
+rx_merge waits until all four lanes are up. While not aligned it discards
+the head of every lane whose head is not marked, and holds marked heads.
+Once all four heads are marked the lanes are deskewed. It then reads all
+four lanes together in every cycle in which all four hold a word, and
+inserts a gap otherwise. A set read with marks on some lanes and not on
+others is a deskew loss, which is counted and restarts the search.
+
+flit_rx counts beats from each marked beat, which is beat 0. A marked beat
+anywhere else restarts the count and drops the partial flit. Gaps may fall
+anywhere inside a flit.
+
+6.3 Lane buffer occupancy budget
+--------------------------------
+
+The budget assumes depth D, skew s between the earliest and latest lane,
+rx period 1 ns, Gray-bus delay up to 0.6 ns and core clock phase up to
+1 ns. The latest lane's marked word is written at time t. Its pointer left
+one cycle earlier, reaches the second synchronizer stage by t + 1.6 ns and
+is read directly into the merge at t + 2.6 ns. The earliest lane wrote its
+marked word at t - s and holds it in its holding word, so its next entry
+was written at t - s + 1 and is overwritten at t - s + 1 + D. The entry
+survives when s < D - 1.6 ns, which at the tolerated skew of D - 3 ns
+leaves 1.4 entries.
+
+When the rx clocks run 600 ppm fast, the writers outrun the core by 0.0006
+words per word between SKP ordered sets, which the gap of a SKP ordered set
+then drains. An interval of 1024 data words takes 0.61 entries of the
+margin and leaves 0.79. This is the longest interval supported. The
+transmitter's own interval is 512 data words. When the rx clocks run slow,
+the buffers run dry and the merge inserts gaps instead.
+
+6.4 Flit receive
+----------------
+
+flit_rx writes each flit's beats into one of two banks, alternating by
+flit, while it accumulates the FEC syndromes and the raw CRC. When beat 7
+arrives it locates errors, forms the CRC correction term, tests the
+corrected CRC and decodes the header and link slot. The flit then leaves
+its bank for the capture stream, corrected, with its flags. The next flit
+but one reaches the same bank only after this one has left, even with no
+gaps, and a flit leaves once complete, even when no further beat arrives.
+
+The CRC is checked without recomputing it over the corrected bytes. The CRC
+is linear, so each corrected byte contributes a fixed term that depends
+only on its position and error value. The three terms are formed in one
+cycle and registered ahead of the zero test.
+
+6.5 Capture stream
+------------------
+
+Every flit that completes on an aligned link, good or bad, leaves on the
+capture stream as eight beats on cap_data, one per cycle, with cap_valid
+high, cap_first on beat 0 and cap_last on beat 7. The flags are the same
+on all eight beats and are listed in the interface document.
+
+7 Transmit path
+===============
+
+The scheduler picks the next flit or SKP ordered set at each boundary
+(section 3.4). The packer builds a new sequenced flit beat by beat with its
+header, payload slots and credit returns, and writes each beat into the
+replay store, four 256 x 64 SRAMs side by side, at address
+8 (seq mod 32) + beat. A replayed flit is read back from the same
+addresses. The store is single-port, and each scheduler cycle is a write,
+a read, an idle beat or a SKP slot, so reads and writes never meet.
+
+After the store, every flit passes the same stages: ack_seq and nak
+insertion, CRC generation (2 cycles), the scripted CRC bit flip, FEC
+generation (2 cycles) and striping. The flip lies between CRC and FEC, so
+the partner's FEC encodes the corrupted CRC and cannot correct it. Each
+lane_tx scrambles its words, fills the scheduler's SKP slots with the SKP
+ordered set, and registers the word at the pins.
+
+7.1 Nak latency budget
+----------------------
+
+Cycles are counted from T, the cycle in which the Nak flit's last word
+leaves deskew (is read out of the lane buffers into the merge). The fixed
+part of the loop to the transmit pins is given in the following table.
+
+================================================================ =======
+Step                                                             Cycles
+================================================================ =======
+merge register, beat alignment, syndromes and raw CRC            3
+error location                                                   1
+CRC correction term                                              1
+zero test, header decode and verdict, registered by the scheduler 1
+wait for the next transmit flit boundary                         excluded
+replay store read and register                                   2
+ack_seq and nak, CRC (2), FEC (2)                                5
+striping register and lane output register                       2
+total, excluding the wait                                        15
+================================================================ =======
+
+The requirement is 16 cycles. The fixed part is the same on every retry,
+because every flit takes the same path and SKP ordered sets fall in the
+wait. No stage may be added to this loop without removing another.
+
+8 Implementation
+================
+
+8.1 Units
+---------
+
+The units, their domains and planned sizes are given in the following
+table. The figures of the synthesized netlist are in the run records.
+
+============ ============== ===================================== ========
+Unit         Domain         Function                              Cells
+============ ============== ===================================== ========
+lane_rx (x4) rx_clk k, core bit aligner, descrambler, SKP removal,   8,800
+                            lane buffer, Gray pointers
+rx_merge     core           deskew, lane up and down, beats       1,500
+flit_rx      core           flit alignment, banks, FEC, CRC,      16,500
+                            decode, capture stream
+link_ctrl    core           sequence state, Ack/Nak, replay       1,500
+                            pointers and timer, credits
+script_seq   core           script memory, fetch, flit actions,   2,500
+                            trigger
+flit_tx      core           scheduler, packer, PRBS, replay       14,000
+                            store, CRC, FEC, striping
+lane_tx (x4) core           scrambler, SKP ordered set, output    2,400
+apb_regs     pclk, core     APB slave, bridge, registers,         4,000
+                            counters, script staging
+============ ============== ===================================== ========
+
+8.2 Memories
+------------
+
+The six SRAMs are the kit's fakeram_256x64 (16.72 x 42.0 um, pins on the
+left edge in M4, typical Liberty only) behind the wrapper sram_256x64. The
+replay store uses four side by side as 256 x 256 (32 flits of 8 beats),
+and the script memory two as 256 x 128. Timing figures that rest on the
+SRAMs' typical-only view are estimates.
+
+8.3 Timing exceptions
+---------------------
+
+Every crossing is bounded with a maximum delay that ignores clock latency,
+and its hold check is removed. The bound is 0.6 ns on each Gray pointer
+bus and on each lane buffer's entry path to the core side, and one period
+of the destination clock elsewhere. The bit-to-bit spread of each Gray
+pointer bus must stay within 100 ps, which a script measures on the routed
+parasitics.
+
+8.4 Floorplan
+-------------
+
+The die is a rectangle W = 1.6 H less a notch 0.4 W wide and 0.5 H tall at
+the upper right, where the capture block's trace SRAMs sit. Utilization is
+the area of standard cells, taps and macros over the L-shaped core, 53% at
+the start. The PIPE lanes 0 to 3 leave on the bottom edge, left to right,
+with core_clk between lanes 1 and 2. APB, trigger, scan, test_mode and the
+core and APB resets are on the left edge, and the capture stream on the
+lower inner edge of the notch. Signals use M1 to M7.
+
+Above each lane's pins sit its lane_rx and lane_tx in a placement region of
+their own, so every Gray bus stays inside one region. The centre of the
+bottom bar holds rx_merge, flit_rx and link_ctrl. The SRAMs sit along the
+top edge of the upper-left block in back-to-back pairs, replay pairs
+nearest the notch and the script pair at the left, with soft blockages
+over their pin channels. Only the scheduler, packer and store interface sit
+under the replay store. The sequence, CRC, FEC and striping stages sit in
+the bottom bar between the centre and the lanes. The die size and region
+utilizations follow from the first synthesis and are recorded in the run
+records.
+
+8.5 Power
+---------
+
+Standard-cell rails are on M1 and M2, straps on M5 and M6 cross the SRAMs'
+M4 supply pins, and a mesh on M8 and M9 carries the block's supply pins.
+Static drop is at most 3% per rail at the typical corner, with 4 mW for
+each SRAM.
+
+9 Protocol model results
+========================
+
+The Murphi models and their results are described here once they have
+run.

@@ -103,7 +103,9 @@ Bit    Name             Meaning
 trigger_in is sampled on core_clk. It starts an armed script and releases
 an entry that waits for the trigger. A trigger while the script runs and no
 entry waits has no effect. trigger_out is high for 8 core cycles when an
-entry with its trigger bit starts.
+entry with its trigger bit starts, 2 core cycles after the scheduler takes
+the entry's first flit, or when a jump or stop entry takes effect. A second
+such entry within the 8 cycles extends the pulse.
 
 2 Registers
 ===========
@@ -112,11 +114,13 @@ entry with its trigger bit starts.
 ----------
 
 The registers are read and written over APB3 with 32-bit data. apb_paddr is a
-byte address, and bits [1:0] are ignored. The ID register is in the pclk
-domain and answers with no wait state. Every other register is in the core
-domain. An access to it is carried to the core by a request and
-acknowledge handshake and takes several pclk cycles. An unlisted address
-ends with PSLVERR, has no effect and reads 0.
+byte address. The ID register and the staging of script words 0 to 2 are in
+the pclk domain and answer with no wait state. Every other register is in
+the core domain. An access to it is carried to the core by a request and
+acknowledge handshake and takes three wait states. An unlisted address,
+which includes any address with bits [1:0] not zero, ends with PSLVERR, has
+no effect and reads 0. A write to a read-only register has no effect and
+ends without error.
 
 While the core is in reset, and until the pclk side has seen it leave
 reset, every core-domain access ends with PSLVERR and has no effect. An
@@ -154,7 +158,8 @@ Address   Name                Type  Content
 ========= =================== ===== =============================================
 
 Counters are 32 bits wide, wrap, and are cleared by a core reset and by
-CTRL.clear. A read returns the count of one core cycle. An increment in
+CTRL.clear. An event is counted 2 core cycles after it occurs. A read
+returns the count of one core cycle. An increment in
 that cycle may or may not be included. A clear in the same cycle as an
 increment leaves 0.
 
@@ -172,9 +177,11 @@ Bits   Name    Type  Meaning
 3      clear   W1    clear all counters; reads 0
 ====== ======= ===== ====================================================
 
-arm is cleared when the trigger starts the script. start and stop written
-together stop the script. start while the script runs restarts it at
-SCRIPT_START.
+arm reads back as written. STATUS.armed is set when arm changes from 0 to
+1, and is cleared when the trigger starts the script or arm is written 0,
+so arming again needs arm written 0 and then 1. The trigger starts the
+script only while it is not running. start and stop written together stop
+the script. start while the script runs restarts it at SCRIPT_START.
 
 2.4 STATUS
 ----------
@@ -196,11 +203,13 @@ Bits     Name             Meaning
 -----------------
 
 Script entry e, word w (bits [32w+31:32w]) is at 0x1000 + 16 e + 4 w.
-Writes of words 0 to 2 are staged in the pclk domain. A write of word 3
-commits the staged words and word 3 as one entry, in a cycle in which the
-sequencer does not fetch. Staged words stay until they are overwritten or
+Writes of words 0 to 2 are staged in the pclk domain and complete without
+error even while the core is in reset. A write of word 3 commits the staged
+words and word 3 as one entry, in a cycle in which the sequencer does not
+fetch. Staged words stay until they are overwritten or
 presetn is asserted, so an entry that differs only in word 3 needs one
-write. A read returns the word of the entry as stored.
+write. A read of any word returns the word of the entry as stored, not the
+staging.
 
 An entry may be written while the script runs. The sequencer executes the
 copy it fetched, and fetches after the commit see the new entry. The entry

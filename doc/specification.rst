@@ -284,7 +284,11 @@ Bits       Field          Meaning
 The entry's actions apply to each of its flits. Ops 0 to 2 continue at the
 next entry, and entry 255 continues at entry 0. A jump takes one fetch and
 no flit time, as long as it resolves before the next flit boundary;
-otherwise the scheduler sends an idle flit there. A scripted payload flit
+otherwise the scheduler sends an idle flit there. Up to three plain jumps
+in a row resolve behind a one-flit entry. A jump with its trigger bits set
+takes effect in order, so its target must not be a jump if no flit time is
+to be lost. The repeat count is ignored for op 3, and the trigger bits apply
+to jumps and stops too. A scripted payload flit
 waits for a credit, and a scripted flit waits for room in the replay store.
 While it waits the scheduler sends credit-only or idle flits. The
 scheduler sends idle and credit-only flits whenever no script runs.

@@ -408,12 +408,14 @@ counted.
 6.2 Merge, deskew and flit alignment
 ------------------------------------
 
-rx_merge waits until all four lanes are up. While not aligned it discards
-the head of every lane whose head is not marked, and holds marked heads.
+While not aligned, rx_merge discards the head of every lane whose head is
+not marked and holds marked heads, so that lanes that are up do not
+overflow while another lane is down.
 Once all four heads are marked the lanes are deskewed. It then reads all
 four lanes together in every cycle in which all four hold a word, and
-inserts a gap otherwise. A set read with marks on some lanes and not on
-others is a deskew loss, which is counted and restarts the search.
+inserts a gap otherwise. A set with marks on some lanes and not on others is a deskew loss. It is
+counted, the unmarked lanes are popped, the marked heads are held, and the
+search starts again.
 
 flit_rx counts beats from each marked beat, which is beat 0. A marked beat
 anywhere else restarts the count and drops the partial flit. Gaps may fall

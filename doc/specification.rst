@@ -217,7 +217,11 @@ For each good received flit with ack_seq = a: when a lies in A to N - 1
 (modulo 1024), A = a; otherwise the acknowledgement is stale and is
 ignored. When its nak bit is set and flits are outstanding, a replay of
 A + 1 to N - 1 starts at the next transmit flit boundary. A Nak during a
-replay restarts the replay from the new A + 1. A replay timer also starts
+replay restarts the replay from the new A + 1. A replay starts from
+A + 1 as it stands in the boundary cycle, after any verdict of that cycle,
+and is dropped when nothing is outstanding then. It sends every flit up to
+N - 1, including flits acknowledged while it runs, which the partner drops
+as duplicates. A replay timer also starts
 one when 1024 core cycles pass with flits outstanding and no advance of A.
 During a replay no new flit is built.
 
@@ -474,7 +478,12 @@ header, payload slots and credit returns, and writes each beat into the
 replay store, four 256 x 64 SRAMs side by side, at address
 8 (seq mod 32) + beat. A replayed flit is read back from the same
 addresses. The store is single-port, and each scheduler cycle is a write,
-a read, an idle beat or a SKP slot, so reads and writes never meet.
+a read, an idle beat or a SKP slot, so reads and writes never meet. The replay request and
+replay_from reach the scheduler in the verdict cycle without a register.
+The packer writes each new beat into the store in the cycle in which the
+scheduler chooses it, and the read register takes the packer's registered
+copy of that beat, so a replay that starts at the next boundary never meets
+a write.
 
 After the store, every flit passes the same stages: ack_seq and nak
 insertion, CRC generation (2 cycles), the scripted CRC bit flip, FEC
@@ -588,5 +597,203 @@ each SRAM.
 9 Protocol model results
 ========================
 
-The Murphi models and their results are described here once they have
-run.
+The link rules of section 3 and the transmit pipeline of section 7 are
+checked by two Murphi models in model/, which make model builds and runs
+with Rumur (Debian package rumur, version 2025.02.02). Each verifier is
+compiled with cc -O2 -mcx16 -pthread and runs on 4 threads with a limit of
+300 s. A run fails on a violated property, on a cover that is never
+reached, on a crash and on the time limit.
+
+Both models use a replay store of 4 flits and sequence numbers modulo 8.
+The store is indexed by the sequence number modulo its size, so its size
+must be a power of two, and 4 is the smallest at which a Nak can restart a
+replay of a full store at a flit strictly inside it. Modulo 8 is the
+smallest space in which the duplicate window (E - 4 to E - 1) and the
+ahead window (E + 1 to E + 3) do not alias, and a full store then
+straddles the wrap at every second fill. These are the real store of 32
+and the modulus of 1024 scaled down with the same window rule (half the
+space is the duplicate window). Each flit also carries its ordinal in the
+payload stream modulo 16, which stands for its PRBS31 bytes (section 2.3)
+and shows any flit taken for another.
+
+9.1 Message model
+-----------------
+
+link_messages.m holds the port's transmitter and the partner's receiver.
+The transmitter keeps N, A, the store, the replay pointer and request, and
+the credits it owes. The receiver keeps E, its Nak state, a pending Nak
+and the credits it holds. The forward channel holds 2 flits and the
+reverse channel 1, and any flit in either can be lost (as in a lane reset)
+or arrive bad. Every reverse flit carries ack_seq = E - 1, and a pending
+Nak goes out in exactly one of them. The transmitter replays on a good
+Nak, on its replay timer and after a scripted flit with force replay, and
+a Nak during a replay restarts it from the new A + 1. The replay timer may
+expire at any time while flits are outstanding, which covers every timer
+length. The partner can force nak = 1 in any flit, and a new flit can
+withhold its credits. A flit whose kind or sequence number the receiver's
+state does not provide for is an error.
+
+Credits come from one pool of 1 credit. When the partner spends it, the
+port owes it, the packer puts it into the next sequenced flit before the
+store, and the partner holds it again when it accepts that flit. A replay
+sends the stored field, so the credit comes back exactly once.
+
+The properties are given in the following table.
+
+=============== ==========================================================
+Property        Check
+=============== ==========================================================
+ownership       every accepted flit is the next ordinal of the payload
+                stream, so no flit is delivered twice or skipped
+data            every outstanding flit is stored with the ordinal of its
+                first transmission, and is sent and accepted with it
+order           a flit dropped as a duplicate was accepted before, and a
+                flit taken as ahead is ahead
+credits         held by the partner + owed by the port + carried in flits
+                not yet accepted = pool, the invariant of design review
+                row R2
+store           at most 4 outstanding, E within A + 1 to N, the replay
+                pointer within A + 1 to N - 1
+deadlock        from every reachable state a state can be reached with
+                nothing outstanding, no replay, no Nak state and the whole
+                pool with the partner (the channel lets some flit through)
+=============== ==========================================================
+
+The model leaves out the partner's own sequenced flits and replay, and so
+the ack and nak in the port's flits, the credit pool that the partner
+grants the port (the same rule with the roles swapped), slot formats, SKP
+ordered sets and resets.
+
+9.2 Scheduler model
+-------------------
+
+tx_scheduler.m fires one rule per core cycle. It holds N, A, the replay
+request and pointer, the SKP due counter, the held and owed credit counts,
+the store as 4 entries of 8 beats, its write port, and the 9 stages from
+the boundary cycle to the pins (store, read register, ack insertion, CRC
+in two stages, FEC in two stages, striping, lane output). In any cycle a
+verdict can acknowledge any flit whose last beat has been issued, carry a
+Nak, return a credit or make one owed, or the replay timer can expire. At
+a boundary the script can offer a payload flit, an ALMP flit, an ALMP flit
+with force replay, or nothing. No stage stalls, and the only bypass is the
+packer's beat, which takes the place of the store's read data at the read
+register. A SKP ordered set is due after every 2 flit times instead of 64.
+
+The properties are given in the following table.
+
+================= ========================================================
+Property          Check
+================= ========================================================
+single port       no cycle both reads and writes the store
+replay content    every replayed beat equals the beat stored at the
+                  flit's first transmission, and a replay starts at A + 1
+                  and stays within A + 1 to N - 1
+no overwrite      no write replaces a beat of an outstanding flit, and no
+                  new flit starts during a replay
+Nak latency       the first replayed beat is issued at the first boundary
+                  after the Nak verdict, or after the SKP ordered set sent
+                  there, and reaches the pins 9 cycles later, and the wait
+                  is at most 9 cycles
+deadlock          from every reachable state the store can drain
+================= ========================================================
+
+With the 6 cycles up to the verdict register (section 7.1), the fixed part
+of the Nak latency is therefore 15 cycles on every retry. The model leaves
+out payload and CRC values, the path from a bad verdict to nak insertion,
+the lanes and the credit values in the link slot.
+
+9.3 Runs
+--------
+
+The last run of make model gave the following results.
+
+============= ============== ============= ============== ======== =========
+Model         Store, modulus Other sizes   States         Time     Result
+============= ============== ============= ============== ======== =========
+link_messages 4 flits, 8     channels 2    2,512,160      67 s     no error
+                             and 1, pool 1
+tx_scheduler  4 flits, 8     8 beats, SKP  1,042,119      131 s    no error
+                             every 2 flits
+============= ============== ============= ============== ======== =========
+
+Earlier runs with the same state counts took up to 10 s less. Every cover
+was reached, among them a Nak during a replay of a full store across the
+wrap, a replay right after a new flit, a SKP ordered set in the wait, and
+waits of 0 and of 9 cycles. The message model with a pool of 2 credits
+explored 14,676,436 states without error in about 205 s, but its deadlock
+check did not finish within 300 s, so make model keeps a pool of 1.
+
+9.4 Decisions
+-------------
+
+The following rules were fixed while writing the models, because this
+specification did not state them.
+
+1. A replay request that finds nothing outstanding at the boundary is
+   dropped, because an ack that arrived after the Nak can cover every
+   flit. The boundary then makes its other choices.
+2. In the model a replay skips flits acknowledged while it runs. The RTL
+   does not skip them: it sends every flit up to N - 1, and the partner
+   drops those already received as duplicates. The model does not check
+   that variant.
+3. The boundary uses A as updated by a verdict in the same cycle, both for
+   replay_from = A + 1 and for the store-full test.
+4. The replay request reaches the scheduler in the verdict cycle, without
+   a register (case 2 below).
+5. The packer writes each new beat into the store in the cycle in which
+   the scheduler sends it down, and the same beat reaches the read register
+   through the packer register (case 1 below).
+6. A forced replay is requested in the cycle that sends the last beat of
+   its flit, so it starts at the next boundary and includes that flit.
+7. A scripted Nak clears a pending Nak, because it is the one flit that
+   carries it, and does not change the Nak state.
+8. The wait is counted from the verdict cycle to the next boundary, plus
+   2 cycles when a SKP ordered set is sent there.
+9. On an in-order link without reset, an ack_seq outside A to N - 1 never
+   occurs, so the message model treats one as an error. The RTL still
+   ignores it, as section 3.2 requires.
+
+9.5 Cases found
+---------------
+
+The models as run by make model found no counterexample to the rules of
+sections 3 and 7. The cases in the following table were found by runs of
+copies with one rule changed, to settle the open decisions and to show
+that the checks fail when a rule is broken. Each becomes a testbench test.
+
+==== ===================== ============================== ===================================
+Case Change in the copy    Counterexample                 Testbench test
+==== ===================== ============================== ===================================
+1    store written one     ALMP flit 0 after the first    After reset, script one ALMP flit.
+     cycle late            SKP, Nak verdict during its    The partner sends nak = 1 with
+     (registered packer    beat 1, replay of flit 0 at    ack_seq = 1023, timed so that its
+     output)               the next boundary: the read    verdict falls in each of the 8
+                           of beat 0 meets the write of   beats of flit 0 in turn. The
+                           beat 7 (58 states)             replay must follow flit 0 directly
+                                                          and equal it in every byte but the
+                                                          link slot's ack and nak, CRC and
+                                                          FEC.
+2    replay request        Nak verdict in the boundary    Sweep the Nak verdict over every
+     registered before     cycle after a SKP ordered set: cycle of a flit and of a SKP
+     the scheduler         an idle flit is started and    ordered set. The Nak-latency
+                           the replay comes 8 cycles late report must show 15 cycles plus a
+                           (3,714 states)                 wait of 0 to 9 on every retry.
+3    store full at 5       4 flits outstanding, a fifth   Withhold acks until 32 flits are
+     outstanding           is built and overwrites        outstanding. The 33rd scripted
+                           entry A + 1 (851 states)       flit must wait, and a Nak then
+                                                          replays exactly the 32 stored.
+4    credits inserted      a credit-carrying flit with    Design review row R2: corrupt a
+     after the store       force replay is replayed with  credit-carrying flit every 50
+                           0 credits and the pool loses   flits while the partner keeps a
+                           one (66 states)                credit ledger.
+5    replay from A + 2     one flit outstanding, a forced Script one flit with force
+                           replay reads an entry never    replay. The replay must resend
+                           written (16 states)            exactly that flit.
+==== ===================== ============================== ===================================
+
+The message model also reaches a receiver in Nak state with nothing
+outstanding, after a bad idle flit. A lost sequenced flit after that draws
+no Nak and is recovered only by the partner's replay timer. This follows
+section 3.1, and a testbench test covers it: the partner sends a corrupted
+idle flit and then skips one sequence number. The port must send exactly
+one Nak, for the idle flit, and accept the partner's timer replay.

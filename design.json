@@ -128,7 +128,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/settings.mk",
     "sdc": [
       "constraints/lle_port_func.sdc"
     ]

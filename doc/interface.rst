@@ -81,7 +81,9 @@ from a core reset until then.
 Each completed flit leaves as eight beats in eight consecutive cycles. A
 beat is valid when cap_valid is high. cap_first marks beat 0 and cap_last
 beat 7. cap_data holds the corrected beat with byte i in bits [8i+7:8i].
-The capture block cannot stall the stream. The flags, the same on all eight
+The capture block cannot stall the stream. A flit's verdict reaches the
+link protocol one cycle before its first beat leaves, so an ack_seq sent on
+pipe_tx may cover a flit whose beats are still leaving. The flags, the same on all eight
 beats, are given in the following table.
 
 ====== ================ ==================================================
@@ -124,7 +126,12 @@ ends without error.
 
 While the core is in reset, and until the pclk side has seen it leave
 reset, every core-domain access ends with PSLVERR and has no effect. An
-access that overlaps the start of a core reset also ends with PSLVERR.
+access counts from its setup phase (apb_psel high, apb_penable low), and
+the pclk side sees the core leave reset two pclk edges after core_rst_n
+rises. An access that overlaps the start of a core reset also ends with
+PSLVERR. In the same way the APB slave leaves reset two pclk edges after
+presetn rises. A transfer whose setup phase falls before that is taken up
+once the slave leaves reset, and completes late.
 Registers then hold their reset values, and a script entry commit in that
 access may or may not have been written.
 
@@ -177,9 +184,9 @@ Bits   Name    Type  Meaning
 3      clear   W1    clear all counters; reads 0
 ====== ======= ===== ====================================================
 
-arm reads back as written. STATUS.armed is set when arm changes from 0 to
-1, and is cleared when the trigger starts the script or arm is written 0,
-so arming again needs arm written 0 and then 1. The trigger starts the
+STATUS.armed is set when arm changes from 0 to 1. When the trigger starts
+the script, both arm and STATUS.armed are cleared, so arm is written 1 again
+to arm the next start. The trigger starts the
 script only while it is not running. start and stop written together stop
 the script. start while the script runs restarts it at SCRIPT_START.
 
@@ -209,7 +216,8 @@ words and word 3 as one entry, in a cycle in which the sequencer does not
 fetch. Staged words stay until they are overwritten or
 presetn is asserted, so an entry that differs only in word 3 needs one
 write. A read of any word returns the word of the entry as stored, not the
-staging.
+staging. Reserved bits are stored and read back as written, and the
+sequencer ignores them.
 
 An entry may be written while the script runs. The sequencer executes the
 copy it fetched, and fetches after the commit see the new entry. The entry

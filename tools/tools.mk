@@ -1,0 +1,42 @@
+# ==============================================================================
+# tools.mk
+# Tool commands for synthesis, layout, simulation, equivalence
+# ==============================================================================
+
+THREADS ?= 4
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+SYNTHESIS   := gatesyn tools/synth.tcl
+LAYOUT      := laypnr -threads $(THREADS) -no_splash -exit
+SIMULATOR   := poppy sim
+EQUIVALENCE := eqcheck
+REFERENCE   := gatesyn ref --threads $(THREADS)
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below
+EQUIV_DIR    = $(BUILD_DIR)/eqcheck
+EQUIV_BUDGET = 1800
+EQUIV_CLOCKS = core_clk, rx_clk0, rx_clk1, rx_clk2, rx_clk3, pclk
+
+$(EQUIV_DIR)/pass: $(BUILD_DIR)/3_place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in tools/remove_port.py $(BUILD_DIR)/rtl.sha
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(REFERENCE) --top $(DESIGN_TOP) $(addprefix --lib ,$(LIB_FILES_SLOW)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; false)
+	python3 tools/remove_port.py $(BUILD_DIR)/3_place.v $(EQUIV_DIR)/in/placed.v $(DESIGN_TOP) scan_out
+	cp -r $(BUILD_DIR)/synth_stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
+	  -e 's|@THREADS@|$(THREADS)|' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(LIB_FILES_SLOW)))|' \
+	  tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; test $$status -eq 0
+	touch $@

@@ -1,0 +1,116 @@
+# ==============================================================================
+# Makefile
+# Build, layout and checks of the lle_port block
+# ==============================================================================
+
+include flow/settings.mk
+include tools/tools.mk
+
+FLOW_DIR    := flow
+RESULTS_DIR := $(BUILD_DIR)
+REPORTS_DIR := $(BUILD_DIR)/reports
+SIGNOFF     := signoff run signoff/lle_port.toml
+
+export FLOW_DIR RESULTS_DIR REPORTS_DIR THREADS
+export SYNTH_NETLIST := $(BUILD_DIR)/synth.v
+export SYNTH_STAGES  := $(BUILD_DIR)/synth_stages
+export SYNTH_REPORTS := $(REPORTS_DIR)
+
+.PHONY: all synth floorplan pdn scan place equiv early check-floorplan check-floorplan-fault ci model \
+        versions clean
+.DELETE_ON_ERROR:
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp changes only when the hash of its inputs changes, so touching a
+# file without editing it rebuilds nothing
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+$(BUILD_DIR)/rtl.sha: $(RTL_FILES) FORCE
+	$(content_stamp)
+$(BUILD_DIR)/synth.sha: $(BUILD_DIR)/rtl.sha $(SDC_FILES) tools/synth.tcl flow/settings.mk FORCE
+	$(content_stamp)
+$(BUILD_DIR)/%.sha: flow/%.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk $(SDC_FILES) FORCE
+	$(content_stamp)
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+pdn: $(BUILD_DIR)/2_pdn.odb
+scan: $(BUILD_DIR)/2_scan.odb
+place: $(BUILD_DIR)/3_place.def
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha
+	$(SYNTHESIS) > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; false)
+	@grep -E '^(cells|registers|area|worst slack) ' $(BUILD_DIR)/synth.log
+
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v $(BUILD_DIR)/floorplan.sha
+	$(LAYOUT) $(FLOW_DIR)/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/floorplan.log; false)
+	@grep '^floorplan:' $(BUILD_DIR)/floorplan.log
+
+$(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/pdn.sha
+	$(LAYOUT) $(FLOW_DIR)/pdn.tcl > $(BUILD_DIR)/pdn.log 2>&1 || (tail -20 $(BUILD_DIR)/pdn.log; false)
+
+$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/2_pdn.odb $(BUILD_DIR)/scan.sha
+	$(LAYOUT) $(FLOW_DIR)/scan.tcl > $(BUILD_DIR)/scan.log 2>&1 || (tail -20 $(BUILD_DIR)/scan.log; false)
+	@grep '^scan:' $(BUILD_DIR)/scan.log
+
+$(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.v &: $(BUILD_DIR)/2_scan.odb $(BUILD_DIR)/place.sha
+	$(LAYOUT) $(FLOW_DIR)/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; false)
+	@grep '^place:' $(BUILD_DIR)/place.log
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+equiv: $(EQUIV_DIR)/pass
+
+early: $(BUILD_DIR)/3_place.def
+	$(SIGNOFF) --early $(BUILD_DIR)/3_place.def --out build/signoff-early
+
+check-floorplan: $(BUILD_DIR)/3_place.def
+	$(LAYOUT) $(FLOW_DIR)/check_floorplan.tcl
+
+# Each damaged floorplan in tests/cases must fail the check
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+
+check-floorplan-fault: $(BUILD_DIR)/3_place.def
+	@for case in $(FLOORPLAN_CASES); do \
+	  if CHECK_CASE=$$case $(LAYOUT) $(FLOW_DIR)/check_floorplan.tcl > $(REPORTS_DIR)/$$(basename $$case .tcl).log 2>&1; then \
+	    echo "$$case: the check passed a damaged floorplan"; exit 1; \
+	  elif grep '^FAIL' $(REPORTS_DIR)/$$(basename $$case .tcl).log; then \
+	    echo "$$case: failed as expected"; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
+
+ci:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fault
+
+model:
+	$(MAKE) -C model
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD_DIR)

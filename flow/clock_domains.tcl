@@ -1,0 +1,54 @@
+# ==============================================================================
+# clock_domains.tcl
+# Clock domain of each register by its root
+# ==============================================================================
+
+# The root net of each domain is the output of the test-clock mux that the
+# clock port feeds, or the pclk port net itself
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc find_clock_roots {block} {
+  set roots [dict create]
+  dict set roots [[$block findBTerm pclk] getNet] pclk
+  foreach port {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          dict set roots [$output getNet] $port
+        }
+      }
+    }
+  }
+  return $roots
+}
+
+# Clock gates and buffers are followed back to a root
+proc domain_of {roots net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[dict exists $roots $net]} {
+      return [dict get $roots $net]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set clock_input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set clock_input $iterm
+      }
+    }
+    if {$clock_input eq "" || [$clock_input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$clock_input getNet]
+  }
+  return ""
+}

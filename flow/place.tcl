@@ -1,0 +1,59 @@
+# ==============================================================================
+# place.tcl
+# Global and detailed placement with electrical repair
+# ==============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $results/2_scan.odb
+load_constraints
+load_layers
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+
+# scan_en and test_mode sit under case analysis, so their nets are buffered
+# only when named
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Timing at placement
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end > $reports/place_setup_end.rpt
+report_checks -path_delay min -group_path_count 3 -format end > $reports/place_hold_end.rpt
+report_tns > $reports/place_tns.rpt
+set groups {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 pclk asynchronous {path delay}}
+foreach group $groups {
+  set report $reports/place_setup_[string map {{ } _} $group].rpt
+  report_checks -path_delay max -path_group [list $group] -fields {slew cap fanout} -digits 1 > $report
+  set failing [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  set worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1]
+  if {[llength $worst]} {
+    puts [format "place: %-13s worst setup slack %8.1f ps, %5d failing endpoints, total %9.1f ps" \
+      $group [get_property [lindex $worst 0] slack] [llength $failing] $total]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Checks and save
+# ------------------------------------------------------------------------------
+
+check_supplies
+check_macros
+check_timing_setup place
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog -remove_cells $::env(TAP_CELL) $results/3_place.v

@@ -1,0 +1,89 @@
+# ==============================================================================
+# settings.mk
+# Kit views and flow settings by stage
+# ==============================================================================
+
+DESIGN_TOP   := lle_port
+BUILD_DIR    := build/$(DESIGN_TOP)
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# The file list comes from design.json, with the package first
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+SDC_FUNC  := constraints/lle_port_func.sdc
+SDC_SHIFT := constraints/lle_port_shift.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Slow corner in three threshold flavours. The SRAM view comes last because
+# the first file sets the time unit.
+VT_TAGS        := L R SL
+CELL_GROUPS    := AO INVBUF OA SEQ SIMPLE
+LIB_FILES_SLOW := $(foreach vt,$(VT_TAGS),$(foreach group,$(CELL_GROUPS),\
+                    $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)))) \
+                  $(LIB_DIR)/fakeram_256x64.lib
+TECH_LEF       := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEFS        := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF      := $(LEF_DIR)/fakeram_256x64.lef
+MAKE_TRACKS    := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan flops, clock gates and the
+# weakest sizes stay out of synthesis
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The core is sized for 53% at the start. Scan, taps and repair may raise it
+# to the limit, which the floorplan check holds the placed design to.
+PLACE_SITE             := asap7sc7p5t
+CORE_UTILIZATION       := 53
+CORE_UTILIZATION_LIMIT := 65
+CORE_MARGIN            := 1.08
+SRAM_CHANNEL_MIN       := 10.0
+SRAM_HALO              := 1.0
+REPLAY_SRAM_KEY        := replay
+SCRIPT_SRAM_KEY        := script
+TAP_CELL               := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE           := 25
+PIN_LAYER_VERTICAL     := M5
+PIN_LAYER_HORIZONTAL   := M4
+PIN_PITCH              := 0.384
+REGION_UTILIZATION     := 60
+LANE_INSTANCE_PREFIXES := g_lane_rx[LANE]. g_lane_tx[LANE]. g_lane_reset[LANE]. g_rx_clk_mux[LANE].
+LANE_GATE_PASSES       := 3
+MIN_ROUTING_LAYER      := M2
+MAX_ROUTING_LAYER      := M7
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+CORE_CHAINS     := 16
+SCAN_EXCLUDE    := .u_stage
+CHAIN_BALANCE   := 10
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+PLACE_DENSITY   := 0.65
+
+export DESIGN_TOP RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR LIB_FILES_SLOW TECH_LEF SC_LEFS MACRO_LEF
+export MAKE_TRACKS DONT_USE_CELLS PLATFORM_DIR PLACE_SITE CORE_UTILIZATION CORE_UTILIZATION_LIMIT CORE_MARGIN
+export SRAM_CHANNEL_MIN SRAM_HALO REPLAY_SRAM_KEY SCRIPT_SRAM_KEY TAP_CELL TAP_DISTANCE PIN_LAYER_VERTICAL
+export PIN_LAYER_HORIZONTAL PIN_PITCH REGION_UTILIZATION LANE_INSTANCE_PREFIXES LANE_GATE_PASSES MIN_ROUTING_LAYER
+export MAX_ROUTING_LAYER CORE_CHAINS SCAN_EXCLUDE CHAIN_BALANCE PLACE_DENSITY

@@ -35,3 +35,21 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# A scheduler that idles one cycle per flit must fail the throughput goal
+[[fault]]
+patch = "tests/faults/idle_cycle_per_flit.patch"
+fails = "goals:bench_tx_cycles_per_flit"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cap_flags[7]"]
+reason = "capture flag bit 7 is reserved and reads 0"

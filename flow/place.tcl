@@ -16,9 +16,11 @@ load_layers
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 
-# scan_en and test_mode sit under case analysis, so their nets are buffered
-# only when named
-repair_design -case_ports
+# Case analysis keeps the scan_en and test_mode nets out of repair, so it is
+# lifted for the repair and set again after
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 

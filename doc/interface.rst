@@ -55,15 +55,15 @@ The bottom edge carries four lane groups, lanes 0 to 3 from left to right,
 with core_clk between lanes 1 and 2. Within each group the pins follow the
 SerDes pin order, from left to right, as given in the following table.
 
-======== ==================== ======================================
-Order    Pins                 Note
-======== ==================== ======================================
-1        pipe_tx_data k[0..63] bit 0 leftmost
-2        rx_clk k
-3        rx_rst_n k
-4        pipe_rx_valid k
-5        pipe_rx_data k[0..63] bit 0 leftmost
-======== ==================== ======================================
+======== ======================== ========================
+Order    Pins                     Note
+======== ======================== ========================
+1        pipe_rx_data k[0..63]    bit 0 leftmost
+2        pipe_rx_valid k
+3        rx_clk k
+4        rx_rst_n k
+5        pipe_tx_data k[0..63]    bit 0 leftmost
+======== ======================== ========================
 
 1.3 PIPE lanes
 --------------

@@ -495,23 +495,27 @@ ordered set, and registers the word at the pins.
 7.1 Nak latency budget
 ----------------------
 
-Cycles are counted from T, the cycle in which the Nak flit's last word
-leaves deskew (is read out of the lane buffers into the merge). The fixed
-part of the loop to the transmit pins is given in the following table.
+Edge T is the core clock edge at which the Nak flit's last word leaves
+deskew, that is, is read out of the lane buffers into the merge register.
+The fixed part of the loop runs from edge T to the edge that loads the
+first replayed word into the pipe_tx output register, both counted, less
+the wait W for the transmit flit boundary. With the verdict registered at
+edge T + 5, the first replayed word is loaded at edge T + 14 + W. The
+steps are given in the following table.
 
-================================================================ =======
-Step                                                             Cycles
-================================================================ =======
-merge register, beat alignment, syndromes and raw CRC            3
-error location                                                   1
-CRC correction term                                              1
-zero test, header decode and verdict, registered by the scheduler 1
-wait for the next transmit flit boundary                         excluded
-replay store read and register                                   2
-ack_seq and nak, CRC (2), FEC (2)                                5
-striping register and lane output register                       2
-total, excluding the wait                                        15
-================================================================ =======
+================================================================== =======
+Step                                                               Edges
+================================================================== =======
+merge register (edge T), beat alignment, syndromes and raw CRC     3
+error location                                                     1
+CRC correction term                                                1
+zero test, header decode and verdict, registered by the scheduler  1
+wait for the next transmit flit boundary                           excluded
+replay store address and read register                             2
+ack_seq and nak, CRC (2), FEC (2)                                  5
+striping register and lane output register                         2
+total, excluding the wait                                          15
+================================================================== =======
 
 The requirement is 16 cycles. The fixed part is the same on every retry,
 because every flit takes the same path and SKP ordered sets fall in the

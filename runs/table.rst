@@ -1,0 +1,48 @@
+.. ==========================================================================
+.. table.rst
+.. Table of layout and verification runs
+.. ==========================================================================
+
+=============
+lle_port Runs
+=============
+
+Every run of the flow that decided something is listed in the following
+table, newest last. Slack figures are at the slow corner with 5% OCV and
+3% setup uncertainty. Runs before the clock tree use ideal clocks and
+placement parasitics. Area is standard cells and SRAMs. A record of each
+run is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - dd102e6 to 91c84ee
+     - synthesis
+     - -253 (estimate)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 14,380 (72,416 cells)
+     - r01_first_synthesis
+   * - r02
+     - 3c7f7ec
+     - detailed placement
+     - -1.7
+     - -1.7
+     - -5.5 (PIPE inputs)
+     - n/a
+     - n/a
+     - 13,739 (64,303 cells)
+     - r02_placement

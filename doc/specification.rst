@@ -530,24 +530,18 @@ wait. No stage may be added to this loop without removing another.
 The units, their domains and planned sizes are given in the following
 table. The figures of the synthesized netlist are in the run records.
 
-============ ============== ===================================== ========
-Unit         Domain         Function                              Cells
-============ ============== ===================================== ========
-lane_rx (x4) rx_clk k, core bit aligner, descrambler, SKP removal,   8,800
-                            lane buffer, Gray pointers
-rx_merge     core           deskew, lane up and down, beats       1,500
-flit_rx      core           flit alignment, banks, FEC, CRC,      16,500
-                            decode, capture stream
-link_ctrl    core           sequence state, Ack/Nak, replay       1,500
-                            pointers and timer, credits
-script_seq   core           script memory, fetch, flit actions,   2,500
-                            trigger
-flit_tx      core           scheduler, packer, PRBS, replay       14,000
-                            store, CRC, FEC, striping
-lane_tx (x4) core           scrambler, SKP ordered set, output    2,400
-apb_regs     pclk, core     APB slave, bridge, registers,         4,000
-                            counters, script staging
-============ ============== ===================================== ========
+============ ============== ================================================================= ======
+Unit         Domain         Function                                                          Cells
+============ ============== ================================================================= ======
+lane_rx (x4) rx_clk k, core bit aligner, descrambler, SKP removal, lane buffer, Gray pointers 8,800
+rx_merge     core           deskew, lane up and down, beats                                   1,500
+flit_rx      core           flit alignment, banks, FEC, CRC, decode, capture stream           16,500
+link_ctrl    core           sequence state, Ack/Nak, replay pointers and timer, credits       1,500
+script_seq   core           script memory, fetch, flit actions, trigger                       2,500
+flit_tx      core           scheduler, packer, PRBS, replay store, CRC, FEC, striping         14,000
+lane_tx (x4) core           scrambler, SKP ordered set, output                                2,400
+apb_regs     pclk, core     APB slave, bridge, registers, counters, script staging            4,000
+============ ============== ================================================================= ======
 
 8.2 Memories
 ------------

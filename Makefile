@@ -3,6 +3,8 @@
 # Build, layout and checks of the lle_port block
 # ==============================================================================
 
+.DEFAULT_GOAL := all
+
 include flow/settings.mk
 include tools/tools.mk
 
@@ -114,3 +116,5 @@ versions:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include tests/tests.mk

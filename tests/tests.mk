@@ -1,0 +1,165 @@
+# ==============================================================================
+# tests.mk
+# Own checks: Nak latency, reset X check, scan shift
+# ==============================================================================
+
+OWN_DIR      := build/own
+OWN_NETLIST  := $(OWN_DIR)/netlist/3_place.v
+OWN_SCAN_LOG := $(OWN_DIR)/netlist/scan.log
+CELL_MODELS  := $(OWN_DIR)/cells/cells.v
+RAM_MODEL    := tests/cases/fakeram_256x64.v
+CELL_LIBS    := $(filter-out %fakeram_256x64.lib,$(LIB_FILES_SLOW))
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: own-checks nak-latency xcheck scan-shift nak-latency-fault xcheck-fault scan-shift-fault
+
+own-checks: nak-latency xcheck scan-shift nak-latency-fault xcheck-fault scan-shift-fault
+
+# ------------------------------------------------------------------------------
+# Shared inputs
+# ------------------------------------------------------------------------------
+
+# The placed netlist and the scan report are copied together, so a layout
+# rebuilt meanwhile cannot mix two runs. They are not prerequisites, because
+# make would then run the flow up to placement.
+.PHONY: own-netlist
+own-netlist:
+	@test -f $(BUILD_DIR)/3_place.v -a -f $(BUILD_DIR)/scan.log || \
+	  { echo "FAIL no placed netlist and scan report in $(BUILD_DIR)"; exit 1; }
+	@mkdir -p $(dir $(OWN_NETLIST))
+	@cmp -s $(BUILD_DIR)/3_place.v $(OWN_NETLIST) && cmp -s $(BUILD_DIR)/scan.log $(OWN_SCAN_LOG) || \
+	  { cp $(BUILD_DIR)/3_place.v $(OWN_NETLIST) && cp $(BUILD_DIR)/scan.log $(OWN_SCAN_LOG) && \
+	    echo "copied $(BUILD_DIR)/3_place.v and scan.log"; }
+
+$(CELL_MODELS): tests/liberty_models.py $(CELL_LIBS)
+	@mkdir -p $(dir $@)
+	python3 tests/liberty_models.py $@ $(CELL_LIBS)
+
+# $(call file_list,LIST,FILES...)
+define file_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(2) > $(1)
+endef
+
+# $(call expect_failure,LOG,CHECK LINE): the check must have run to its
+# summary line and failed
+define expect_failure
+	@if grep -q '^$(2) FAIL' $(1); then \
+	  grep '^FAIL' $(1) | head -6; grep '^$(2) FAIL' $(1); echo "PASS $(1): the check failed on the bad input"; \
+	elif grep -q '^$(2) PASS' $(1); then \
+	  echo "FAIL $(1): the check passed a bad input"; exit 1; \
+	else \
+	  tail -5 $(1); echo "FAIL $(1): the check did not run"; exit 1; \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
+# Nak latency
+# ------------------------------------------------------------------------------
+
+# The bench runs that carry Nak replays
+NAK_RUNS            := workload nak_replay injection
+NAK_ARGS_workload   := +test=workload +seed=1
+NAK_ARGS_nak_replay := +test=nak_replay +seed=2
+NAK_ARGS_injection  := +test=injection +seed=3
+
+NAK_RTL_DIR     := $(OWN_DIR)/nak_rtl
+NAK_NETLIST_DIR := $(OWN_DIR)/nak_netlist
+NAK_FAULT_DIR   := $(OWN_DIR)/nak_fault
+
+# $(call nak_runs,DIR,SIMULATE): every run, then one line per retry and run
+define nak_runs
+	@$(foreach run,$(NAK_RUNS), \
+	  $(call $(2),$(1)/files.f,nak_latency) $(NAK_ARGS_$(run)) $(BENCH_PERIOD) > $(1)/$(run).log 2>&1; \
+	  grep -E '^(PASS|FAIL|INFO|BENCH|NAK LATENCY|nak-latency)' $(1)/$(run).log | sed 's|^|$(1) $(run): |';)
+endef
+
+# Every run must pass its bench and its report, with one fixed part for all
+define nak_verdict
+	@status=0; figures=""; \
+	for run in $(NAK_RUNS); do \
+	  log=$(1)/$$run.log; \
+	  grep -q '^BENCH PASS' $$log || { echo "FAIL $$log: the bench did not pass"; status=1; }; \
+	  grep -q '^NAK LATENCY PASS' $$log || { echo "FAIL $$log: no passing Nak-latency report"; status=1; }; \
+	  figures="$$figures $$(sed -n 's/^NAK LATENCY [A-Z]*: fixed part \(-*[0-9]*\) cycles.*/\1/p' $$log)"; \
+	done; \
+	distinct=$$(echo $$figures | tr ' ' '\n' | sort -u | wc -l); \
+	if [ $$distinct -ne 1 ]; then echo "FAIL $(1): fixed parts differ between runs:$$figures"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "NAK LATENCY PASS $(1): fixed part $$(echo $$figures | tr ' ' '\n' | sort -u) cycles in every run ($(NAK_RUNS))"; \
+	else echo "NAK LATENCY FAIL $(1)"; fi; \
+	test $$status -eq 0
+endef
+
+nak-latency: $(CELL_MODELS) own-netlist
+	$(call file_list,$(NAK_RTL_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) $(BENCH_FILES) tests/nak_probes_rtl.sv tests/nak_latency.sv)
+	$(call nak_runs,$(NAK_RTL_DIR),SIMULATE_4STATE)
+	$(call nak_verdict,$(NAK_RTL_DIR))
+	@mkdir -p $(NAK_NETLIST_DIR)
+	python3 tests/netlist_probes.py $(OWN_NETLIST) $(NAK_NETLIST_DIR)/nak_probes.sv
+	$(call file_list,$(NAK_NETLIST_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(OWN_NETLIST) $(BENCH_FILES) $(NAK_NETLIST_DIR)/nak_probes.sv tests/nak_latency.sv)
+	$(call nak_runs,$(NAK_NETLIST_DIR),SIMULATE_NETLIST)
+	$(call nak_verdict,$(NAK_NETLIST_DIR))
+
+# Two more registers in the transmit path must fail the report
+nak-latency-fault: $(CELL_MODELS)
+	rm -rf $(NAK_FAULT_DIR) && mkdir -p $(NAK_FAULT_DIR)
+	cp -r rtl $(NAK_FAULT_DIR)/rtl
+	patch -s -d $(NAK_FAULT_DIR) -p1 < tests/faults/tx_two_stages.patch
+	$(call file_list,$(NAK_FAULT_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(addprefix $(NAK_FAULT_DIR)/,$(RTL_FILES)) $(BENCH_FILES) tests/nak_probes_rtl.sv tests/nak_latency.sv)
+	@$(call SIMULATE_4STATE,$(NAK_FAULT_DIR)/files.f,nak_latency) $(NAK_ARGS_nak_replay) $(BENCH_PERIOD) > $(NAK_FAULT_DIR)/nak_replay.log 2>&1 || true
+	$(call expect_failure,$(NAK_FAULT_DIR)/nak_replay.log,NAK LATENCY)
+
+# ------------------------------------------------------------------------------
+# Reset X check
+# ------------------------------------------------------------------------------
+
+XCHECK_DIR       := $(OWN_DIR)/xcheck
+XCHECK_FAULT_DIR := $(OWN_DIR)/xcheck_fault
+
+xcheck: $(CELL_MODELS)
+	$(call file_list,$(XCHECK_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) tests/xcheck_tb.sv)
+	@$(call SIMULATE_4STATE,$(XCHECK_DIR)/files.f,xcheck_tb) > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO|XCHECK)|^xcheck' $(XCHECK_DIR)/xcheck.log; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# A control register without its reset must fail the check
+xcheck-fault: $(CELL_MODELS)
+	rm -rf $(XCHECK_FAULT_DIR) && mkdir -p $(XCHECK_FAULT_DIR)
+	cp -r rtl $(XCHECK_FAULT_DIR)/rtl
+	patch -s -d $(XCHECK_FAULT_DIR) -p1 < tests/faults/cap_flags_no_reset.patch
+	$(call file_list,$(XCHECK_FAULT_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(addprefix $(XCHECK_FAULT_DIR)/,$(RTL_FILES)) tests/xcheck_tb.sv)
+	@$(call SIMULATE_4STATE,$(XCHECK_FAULT_DIR)/files.f,xcheck_tb) > $(XCHECK_FAULT_DIR)/xcheck.log 2>&1 || true
+	$(call expect_failure,$(XCHECK_FAULT_DIR)/xcheck.log,XCHECK)
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_DIR       := $(OWN_DIR)/scan
+SCAN_CASES     := $(wildcard tests/cases/scan_*.case)
+
+scan-shift: $(CELL_MODELS) own-netlist
+	@mkdir -p $(SCAN_DIR)
+	python3 tests/scan_chains.py $(OWN_NETLIST) $(OWN_SCAN_LOG) $(SCAN_DIR)/scan_chains.sv
+	$(call file_list,$(SCAN_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(OWN_NETLIST) $(SCAN_DIR)/scan_chains.sv tests/scan_shift_tb.sv)
+	@$(call SIMULATE_4STATE,$(SCAN_DIR)/files.f,scan_shift_tb) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|SCAN SHIFT)' $(SCAN_DIR)/scan_shift.log; \
+	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
+
+# Each damaged netlist in tests/cases must fail the shift
+scan-shift-fault: scan-shift
+	@test -n "$(SCAN_CASES)" || { echo "FAIL no scan cases in tests/cases"; exit 1; }
+	@for case in $(SCAN_CASES); do \
+	  name=$$(basename $$case .case); \
+	  python3 tests/damage_netlist.py $$case $(OWN_NETLIST) $(SCAN_DIR)/$$name.v || exit 1; \
+	  sed 's|^$(OWN_NETLIST)$$|$(SCAN_DIR)/'$$name'.v|' $(SCAN_DIR)/files.f > $(SCAN_DIR)/$$name.f; \
+	  $(call SIMULATE_4STATE,$(SCAN_DIR)/$$name.f,scan_shift_tb) > $(SCAN_DIR)/$$name.log 2>&1; \
+	  if grep -q '^SCAN SHIFT FAIL' $(SCAN_DIR)/$$name.log; then \
+	    grep -E '^(FAIL|SCAN SHIFT)' $(SCAN_DIR)/$$name.log; echo "PASS $$case: the shift failed on the damaged netlist"; \
+	  elif grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/$$name.log; then \
+	    echo "FAIL $$case: the shift passed a damaged netlist"; exit 1; \
+	  else \
+	    tail -5 $(SCAN_DIR)/$$name.log; echo "FAIL $$case: the shift did not run"; exit 1; \
+	  fi; \
+	done

@@ -101,12 +101,13 @@ check-floorplan-fault: $(BUILD_DIR)/3_place.def
 	done
 
 ci:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
+	$(MAKE) own-checks
 
 model:
 	$(MAKE) -C model

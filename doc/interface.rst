@@ -158,8 +158,8 @@ Address   Name                Type  Content
 0x038     RX_NAKS             RO    good flits carrying a Nak
 0x03C     TX_NAKS             RO    flits sent carrying a Nak
 0x040     RX_DUPLICATES       RO    duplicate flits dropped
-0x044     LANE_OVERFLOWS      RO    lane buffer overflows, all lanes
-0x048     ALIGN_LOSSES        RO    deskew and flit alignment losses
+0x044     LANE_OVERFLOWS      RO    cycles in which any lane buffer overflows
+0x048     ALIGN_LOSSES        RO    deskew losses, lanes going down, flit alignment losses
 0x04C     REPLAY_TIMEOUTS     RO    replays started by the replay timer
 0x1000    SCRIPT              RW    script window, section 2.5
 ========= =================== ===== =============================================

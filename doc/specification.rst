@@ -398,7 +398,9 @@ written with its mark bit set. A lane is up once it has locked and loaded
 its descrambler. Lane reset is the only way down.
 
 The lane buffer is an elastic and deskew buffer of LANE_BUFFER_DEPTH
-entries (8, and 6 to 12 accepted), each 64 data bits and the mark. The
+entries, each 64 data bits and the mark. The depth is 6, the nearest to the
+size estimate within the accepted 6 to 12 (run record r01), so the
+tolerated lane-to-lane skew is 3 ns. The
 write side publishes its Gray-coded write pointer one rx cycle ahead of the
 entry write, and the entry's path to the core side is bounded so that the
 entry is stable before the core can see the pointer (section 8.3). The
@@ -413,8 +415,11 @@ counted.
 ------------------------------------
 
 While not aligned, rx_merge discards the head of every lane whose head is
-not marked and holds marked heads, so that lanes that are up do not
-overflow while another lane is down.
+not marked and holds marked heads. A lane whose marked head waits longer
+than its buffer can hold, because another lane is down or locked one SKP
+ordered set later, overflows. The overflow is counted, the lane's read
+side empties, and deskew is found again at a later SKP ordered set. A lane
+going down while the lanes are aligned is a deskew loss.
 Once all four heads are marked the lanes are deskewed. It then reads all
 four lanes together in every cycle in which all four hold a word, and
 inserts a gap otherwise. A set with marks on some lanes and not on others is a deskew loss. It is
@@ -455,6 +460,10 @@ corrected CRC and decodes the header and link slot. The flit then leaves
 its bank for the capture stream, corrected, with its flags. The next flit
 but one reaches the same bank only after this one has left, even with no
 gaps, and a flit leaves once complete, even when no further beat arrives.
+
+Each interleave is corrected on its own, so a flit with one uncorrectable
+interleave still leaves with its other interleaves corrected, and is
+flagged uncorrectable and not corrected.
 
 The CRC is checked without recomputing it over the corrected bytes. The CRC
 is linear, so each corrected byte contributes a fixed term that depends

@@ -46,10 +46,37 @@ patch = "tests/faults/idle_cycle_per_flit.patch"
 fails = "goals:bench_tx_cycles_per_flit"
 
 # ----------------------------------------------------------------------------
-# Structure
+# Crossings
 # ----------------------------------------------------------------------------
 
-[[allow]]
-what   = "constant_output"
-names  = ["cap_flags[7]"]
-reason = "capture flag bit 7 is reserved and reads 0"
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n*", "presetn"]
+modes  = ["shift"]
+reason = "asynchronous resets, released through reset synchronizers; shift has pclk alone"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n*", "presetn"]
+modes  = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane_rx*.u_lane_rx.u_writer.write_gray*", "g_lane_rx*.u_lane_rx.u_writer.lane_loaded"]
+reason = "lane buffer Gray write pointer and lane-up level into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.u_apb_slave.request", "u_apb_regs.u_apb_core_regs.acknowledge"]
+reason = "four-phase request and acknowledge of the APB bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane_rx*.u_lane_rx.u_writer.entry*"]
+reason = "lane buffer entries, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_apb_slave.command_*", "u_apb_regs.u_apb_slave.staging*", "u_apb_regs.u_apb_core_regs.read_data*"]
+reason = "bridge words, held stable from before the request until after the acknowledge"

@@ -51,3 +51,11 @@ $(EQUIV_DIR)/pass: $(BUILD_DIR)/3_place.v $(BUILD_DIR)/synth.v tools/eqcheck.yam
 # netlist sends unknown flits from the first one on.
 SIMULATE_4STATE  = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
 SIMULATE_NETLIST = $(SIMULATE_4STATE) --two-state=random:1 --two-state-module $(DESIGN_TOP)
+
+# ------------------------------------------------------------------------------
+# Router options outside OpenROAD's own
+# ------------------------------------------------------------------------------
+
+# The tree builder spends skew on timing unless it is bounded
+CTS_SKEW_ARGS = -max_skew $(CLOCK_MAX_SKEW)
+export CTS_SKEW_ARGS

@@ -18,7 +18,8 @@ export SYNTH_NETLIST := $(BUILD_DIR)/synth.v
 export SYNTH_STAGES  := $(BUILD_DIR)/synth_stages
 export SYNTH_REPORTS := $(REPORTS_DIR)
 
-.PHONY: all synth floorplan pdn scan place equiv early check-floorplan check-floorplan-fault ci model \
+.PHONY: all synth floorplan pdn scan place cts route eco final equiv early check-floorplan \
+        check-floorplan-fault reports reports-fault signoff-partial signoff verdict-report ci model \
         versions clean
 .DELETE_ON_ERROR:
 
@@ -41,6 +42,11 @@ $(BUILD_DIR)/rtl.sha: $(RTL_FILES) FORCE
 $(BUILD_DIR)/synth.sha: $(BUILD_DIR)/rtl.sha $(SDC_FILES) tools/synth.tcl flow/settings.mk FORCE
 	$(content_stamp)
 $(BUILD_DIR)/%.sha: flow/%.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk $(SDC_FILES) FORCE
+	$(content_stamp)
+$(BUILD_DIR)/cts.sha $(BUILD_DIR)/route.sha $(BUILD_DIR)/eco.sha: $(BUILD_DIR)/%.sha: flow/%.tcl flow/late_setup.tcl \
+    flow/setup.tcl flow/clock_domains.tcl flow/settings.mk $(SDC_FILES) FORCE
+	$(content_stamp)
+$(BUILD_DIR)/finish.sha: flow/finish.tcl flow/stream.py flow/setup.tcl flow/settings.mk FORCE
 	$(content_stamp)
 
 FORCE:
@@ -74,6 +80,28 @@ $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.v &: $(BU
 	$(LAYOUT) $(FLOW_DIR)/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; false)
 	@grep '^place:' $(BUILD_DIR)/place.log
 
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
+final: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/cts.sha
+	$(LAYOUT) $(FLOW_DIR)/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || (tail -20 $(BUILD_DIR)/cts.log; false)
+	@grep '^cts:' $(BUILD_DIR)/cts.log
+
+$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef &: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/route.sha
+	$(LAYOUT) $(FLOW_DIR)/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
+	@grep '^route:' $(BUILD_DIR)/route.log | grep -v ' moved by '
+
+$(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef &: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(BUILD_DIR)/eco.sha
+	$(LAYOUT) $(FLOW_DIR)/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; false)
+	@grep '^eco:' $(BUILD_DIR)/eco.log
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef \
+$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/layout.png &: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/finish.sha
+	$(LAYOUT) $(FLOW_DIR)/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; false)
+	@grep '^stream:' $(BUILD_DIR)/finish.log
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -99,6 +127,56 @@ check-floorplan-fault: $(BUILD_DIR)/3_place.def
 	    echo "$$case: the check did not run"; exit 1; \
 	  fi; \
 	done
+
+# ------------------------------------------------------------------------------
+# Own reports on the final layout
+# ------------------------------------------------------------------------------
+
+REPORTS := clocks utilization vt gray scan
+
+reports: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(REPORTS_DIR)
+	@status=0; for report in $(REPORTS); do \
+	  $(LAYOUT) $(FLOW_DIR)/report_$$report.tcl > $(REPORTS_DIR)/report_$$report.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE)|passed, [0-9]+ failed$$|^Error' $(REPORTS_DIR)/report_$$report.log \
+	    || echo "report_$$report: no result"; \
+	done; exit $$status
+
+# Each damaged design in tests/cases must fail its report
+REPORT_CASES := $(wildcard tests/cases/report_*.tcl)
+
+reports-fault: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(REPORTS_DIR)/cases
+	@for case in $(REPORT_CASES); do \
+	  report=$$(basename $$case .tcl | cut -d_ -f2); \
+	  log=$(REPORTS_DIR)/cases/$$(basename $$case .tcl).log; \
+	  if REPORT_CASE=$$case $(LAYOUT) $(FLOW_DIR)/report_$$report.tcl > $$log 2>&1; then \
+	    echo "$$case: the report passed a damaged design"; exit 1; \
+	  elif grep '^FAIL' $$log; then \
+	    echo "$$case: failed as expected"; \
+	  else \
+	    echo "$$case: the report did not run"; exit 1; \
+	  fi; \
+	done
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Sign-off checks that run in minutes, between layouts
+signoff-partial: $(BUILD_DIR)/6_final.gds
+	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff-partial
+
+# From a clean checkout to GDS, then sign-off and the project's own reports
+signoff:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) final
+	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) reports verdict-report own-checks && exit $$status
+
+# Correction-to-verdict paths of flit receive at the slow corner
+verdict-report: $(BUILD_DIR)/3_place.def
+	REPORT_STAGE=3_place $(LAYOUT) $(FLOW_DIR)/report_verdict.tcl
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci

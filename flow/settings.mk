@@ -39,6 +39,16 @@ SC_LEFS        := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
 MACRO_LEF      := $(LEF_DIR)/fakeram_256x64.lef
 MAKE_TRACKS    := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# Fast and typical corners for the stages behind the tree and the reports.
+# The SRAM has one view, which serves every corner. The fast simple cells
+# come in two releases, and the older one is taken.
+LIB_FILES_FAST    := $(foreach vt,$(VT_TAGS),$(foreach group,$(CELL_GROUPS),\
+                       $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_2*.lib*))))) \
+                     $(LIB_DIR)/fakeram_256x64.lib
+LIB_FILES_TYPICAL := $(foreach vt,$(VT_TAGS),$(foreach group,$(CELL_GROUPS),\
+                       $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib*))))) \
+                     $(LIB_DIR)/fakeram_256x64.lib
+
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flops, clock gates and the
 # weakest sizes stay out of synthesis
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
@@ -82,8 +92,65 @@ CHAIN_BALANCE   := 10
 
 PLACE_DENSITY   := 0.65
 
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, whose resistance is a third of the
+# platform's clock default. Low-threshold buffers keep the insertion delay
+# under its limit. Skew is bounded to half the target so routing keeps a
+# reserve.
+CLOCK_WIRE_LAYER  := M5
+CLOCK_BUFFERS     := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CLOCK_MAX_SKEW    := 40
+SETUP_MARGIN      := 10
+HOLD_MARGIN       := 10
+PORT_BUFFER       := BUFx2_ASAP7_75t_R
+TEST_CLOCK_BUFFER := BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Fillers, decap cells among them, go in ahead of detailed routing
+ROUTE_THREADS        := 8
+CLOCK_MIN_LAYER      := M4
+ROUTE_LAYER_ADJUST   := 0.25
+ANTENNA_ITERATIONS   := 5
+ANTENNA_RATIO_MARGIN := 30
+FILL_CELLS           := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                          DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                          DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# The GDS merge and the picture run in a Python that has the klayout module
+PYTHON_EXE      ?= python3
+KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_LAYERS  := $(PLATFORM_DIR)/KLayout/asap7.lyp
+GDS_FILES       := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram_256x64
+PICTURE_WIDTH   := 800
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+INSERTION_LIMIT   := 350
+SKEW_LIMIT        := 80
+SLVT_SHARE_LIMIT  := 28
+GRAY_DELAY_LIMIT  := 600
+GRAY_SPREAD_LIMIT := 100
+
 export DESIGN_TOP RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR LIB_FILES_SLOW TECH_LEF SC_LEFS MACRO_LEF
 export MAKE_TRACKS DONT_USE_CELLS PLATFORM_DIR PLACE_SITE CORE_UTILIZATION CORE_UTILIZATION_LIMIT CORE_MARGIN
 export SRAM_CHANNEL_MIN SRAM_HALO REPLAY_SRAM_KEY SCRIPT_SRAM_KEY TAP_CELL TAP_DISTANCE PIN_LAYER_VERTICAL
 export PIN_LAYER_HORIZONTAL PIN_PITCH REGION_UTILIZATION LANE_INSTANCE_PREFIXES LANE_GATE_PASSES MIN_ROUTING_LAYER
 export MAX_ROUTING_LAYER CORE_CHAINS SCAN_EXCLUDE CHAIN_BALANCE PLACE_DENSITY
+export LIB_FILES_FAST LIB_FILES_TYPICAL CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
+export PORT_BUFFER TEST_CLOCK_BUFFER ROUTE_THREADS CLOCK_MIN_LAYER ROUTE_LAYER_ADJUST ANTENNA_ITERATIONS
+export ANTENNA_RATIO_MARGIN FILL_CELLS KLAYOUT_TECH KLAYOUT_LAYERS GDS_FILES GDS_ALLOW_EMPTY PICTURE_WIDTH
+export INSERTION_LIMIT SKEW_LIMIT SLVT_SHARE_LIMIT GRAY_DELAY_LIMIT GRAY_SPREAD_LIMIT PYTHON_EXE

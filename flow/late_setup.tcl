@@ -1,0 +1,121 @@
+# ==============================================================================
+# late_setup.tcl
+# Views and checks for the stages behind the tree
+# ==============================================================================
+
+# setup.tcl reads the slow views without a corner, which bars any second
+# corner, so its list is held back while it is sourced. A caller may set
+# ::corner_names first to load the typical views as well.
+if {![info exists ::corner_names]} {
+  set ::corner_names {slow fast}
+}
+set slow_views $::env(LIB_FILES_SLOW)
+set ::env(LIB_FILES_SLOW) {}
+define_corners {*}$::corner_names
+source $::env(FLOW_DIR)/setup.tcl
+set ::env(LIB_FILES_SLOW) $slow_views
+
+set corner_views [dict create slow $slow_views fast $::env(LIB_FILES_FAST) typical $::env(LIB_FILES_TYPICAL)]
+foreach corner $::corner_names {
+  foreach lib [dict get $corner_views $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Modes behind the tree
+# ------------------------------------------------------------------------------
+
+# Shift mode is timed beside the functional mode, at both corners, because
+# pclk then reaches every tree and hold between domains and at the ports is
+# checked. The shift scenes exist before their constraints are read, so that
+# port delays count from the mean arrival over every register. Commands
+# without a scene take the functional mode.
+proc load_modes {} {
+  set ::clock_tree_built 1
+  set_mode func
+  load_constraints
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::slow_views
+  define_scene shift_fast -mode shift -liberty $::env(LIB_FILES_FAST)
+  read_sdc $::env(SDC_SHIFT)
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set ::scene_names [concat $::corner_names shift_slow shift_fast]
+}
+
+proc report_scenes {stage} {
+  foreach scene $::scene_names {
+    puts [format "%s: %-10s setup WNS %8.1f ps, TNS %10.1f ps, hold WNS %8.1f ps, TNS %10.1f ps" $stage $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Constraint check behind the tree
+# ------------------------------------------------------------------------------
+
+# An input port that drives nothing counts as an unconstrained endpoint once
+# its delay takes a reference pin. Such ports are listed, and every other
+# finding stops the stage.
+proc check_timing_behind_tree {stage} {
+  set report $::reports/${stage}_check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  set channel [open $report]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set findings {}
+  set dangling {}
+  foreach line $lines {
+    set name [string trim $line]
+    if {[string match "Warning: There*unconstrained endpoint*" $name]} {
+      continue
+    }
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+      lappend dangling $name
+    } elseif {$name ne ""} {
+      lappend findings $name
+    }
+  }
+  if {[llength $dangling]} {
+    puts "$stage: input ports that drive nothing: $dangling"
+  }
+  stop_unless {[llength $findings] == 0} "check_setup at $stage, see $report"
+}
+
+# ------------------------------------------------------------------------------
+# Routing markers
+# ------------------------------------------------------------------------------
+
+# Block pins on the notch floor end at the outline, which the router counts
+# as an obstruction: each leaves an end-of-line and a touch marker that no
+# wire mends. These are counted apart, and every other marker stops the stage.
+proc count_routing_markers {stage report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set notch_y 0
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$y > $notch_y && $y < [[$block getDieArea] yMax]} {
+      set notch_y $y
+    }
+  }
+  set markers 0
+  set notch_markers 0
+  foreach {match sources y0 y1} [regexp -all -inline {srcs: ([^\n]*)\n\tbbox = \([0-9.]+, ([0-9.]+)\) - \([0-9.]+, ([0-9.]+)\)} $text] {
+    set on_floor [expr {abs($y0 * $dbu - $notch_y) <= 1 && abs($y1 * $dbu - $notch_y) <= 1}]
+    if {$on_floor && [regexp {^net:\S+ obstruction:$} [string trim $sources]]} {
+      incr notch_markers
+    } else {
+      incr markers
+    }
+  }
+  puts "$stage: $markers routing markers, $notch_markers between notch floor pins and the outline"
+  return $markers
+}

@@ -1,0 +1,8 @@
+# ==============================================================================
+# report_gray_slow_bit.tcl
+# Lane 1 pointer bit 0 wire made 300 ps slower
+# ==============================================================================
+
+set stage [get_pins {g_lane_rx[1].u_lane_rx.u_reader.g_pointer_sync[0].u_sync.u_stage0/D}]
+set driver [get_pins -of_objects [get_nets -of_objects $stage] -filter "direction == output"]
+set_assigned_delay -net -scene slow -from $driver -to $stage 300.0

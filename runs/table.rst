@@ -46,3 +46,13 @@ run is named in the last column.
      - n/a
      - 13,739 (64,303 cells)
      - r02_placement
+   * - r03
+     - 9c807f5
+     - GDS and full sign-off
+     - +51.6
+     - 0
+     - +11.7 (FF)
+     - 203 edges, free tracks
+     - 0 (534 notch pin markers apart)
+     - 15,828 (62,420 cells)
+     - r03_first_layout

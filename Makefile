@@ -172,7 +172,7 @@ signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) final
 	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) reports verdict-report own-checks && exit $$status
+	  $(MAKE) reports verdict-report own-checks OWN_STAGE=6_final && exit $$status
 
 # Correction-to-verdict paths of flit receive at the slow corner
 verdict-report: $(BUILD_DIR)/3_place.def

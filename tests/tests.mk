@@ -4,7 +4,9 @@
 # ==============================================================================
 
 OWN_DIR      := build/own
-OWN_NETLIST  := $(OWN_DIR)/netlist/3_place.v
+# The placed netlist by default; make signoff passes OWN_STAGE=6_final
+OWN_STAGE    ?= 3_place
+OWN_NETLIST  := $(OWN_DIR)/netlist/$(OWN_STAGE).v
 OWN_SCAN_LOG := $(OWN_DIR)/netlist/scan.log
 CELL_MODELS  := $(OWN_DIR)/cells/cells.v
 RAM_MODEL    := tests/cases/fakeram_256x64.v
@@ -25,12 +27,12 @@ own-checks: nak-latency xcheck scan-shift nak-latency-fault xcheck-fault scan-sh
 # make would then run the flow up to placement.
 .PHONY: own-netlist
 own-netlist:
-	@test -f $(BUILD_DIR)/3_place.v -a -f $(BUILD_DIR)/scan.log || \
-	  { echo "FAIL no placed netlist and scan report in $(BUILD_DIR)"; exit 1; }
+	@test -f $(BUILD_DIR)/$(OWN_STAGE).v -a -f $(BUILD_DIR)/scan.log || \
+	  { echo "FAIL no $(OWN_STAGE) netlist and scan report in $(BUILD_DIR)"; exit 1; }
 	@mkdir -p $(dir $(OWN_NETLIST))
-	@cmp -s $(BUILD_DIR)/3_place.v $(OWN_NETLIST) && cmp -s $(BUILD_DIR)/scan.log $(OWN_SCAN_LOG) || \
-	  { cp $(BUILD_DIR)/3_place.v $(OWN_NETLIST) && cp $(BUILD_DIR)/scan.log $(OWN_SCAN_LOG) && \
-	    echo "copied $(BUILD_DIR)/3_place.v and scan.log"; }
+	@cmp -s $(BUILD_DIR)/$(OWN_STAGE).v $(OWN_NETLIST) && cmp -s $(BUILD_DIR)/scan.log $(OWN_SCAN_LOG) || \
+	  { cp $(BUILD_DIR)/$(OWN_STAGE).v $(OWN_NETLIST) && cp $(BUILD_DIR)/scan.log $(OWN_SCAN_LOG) && \
+	    echo "copied $(BUILD_DIR)/$(OWN_STAGE).v and scan.log"; }
 
 $(CELL_MODELS): tests/liberty_models.py $(CELL_LIBS)
 	@mkdir -p $(dir $@)

@@ -49,9 +49,9 @@ run is named in the last column.
    * - r03
      - 9c807f5
      - GDS and full sign-off
-     - +51.6
+     - +40.5
      - 0
-     - +11.7 (FF)
+     - +10.7 (FF)
      - 203 edges, free tracks
      - 0 (534 notch pin markers apart)
      - 15,828 (62,420 cells)

@@ -56,3 +56,13 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,828 (62,420 cells)
      - r03_first_layout
+   * - r04
+     - 9d99469 to 69c3642
+     - bench on RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r04_bench_on_rtl

@@ -345,6 +345,39 @@ foreach bterm [$block getBTerms] {
 result pins_capture [expr {[llength $wrong] == 0 && $count > 0}] "[llength $wrong] of $count off the notch floor [lrange $wrong 0 3]"
 
 # ------------------------------------------------------------------------------
+# Lane regions
+# ------------------------------------------------------------------------------
+
+# Four exclusive regions, one a lane, side by side without overlap
+set region_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [$region getName] [$region getRegionType] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set overlaps {}
+foreach first $region_boxes {
+  foreach second $region_boxes {
+    lassign $first name1 type1 ax0 ay0 ax1 ay1
+    lassign $second name2 type2 bx0 by0 bx1 by1
+    if {$name1 < $name2 && $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+      lappend overlaps [format "%s/%s by %.3f um" $name1 $name2 \
+        [um [expr {min($ax1, $bx1) - max($ax0, $bx0)}]]]
+    }
+  }
+}
+set exclusive 0
+foreach box $region_boxes {
+  if {[lindex $box 1] eq "EXCLUSIVE"} {
+    incr exclusive
+  }
+}
+result regions_lanes [expr {[llength $region_boxes] == 4 && $exclusive == 4}] \
+  "[llength $region_boxes] region boxes, $exclusive exclusive"
+result regions_overlap [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlaps $overlaps"
+
+# ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 

@@ -346,6 +346,32 @@ for {set pass 0} {$pass <= $passes} {incr pass} {
   set labels [dict merge $labels $joined]
 }
 
+# Outer region edges sit 1 um past the lane's outer pins. Between two lanes
+# the edge is the midpoint of their facing pins, since exclusive regions
+# must not overlap.
+proc region_edge {x} {
+  return [expr {$::core_left + round(($x - $::core_left) / $::site_width) * $::site_width}]
+}
+set lane_edges {}
+foreach lane {0 1 2 3} {
+  set pins [lane_pins $lane]
+  set left [expr {[dict get $pin_x [lindex $pins 0]] - 1.0}]
+  set right [expr {[dict get $pin_x [lindex $pins end]] + 1.0}]
+  if {$lane > 0} {
+    set previous [lane_pins [expr {$lane - 1}]]
+    set left [expr {([dict get $pin_x [lindex $previous end]] + [dict get $pin_x [lindex $pins 0]]) / 2.0}]
+  }
+  if {$lane < 3} {
+    set next [lane_pins [expr {$lane + 1}]]
+    set right [expr {([dict get $pin_x [lindex $pins end]] + [dict get $pin_x [lindex $next 0]]) / 2.0}]
+  }
+  lappend lane_edges [list [region_edge $left] [region_edge $right]]
+}
+for {set lane 1} {$lane < 4} {incr lane} {
+  stop_unless {[lindex $lane_edges [expr {$lane - 1}] 1] <= [lindex $lane_edges $lane 0]} \
+    "lane regions [expr {$lane - 1}] and $lane overlap"
+}
+
 set region_utilization [expr {$::env(REGION_UTILIZATION) / 100.0}]
 foreach lane {0 1 2 3} {
   set members {}
@@ -357,9 +383,7 @@ foreach lane {0 1 2 3} {
     }
   }
   stop_unless {[llength $members] > 0} "no cells found for lane $lane"
-  set pins [lane_pins $lane]
-  set x0 [expr {[dict get $pin_x [lindex $pins 0]] - 1.0}]
-  set x1 [expr {[dict get $pin_x [lindex $pins end]] + 1.0}]
+  lassign [lindex $lane_edges $lane] x0 x1
   set height [expr {$area / $region_utilization / ($x1 - $x0)}]
   set height [expr {ceil($height / $row_height) * $row_height}]
   set y0 $core_bottom

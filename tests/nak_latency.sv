@@ -295,15 +295,22 @@ module nak_latency;
   // because the specification's Nak latency budget (section 7.1) counts the
   // merge register as the first cycle. The
   // wait is counted from the verdict cycle, whose closing edge is the first
-  // at which a boundary can start the replay.
+  // at which a boundary can start the replay. A run given +nak_all_waits
+  // carries the bench's sweep of the verdict over a flit and a SKP ordered
+  // set, and must show every wait from 0 to 9.
   final begin
-    int fixed_first;
-    int failures;
-    int measured;
+    int    fixed_first;
+    int    failures;
+    int    measured;
+    bit    wait_seen [WAIT_LIMIT + 1];
+    string waits;
+    string missing;
 
     fixed_first = -1;
     failures    = unmatched_verdicts;
     measured    = 0;
+    foreach (wait_seen[w])
+      wait_seen[w] = 0;
 
     $display("nak-latency: fixed = E_out - T + 1 - W, counting edges T to E_out both included, with W = B - (verdict + 1)");
     foreach (retries[i]) begin
@@ -343,6 +350,8 @@ module nak_latency;
                  && wait_cycles >= 0 && wait_cycles <= WAIT_LIMIT;
       if (!retry_pass)
         failures++;
+      else
+        wait_seen[wait_cycles] = 1;
       $display("%s retry %0d: T %0d verdict %0d B %0d W %0d%s E_out %0d (verdict-T %0d, E_out-B %0d) fixed %0d",
                retry_pass ? "PASS" : "FAIL", i, retries[i].merge_edge, retries[i].verdict_edge,
                retries[i].boundary_edge, wait_cycles, retries[i].skp_in_wait ? " with SKP" : "",
@@ -367,8 +376,25 @@ module nak_latency;
       failures++;
       $display("FAIL no replay started by a received Nak was measured");
     end
-    $display("NAK LATENCY %s: fixed part %0d cycles, limit %0d, %0d retries, %0d failures",
-             failures == 0 ? "PASS" : "FAIL", fixed_first, FIXED_LIMIT, measured, failures);
+
+    // Waits seen
+    waits   = "";
+    missing = "";
+    foreach (wait_seen[w])
+      if (wait_seen[w])
+        waits = {waits, $sformatf(" %0d", w)};
+      else
+        missing = {missing, $sformatf(" %0d", w)};
+    $display("nak-latency: waits seen:%s%s", waits == "" ? " none" : waits,
+             missing == "" ? "" : {", not seen:", missing});
+    if ($test$plusargs("nak_all_waits") && missing != "") begin
+      failures++;
+      $display("FAIL the Nak verdict sweep left waits of%s cycles unseen", missing);
+    end
+
+    $display("NAK LATENCY %s: fixed part %0d cycles, limit %0d, waits%s, %0d retries, %0d failures",
+             failures == 0 ? "PASS" : "FAIL", fixed_first, FIXED_LIMIT, waits == "" ? " none" : waits,
+             measured, failures);
   end
 
 endmodule

@@ -60,10 +60,11 @@ endef
 # Nak latency
 # ------------------------------------------------------------------------------
 
-# The bench runs that carry Nak replays
+# The bench runs that carry Nak replays; nak_replay sweeps the verdict over
+# a flit and a SKP ordered set and must show every wait
 NAK_RUNS            := workload nak_replay injection
 NAK_ARGS_workload   := +test=workload +seed=1
-NAK_ARGS_nak_replay := +test=nak_replay +seed=2
+NAK_ARGS_nak_replay := +test=nak_replay +seed=2 +nak_all_waits
 NAK_ARGS_injection  := +test=injection +seed=3
 
 NAK_RTL_DIR     := $(OWN_DIR)/nak_rtl
@@ -103,7 +104,8 @@ nak-latency: $(CELL_MODELS) own-netlist
 	$(call nak_runs,$(NAK_NETLIST_DIR),SIMULATE_NETLIST)
 	$(call nak_verdict,$(NAK_NETLIST_DIR))
 
-# Two more registers in the transmit path must fail the report
+# Two more registers in the transmit path must fail the report, and so must
+# a sweep cut to its first six steps, which leaves waits unseen
 nak-latency-fault: $(CELL_MODELS)
 	rm -rf $(NAK_FAULT_DIR) && mkdir -p $(NAK_FAULT_DIR)
 	cp -r rtl $(NAK_FAULT_DIR)/rtl
@@ -111,6 +113,11 @@ nak-latency-fault: $(CELL_MODELS)
 	$(call file_list,$(NAK_FAULT_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(addprefix $(NAK_FAULT_DIR)/,$(RTL_FILES)) $(BENCH_FILES) tests/nak_probes_rtl.sv tests/nak_latency.sv)
 	@$(call SIMULATE_4STATE,$(NAK_FAULT_DIR)/files.f,nak_latency) $(NAK_ARGS_nak_replay) $(BENCH_PERIOD) > $(NAK_FAULT_DIR)/nak_replay.log 2>&1 || true
 	$(call expect_failure,$(NAK_FAULT_DIR)/nak_replay.log,NAK LATENCY)
+	$(call file_list,$(NAK_FAULT_DIR)/short_sweep.f,$(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) $(BENCH_FILES) tests/nak_probes_rtl.sv tests/nak_latency.sv)
+	@$(call SIMULATE_4STATE,$(NAK_FAULT_DIR)/short_sweep.f,nak_latency) $(NAK_ARGS_nak_replay) +nak_sweep_steps=6 $(BENCH_PERIOD) \
+	  > $(NAK_FAULT_DIR)/short_sweep.log 2>&1 || true
+	@grep '^nak-latency: waits seen' $(NAK_FAULT_DIR)/short_sweep.log || true
+	$(call expect_failure,$(NAK_FAULT_DIR)/short_sweep.log,NAK LATENCY)
 
 # ------------------------------------------------------------------------------
 # Reset X check

@@ -391,7 +391,9 @@ Each lane_rx works on raw 64-bit words from its PIPE lane, taken only when
 pipe_rx_valid is high. A bit aligner searches every one of the 64 bit
 offsets for SKP word 0 followed by 0xE1 in the low byte of word 1, and
 locks to the offset where it finds them. It relocks whenever it finds them
-at another offset. The aligned words then pass the SKP remover and the
+at another offset. The search starts once three words taken since the lane
+reset fill its window, so the power-up state or words from before a lane
+reset never cause a lock. The aligned words then pass the SKP remover and the
 descrambler. SKP ordered sets are not written to the lane buffer. Word 1
 loads the descrambler, and the first data word after a SKP ordered set is
 written with its mark bit set. A lane is up once it has locked and loaded

@@ -1,6 +1,6 @@
 # ==============================================================================
 # tests.mk
-# Own checks: Nak latency, reset X check, scan shift
+# Own checks: Nak latency, reset X check, scan shift, aligner reset
 # ==============================================================================
 
 OWN_DIR      := build/own
@@ -16,7 +16,7 @@ BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open
 
 .PHONY: own-checks nak-latency xcheck scan-shift nak-latency-fault xcheck-fault scan-shift-fault
 
-own-checks: nak-latency xcheck scan-shift nak-latency-fault xcheck-fault scan-shift-fault
+own-checks: nak-latency xcheck scan-shift aligner-reset nak-latency-fault xcheck-fault scan-shift-fault aligner-reset-fault
 
 # ------------------------------------------------------------------------------
 # Shared inputs
@@ -172,3 +172,28 @@ scan-shift-fault: scan-shift
 	    tail -5 $(SCAN_DIR)/$$name.log; echo "FAIL $$case: the shift did not run"; exit 1; \
 	  fi; \
 	done
+
+# ------------------------------------------------------------------------------
+# Aligner reset
+# ------------------------------------------------------------------------------
+
+ALIGNER_DIR       := $(OWN_DIR)/aligner
+ALIGNER_FAULT_DIR := $(OWN_DIR)/aligner_fault
+ALIGNER_FILES     := rtl/lle_pkg.sv rtl/lane_aligner.sv
+
+.PHONY: aligner-reset aligner-reset-fault
+
+aligner-reset:
+	$(call file_list,$(ALIGNER_DIR)/files.f,$(ALIGNER_FILES) tests/aligner_reset_tb.sv)
+	@$(call SIMULATE_4STATE,$(ALIGNER_DIR)/files.f,aligner_reset_tb) +seed=1 > $(ALIGNER_DIR)/aligner_reset.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|ALIGNER RESET)' $(ALIGNER_DIR)/aligner_reset.log | head -20; \
+	  test $$status -eq 0 && grep -q '^ALIGNER RESET PASS' $(ALIGNER_DIR)/aligner_reset.log
+
+# A window searched before it holds words from after the reset must fail
+aligner-reset-fault:
+	rm -rf $(ALIGNER_FAULT_DIR) && mkdir -p $(ALIGNER_FAULT_DIR)
+	cp -r rtl $(ALIGNER_FAULT_DIR)/rtl
+	patch -s -d $(ALIGNER_FAULT_DIR) -p1 < tests/faults/aligner_stale_window.patch
+	$(call file_list,$(ALIGNER_FAULT_DIR)/files.f,$(addprefix $(ALIGNER_FAULT_DIR)/,$(ALIGNER_FILES)) tests/aligner_reset_tb.sv)
+	@$(call SIMULATE_4STATE,$(ALIGNER_FAULT_DIR)/files.f,aligner_reset_tb) +seed=1 > $(ALIGNER_FAULT_DIR)/aligner_reset.log 2>&1 || true
+	$(call expect_failure,$(ALIGNER_FAULT_DIR)/aligner_reset.log,ALIGNER RESET)

@@ -249,7 +249,9 @@ report_scenes cts
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_design
+with_mode_ports_free {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

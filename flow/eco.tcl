@@ -26,7 +26,10 @@ proc report_stage {stage} {
       incr misses
     }
   }
-  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  with_mode_ports_free {
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+      + [sta::max_fanout_violation_count]}]
+  }
   puts "eco: $stage $limits slew, capacitance and fanout violations"
   return [expr {$misses + $limits}]
 }
@@ -45,7 +48,9 @@ if {$misses == 0} {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+with_mode_ports_free {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

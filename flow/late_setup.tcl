@@ -45,6 +45,18 @@ proc load_modes {} {
   set ::scene_names [concat $::corner_names shift_slow shift_fast]
 }
 
+# Case analysis holds scan_en and test_mode constant in each mode, which
+# hides their nets from repair_design and from the limit counts, though
+# sign-off checks their slew. It is lifted in the functional mode for both.
+proc with_mode_ports_free {body} {
+  set_mode func
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set code [catch {uplevel 1 $body} result]
+  set_mode func
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return -code $code $result
+}
+
 proc report_scenes {stage} {
   foreach scene $::scene_names {
     puts [format "%s: %-10s setup WNS %8.1f ps, TNS %10.1f ps, hold WNS %8.1f ps, TNS %10.1f ps" $stage $scene \

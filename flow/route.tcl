@@ -27,7 +27,9 @@ estimate_parasitics -global_routing
 report_scenes "route: global"
 
 global_route -start_incremental
-repair_design
+with_mode_ports_free {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

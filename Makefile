@@ -160,6 +160,69 @@ reports-fault: $(BUILD_DIR)/6_final.gds
 	done
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each corner's timing model is written in a session of its own, and the
+# shift constraints too. The slow session also writes the abstract and the
+# functional constraints.
+VIEW_DIR     := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_LAYOUT  := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP).,gds v spef)
+VIEW_FILES   := $(VIEW_MODELS) $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc \
+                $(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc $(VIEW_LAYOUT)
+
+.PHONY: views check-views check-views-fault
+
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/$(DESIGN_TOP)_slow.lib $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc &: \
+    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views.sha
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=slow $(LAYOUT) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/views_slow.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/views_slow.log; false)
+	@grep '^views:' $(BUILD_DIR)/views_slow.log
+
+$(VIEW_DIR)/$(DESIGN_TOP)_typical.lib $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: \
+    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views.sha
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* $(LAYOUT) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/views_$*.log; false)
+	@grep '^views:' $(BUILD_DIR)/views_$*.log
+
+$(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views.sha
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=slow VIEW_MODE=shift $(LAYOUT) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/views_shift.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/views_shift.log; false)
+	@grep '^views:' $(BUILD_DIR)/views_shift.log
+
+# GDS, netlist and parasitics are the final layout's, under the block's name
+$(VIEW_LAYOUT): $(VIEW_DIR)/$(DESIGN_TOP).%: $(BUILD_DIR)/6_final.%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+check-views: $(VIEW_FILES)
+	@mkdir -p $(REPORTS_DIR)
+	$(LAYOUT) $(FLOW_DIR)/check_views.tcl
+
+# Each damaged view in tests/cases must fail the check
+VIEW_CASES := $(wildcard tests/cases/views_bad_*.tcl)
+
+check-views-fault: $(VIEW_FILES)
+	@mkdir -p $(REPORTS_DIR)/cases
+	@for case in $(VIEW_CASES); do \
+	  log=$(REPORTS_DIR)/cases/$$(basename $$case .tcl).log; \
+	  if CHECK_CASE=$$case $(LAYOUT) $(FLOW_DIR)/check_views.tcl > $$log 2>&1; then \
+	    echo "$$case: the check passed a damaged view"; exit 1; \
+	  elif grep '^FAIL' $$log; then \
+	    echo "$$case: failed as expected"; \
+	  else \
+	    echo "$$case: the check did not run"; exit 1; \
+	  fi; \
+	done
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -172,7 +235,8 @@ signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) final
 	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) reports verdict-report own-checks OWN_STAGE=6_final && exit $$status
+	  $(MAKE) reports verdict-report own-checks OWN_STAGE=6_final && \
+	  $(MAKE) views check-views check-views-fault && exit $$status
 
 # Correction-to-verdict paths of flit receive at the slow corner
 verdict-report: $(BUILD_DIR)/3_place.def

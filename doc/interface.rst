@@ -248,3 +248,75 @@ core reset ends                             running, then normal
 presetn during an access                    access abandoned, staged words cleared
 lane reset during traffic                   lane down, flits in flight lost and replayed
 =========================================== ==============================================
+
+4 Integration notes
+===================
+
+4.1 Views
+---------
+
+lle_port is handed to chip integration as a hard block. Its views are
+written from the final layout by ``make views`` and are listed in the
+following table.
+
+==================== ============================================ ============================
+File                 Content                                      Corner or mode
+==================== ============================================ ============================
+lle_port.gds         layout with the cells merged                 all
+lle_port.lef         abstract: size, pins, obstructions           all
+lle_port.v           final netlist, without taps and fillers      all
+lle_port.spef        parasitics of the final routing              all, one extraction
+lle_port_slow.lib    timing model                                 SS 0.63 V 100 C, func
+lle_port_typical.lib timing model                                 TT 0.70 V 25 C, func
+lle_port_fast.lib    timing model                                 FF 0.77 V 0 C, func
+lle_port_func.sdc    constraints as resolved after the tree       func
+lle_port_shift.sdc   constraints as resolved after the tree       shift
+==================== ============================================ ============================
+
+``make check-views`` compares the views with the final layout: the
+abstract's size, pins and pin shapes with the DEF and the netlist, each
+timing model's ports and arcs, the order of the corners, and the clocks of
+each constraint file.
+
+4.2 Outline and abstract
+------------------------
+
+The abstract is 229.77 x 143.64 um, the bounding box of the L-shaped die.
+The notch (x from 137.862 to 229.77 um, y from 71.82 to 143.64 um) holds
+no cell, wire or obstruction of the block, so the capture block's SRAMs
+can be placed there and routed to the capture pins, which end on M5 at the
+notch floor (y = 71.82 um). Every other part of the outline is obstructed
+on every layer. The supply pins are the straps on M8 and M9 of the
+lle_port Specification, section 8.5.
+
+4.3 Timing models
+-----------------
+
+Each timing model is extracted from the routed netlist and its parasitics
+in a session that loads only the cell views of its own corner. The SRAM
+has one typical view, which serves all three corners. The models cover
+the functional mode (test_mode = 0, scan_en = 0), so these two ports have
+no arcs. Shift timing at the top uses the netlist, the parasitics and the
+shift constraints.
+
+Every registered output has a rising-edge arc from its clock, and every
+registered input has setup and hold arcs to its clock. The resets,
+scan_in and scan_out also carry arcs, which come from their bounds as
+asynchronous ports. Path exceptions that end at a port are not carried
+into a model, so scan_out has plain clock-to-output arcs in place of its
+bound of one period.
+
+The clock pins (core_clk, rx_clk0 to rx_clk3, pclk) are marked as clocks
+and carry the minimum and maximum tree delay to the registers. The port
+drivers of section 1.1 are left out while a model is extracted, so every
+arc starts at the block's pin and the top's own drivers set the slew.
+
+4.4 Constraints
+---------------
+
+The constraint files are the block's own constraints of each mode, written
+after they were read on the routed layout with propagated clocks. Port
+delays that count from the mean clock arrival are written against one
+register clock pin inside the block, so these files time the block flat,
+with its netlist and parasitics, and not the abstract. They keep the
+drivers and loads of section 1.1.

@@ -236,7 +236,7 @@ signoff:
 	$(MAKE) final
 	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) reports verdict-report own-checks OWN_STAGE=6_final && \
-	  $(MAKE) views check-views check-views-fault && exit $$status
+	  $(MAKE) views check-views check-views-fault formal formal-fault && exit $$status
 
 # Correction-to-verdict paths of flit receive at the slow corner
 verdict-report: $(BUILD_DIR)/3_place.def
@@ -250,6 +250,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) own-checks
+	$(MAKE) formal formal-fault
 
 model:
 	$(MAKE) -C model
@@ -261,3 +262,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include tests/tests.mk
+include tests/formal/formal.mk

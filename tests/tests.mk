@@ -101,7 +101,7 @@ nak-latency: $(CELL_MODELS) own-netlist
 	@mkdir -p $(NAK_NETLIST_DIR)
 	python3 tests/netlist_probes.py $(OWN_NETLIST) $(NAK_NETLIST_DIR)/nak_probes.sv
 	$(call file_list,$(NAK_NETLIST_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(OWN_NETLIST) $(BENCH_FILES) $(NAK_NETLIST_DIR)/nak_probes.sv tests/nak_latency.sv)
-	$(call nak_runs,$(NAK_NETLIST_DIR),SIMULATE_NETLIST)
+	$(call nak_runs,$(NAK_NETLIST_DIR),SIMULATE_4STATE)
 	$(call nak_verdict,$(NAK_NETLIST_DIR))
 
 # Two more registers in the transmit path must fail the report, and so must

@@ -45,12 +45,9 @@ $(EQUIV_DIR)/pass: $(BUILD_DIR)/3_place.v $(BUILD_DIR)/synth.v tools/eqcheck.yam
 # Simulation for the project's own checks
 # ------------------------------------------------------------------------------
 
-# $(call SIMULATE_4STATE,FILE_LIST,TOP) starts every register at X. The
-# netlist variant starts the design's registers from random two-state values,
-# as the sign-off gate simulation does, because in four states the placed
-# netlist sends unknown flits from the first one on.
-SIMULATE_4STATE  = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
-SIMULATE_NETLIST = $(SIMULATE_4STATE) --two-state=random:1 --two-state-module $(DESIGN_TOP)
+# $(call SIMULATE_4STATE,FILE_LIST,TOP) starts every register at X, in the
+# RTL and in the netlist alike
+SIMULATE_4STATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
 
 # ------------------------------------------------------------------------------
 # Router options outside OpenROAD's own

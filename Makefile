@@ -235,7 +235,7 @@ signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) final
 	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) reports verdict-report own-checks OWN_STAGE=6_final && \
+	  $(MAKE) reports reports-fault verdict-report own-checks OWN_STAGE=6_final && \
 	  $(MAKE) views check-views check-views-fault formal formal-fault && exit $$status
 
 # Correction-to-verdict paths of flit receive at the slow corner

@@ -39,6 +39,10 @@ if {$misses == 0} {
   puts "eco: nothing to repair, the routed database is kept"
   file copy -force $results/5_route.odb $results/5_eco.odb
   file copy -force $results/5_route.spef $results/5_eco.spef
+
+  # A copy keeps the routed file's time, which make would take as out of date
+  file mtime $results/5_eco.odb [clock seconds]
+  file mtime $results/5_eco.spef [clock seconds]
   exit
 }
 

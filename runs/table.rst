@@ -66,3 +66,23 @@ run is named in the last column.
      - n/a
      - n/a
      - r04_bench_on_rtl
+   * - r05
+     - a1c5b83
+     - GDS and full sign-off, clean checkout
+     - +37.0 (ECO stage)
+     - 0
+     - +10.9 (ECO stage, fast)
+     - not read
+     - 0 (534 notch pin markers apart)
+     - not kept
+     - r05_clean_checkout
+   * - r06
+     - 70735bd
+     - GDS and full sign-off, clean checkout, SIGNOFF PASS
+     - +55.5
+     - 0
+     - +7.6 (shift, SS)
+     - not read
+     - 0 (534 notch pin markers apart)
+     - 15,746 (75,850 cells)
+     - r06_signoff_pass

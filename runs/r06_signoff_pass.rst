@@ -75,14 +75,16 @@ hand-off views                      38 checks passed           all
 Each own check failed on its damaged input in the same run, and the
 damaged-design cases of the layout reports (added to make signoff after
 this run) failed as expected when run on the same build. The Nak netlist
-runs of this run started from random two-state values. The same three
-runs in four states on the placed netlist of the same content passed with
-the same figures, and the netlist runs are four-state from commit 2ce8a0f.
+runs of this run started from random two-state values. They run in four
+states from commit 2ce8a0f on, and passed so in run r07.
 
 After the run, the ECO stage was changed to give its copied database the
 current time, because make took the copy as out of date and reran the
-stage on every later target. A rebuild with that change gave a final DEF
-and netlist identical to this run's.
+stage on every later target, and make signoff gained the damaged-design
+cases of the layout reports. ``make signoff`` from a clean checkout of
+commit 018da85 (run r07) then passed again in 43 minutes, with the same
+sign-off figures (runs/signoff.csv unchanged), the same own reports, the
+report cases failing as expected, and the Nak netlist runs in four states.
 
 Not checked here: the SRAM timing rests on their typical-only view, and
 IR drop and power on 4 mW per SRAM. The shift mode still costs about

@@ -86,3 +86,13 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,746 (75,850 cells)
      - r06_signoff_pass
+   * - r07
+     - 018da85
+     - GDS and full sign-off, clean checkout, SIGNOFF PASS
+     - +55.5
+     - 0
+     - +7.6 (shift, SS)
+     - not read
+     - 0 (534 notch pin markers apart)
+     - 15,746 (75,850 cells)
+     - r06_signoff_pass

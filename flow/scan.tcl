@@ -107,8 +107,42 @@ proc serpentine {flops} {
   return $ordered
 }
 
+# Registers behind one clock gate are chained together. A link between two
+# gated groups, or between a group and the ungated registers, meets the
+# skew between their branches of the tree, and in shift mode such links
+# took nearly every scan-input hold buffer. Groups follow each other by the
+# mean height of their registers.
+proc gate_of {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc gated_serpentine {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [gate_of $inst] $inst
+  }
+  set keyed {}
+  dict for {gate group} $groups {
+    set height 0.0
+    foreach inst $group {
+      set height [expr {$height + [lindex [$inst getLocation] 1]}]
+    }
+    lappend keyed [list [expr {$height / [llength $group]}] $group]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[serpentine [lindex $item 1]]
+  }
+  puts "scan: [dict size $groups] clock gate groups in [llength $flops] flops"
+  return $ordered
+}
+
 set chains [dict create]
-set core_flops [serpentine [dict get $members core_clk]]
+set core_flops [gated_serpentine [dict get $members core_clk]]
 set core_chains $::env(CORE_CHAINS)
 set total [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {

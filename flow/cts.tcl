@@ -106,7 +106,27 @@ foreach iterm $test_clock_pins {
 }
 
 # Each SRAM is clocked with the nearest register of its domain that hangs
-# on a tree buffer
+# on a tree buffer, on a branch that no clock gate feeds. A gated branch
+# would stop the SRAM's clock whenever its gate is off.
+proc ungated {net} {
+  for {set depth 0} {$depth < 32 && ![dict exists $::roots $net]} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return [dict exists $::roots $net]
+}
+
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -120,7 +140,7 @@ foreach inst [$block getInsts] {
   }
   set net [$clock_pin getNet]
   set driver [driver_of $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![ungated $net]} {
     continue
   }
   dict lappend leaves [domain_of $roots $net] [list {*}[pin_center $clock_pin] $net [$inst getName]]

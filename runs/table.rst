@@ -96,3 +96,13 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,746 (75,850 cells)
      - r06_signoff_pass
+   * - r08
+     - 9c1d4ce
+     - GDS and full sign-off, clean checkout, SIGNOFF PASS
+     - +39.7
+     - 0
+     - +3.9 (shift, FF)
+     - not read
+     - 0 (534 notch pin markers apart)
+     - 15,528 (73,600 cells)
+     - r08_gated_chains

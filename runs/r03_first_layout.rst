@@ -10,7 +10,8 @@ r03 First routed layout and sign-off
 The design at LANE_BUFFER_DEPTH = 6 synthesized to 62,420 cells (13,379
 registers, 13,453 um2 with the SRAMs) and was taken through the clock
 trees, routing on M2 to M7, an ECO stage, fill and the GDS merge. The
-whole sign-off then ran once on that layout (commit 9c807f5, runs/signoff.csv).
+whole sign-off then ran once on that layout (commit 9c807f5), and its
+figures were recorded in runs/signoff.csv, since renewed by later runs.
 
 The runs that decided the flow are given in the following table.
 

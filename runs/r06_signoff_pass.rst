@@ -11,8 +11,8 @@ r06 Clean-checkout rebuild and sign-off
 70735bd. It rebuilt every stage from synthesis to GDS (about ten
 minutes), ran the whole sign-off (30 minutes), the own reports, the own
 checks on the final netlist, the hand-off views with their check and the
-formal proofs, and exited 0 after 46 minutes. runs/signoff.csv holds the
-figures that this run recorded.
+formal proofs, and exited 0 after 46 minutes. It recorded its figures in
+runs/signoff.csv, which run r08 has since renewed.
 
 Three changes since run r05 were in it. The tree, route and ECO stages
 lift case analysis on scan_en and test_mode around repair_design, which

@@ -96,6 +96,16 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,746 (75,850 cells)
      - r06_signoff_pass
+   * - r08 first try
+     - f6ca198
+     - full sign-off from a clean checkout, stopped after equiv failed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - r08_gated_chains
    * - r08
      - 9c1d4ce
      - GDS and full sign-off, clean checkout, SIGNOFF PASS

@@ -1,6 +1,6 @@
 # ==============================================================================
 # tests.mk
-# Own checks: Nak latency, reset X check, scan shift, aligner reset
+# Own checks: Nak latency, reset X, scan shift, aligner reset, skew
 # ==============================================================================
 
 OWN_DIR      := build/own
@@ -197,3 +197,61 @@ aligner-reset-fault:
 	$(call file_list,$(ALIGNER_FAULT_DIR)/files.f,$(addprefix $(ALIGNER_FAULT_DIR)/,$(ALIGNER_FILES)) tests/aligner_reset_tb.sv)
 	@$(call SIMULATE_4STATE,$(ALIGNER_FAULT_DIR)/files.f,aligner_reset_tb) +seed=1 > $(ALIGNER_FAULT_DIR)/aligner_reset.log 2>&1 || true
 	$(call expect_failure,$(ALIGNER_FAULT_DIR)/aligner_reset.log,ALIGNER RESET)
+
+# ------------------------------------------------------------------------------
+# Skew with routed crossing delays
+# ------------------------------------------------------------------------------
+
+# The Gray report comes from the final layout, so these runs join the own
+# checks only on the final netlist. On the placed design (make ci) they are
+# left out, because there is no routed delay to apply.
+GRAY_REPORT     ?= $(REPORTS_DIR)/report_gray.rpt
+SKEW_DIR        := $(OWN_DIR)/skew_delayed
+SKEW_FAULT_DIR  := $(OWN_DIR)/skew_delayed_fault
+SKEW_FAULT_CASE := tests/cases/gray_slow_lane.sed
+SKEW_CASES      := bit0_latest bit0_earliest entries_late
+SKEW_RUNS       := 600:5 -600:6
+SKEW_TIME_LIMIT := 900
+
+.PHONY: skew-delayed skew-delayed-fault
+
+ifeq ($(OWN_STAGE),6_final)
+own-checks: skew-delayed skew-delayed-fault
+endif
+
+# $(call skew_runs,DIR,REPORT,CASES): every case at each ppm and seed, then
+# one verdict line in DIR/verdict.log
+define skew_runs
+	@test -f $(2) || { echo "FAIL no Gray report $(2)"; exit 1; }
+	@mkdir -p $(1)
+	@python3 tests/crossing_delays.py $(2) $(SDC_FUNC) $(1)/delays.f > $(1)/delays.log 2>&1; \
+	  status=$$?; cat $(1)/delays.log; test $$status -eq 0
+	$(call file_list,$(1)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) $(BENCH_FILES) tests/skew_delayed.sv)
+	@rm -f $(1)/verdict.log; failed=0; runs=0; \
+	for case in $(3); do for run in $(SKEW_RUNS); do \
+	  ppm=$${run%:*}; seed=$${run#*:}; log=$(1)/$${case}_$${ppm}.log; runs=$$((runs + 1)); \
+	  timeout $(SKEW_TIME_LIMIT) $(call SIMULATE_4STATE,$(1)/files.f,skew_delayed) -f $(1)/delays.f \
+	    +test=skew +ppm=$$ppm +seed=$$seed +crossing_case=$$case $(BENCH_PERIOD) > $$log 2>&1; \
+	  grep -E '^(ERROR|FAIL)' $$log | head -3 | sed "s|^|$$log: |"; \
+	  grep -E '^SKEW DELAYED' $$log | sed "s|^|$$log: |" || echo "$$log: no verdict"; \
+	  grep -q '^BENCH PASS' $$log && grep -q '^SKEW DELAYED PASS' $$log || failed=$$((failed + 1)); \
+	done; done; \
+	if [ $$failed -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "SKEW DELAYED $$verdict $(1): $$failed of $$runs runs failed ($(3) at $(SKEW_RUNS) ppm:seed), delays from $(2)" \
+	  > $(1)/verdict.log; cat $(1)/verdict.log
+endef
+
+skew-delayed: $(CELL_MODELS)
+	$(call skew_runs,$(SKEW_DIR),$(GRAY_REPORT),$(SKEW_CASES))
+	@grep -q '^SKEW DELAYED PASS' $(SKEW_DIR)/verdict.log
+
+# A pointer bus slower than the margin, written into a copy of the Gray
+# report, must fail the runs
+skew-delayed-fault: $(CELL_MODELS)
+	@test -f $(GRAY_REPORT) || { echo "FAIL no Gray report $(GRAY_REPORT)"; exit 1; }
+	rm -rf $(SKEW_FAULT_DIR) && mkdir -p $(SKEW_FAULT_DIR)
+	sed -f $(SKEW_FAULT_CASE) $(GRAY_REPORT) > $(SKEW_FAULT_DIR)/report_gray.rpt
+	@! cmp -s $(GRAY_REPORT) $(SKEW_FAULT_DIR)/report_gray.rpt || \
+	  { echo "FAIL $(SKEW_FAULT_CASE) changed nothing in $(GRAY_REPORT)"; exit 1; }
+	$(call skew_runs,$(SKEW_FAULT_DIR),$(SKEW_FAULT_DIR)/report_gray.rpt,bit0_latest)
+	$(call expect_failure,$(SKEW_FAULT_DIR)/verdict.log,SKEW DELAYED)

@@ -223,6 +223,78 @@ check-views-fault: $(VIEW_FILES)
 	done
 
 # ------------------------------------------------------------------------------
+# Report documents
+# ------------------------------------------------------------------------------
+
+# Each document names the run and commit whose reports it is written from,
+# for example make report-documents RUN=r08 COMMIT=9c1d4ce. The reports are
+# read as they stand in the build folder and nothing is rebuilt.
+DOCUMENT_DIR    ?= runs
+HANDOFF_DIR     ?= doc
+SIGNOFF_REPORT  ?= build/signoff/report.json
+CLOCK_REPORT    ?= $(REPORTS_DIR)/report_clocks.log
+GRAY_BITS       ?= $(REPORTS_DIR)/report_gray_bits.rpt
+GRAY_VERDICTS   ?= $(REPORTS_DIR)/report_gray.rpt
+NAK_RTL_LOGS    ?= $(NAK_RTL_DIR)
+NAK_NETLIST_LOGS ?= $(NAK_NETLIST_DIR)
+NAK_FIXED_LIMIT := 16
+SIZE_NETLIST    ?= $(BUILD_DIR)/synth.v
+SIZE_LOG        ?= $(BUILD_DIR)/synth.log
+DOCUMENT_RUN     = --run "$(RUN)" --commit "$(COMMIT)"
+
+.PHONY: report-documents handoff-figures size-report document-gray document-nak document-handoff \
+        document-size report-documents-fault
+
+report-documents: document-gray document-nak
+handoff-figures: document-handoff
+size-report: document-size
+
+document-gray:
+	python3 flow/write_reports.py $(DOCUMENT_RUN) gray --bits $(GRAY_BITS) --verdicts $(GRAY_VERDICTS) \
+	  --delay-limit $(GRAY_DELAY_LIMIT) --spread-limit $(GRAY_SPREAD_LIMIT) --output $(DOCUMENT_DIR)/gray_buses.rst
+
+document-nak:
+	python3 flow/write_reports.py $(DOCUMENT_RUN) nak --rtl-dir $(NAK_RTL_LOGS) --netlist-dir $(NAK_NETLIST_LOGS) \
+	  --runs "$(NAK_RUNS)" --limit $(NAK_FIXED_LIMIT) --output $(DOCUMENT_DIR)/nak_latency.rst
+
+document-handoff:
+	python3 flow/write_handoff.py $(DOCUMENT_RUN) --clocks $(CLOCK_REPORT) --signoff $(SIGNOFF_REPORT) \
+	  --limits signoff/lle_port.limits.toml --output $(HANDOFF_DIR)/handoff_figures.rst
+
+document-size:
+	python3 flow/report_size.py $(DOCUMENT_RUN) --netlist $(SIZE_NETLIST) --log $(SIZE_LOG) \
+	  --specification doc/specification.rst --output $(HANDOFF_DIR)/unit_sizes.rst $(LIB_FILES_SLOW)
+
+# Each case in tests/cases damages one input of one document. Its input line
+# names the document, the make variable of the input, the input and, for a
+# folder, the file in it that the sed script changes.
+DOCUMENT_CASES := $(wildcard tests/cases/documents_*.sed)
+CASE_DIR       := build/document_cases
+
+report-documents-fault:
+	@for case in $(DOCUMENT_CASES); do \
+	  set -- $$(sed -n 's/^# input: //p' $$case); \
+	  test $$# -ge 3 || { echo "$$case: no input line"; exit 1; }; \
+	  dir=$(CASE_DIR)/$$(basename $$case .sed); log=$$dir.log; \
+	  rm -rf $$dir && mkdir -p $$dir; \
+	  if [ -d "$$3" ]; then \
+	    cp -r $$3/. $$dir/input; original=$$3/$$4; damaged=$$dir/input/$$4; \
+	  else \
+	    original=$$3; damaged=$$dir/input; cp $$3 $$damaged; \
+	  fi; \
+	  sed -i -f $$case $$damaged; \
+	  if cmp -s $$damaged $$original; then echo "$$case: the sed script changed nothing"; exit 1; fi; \
+	  if $(MAKE) --no-print-directory document-$$1 RUN=r00 COMMIT=0000000 $$2=$$dir/input \
+	      DOCUMENT_DIR=$$dir HANDOFF_DIR=$$dir > $$log 2>&1; then \
+	    echo "$$case: the $$1 document took a damaged input"; exit 1; \
+	  elif grep '^FAIL' $$log; then \
+	    echo "$$case: failed as expected"; \
+	  else \
+	    tail -5 $$log; echo "$$case: the $$1 document did not run"; exit 1; \
+	  fi; \
+	done
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,7 @@
+# ==============================================================================
+# documents_handoff_unparsed_drop.sed
+# Drop lines of both rails in another form
+# ==============================================================================
+# input: handoff SIGNOFF_REPORT build/signoff/report.json
+
+s/ mV at \(u_\)/ mV near \1/

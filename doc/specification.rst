@@ -538,8 +538,8 @@ wait. No stage may be added to this loop without removing another.
 8.1 Units
 ---------
 
-The units, their domains and planned sizes are given in the following
-table. The figures of the synthesized netlist are in the run records.
+The units, their domains and the cells planned for each are given in the
+following table.
 
 ============ ============== ================================================================= ======
 Unit         Domain         Function                                                          Cells
@@ -553,6 +553,24 @@ flit_tx      core           scheduler, packer, PRBS, replay store, CRC, FEC, str
 lane_tx (x4) core           scrambler, SKP ordered set, output                                2,400
 apb_regs     pclk, core     APB slave, bridge, registers, counters, script staging            4,000
 ============ ============== ================================================================= ======
+
+The units add up to 51,200 cells, which the plan rounded to an estimate of
+50,000. That estimate is missed. The first synthesis at the smallest
+accepted lane buffer depth of 6 gave 62,420 cells (run records r01 and
+r03), and this synthesis replaces the estimate as the planned size. The
+design is neither padded nor cut to meet a size, and the limit of 100,000
+cells stands.
+
+.. include:: unit_sizes.rst
+
+The estimate was off in two units. lane_rx is about twice its plan,
+because each lane keeps 985 registers: six buffer entries of 65 bits
+(390), the aligner's input and history words (384) and the holding and
+pending words (129). Its aligner also compares the words at all 64 bit
+offsets. flit_rx is half as large again as planned, because its two flit
+banks hold 4,096 flops. The other units come in at or under their plan,
+and script_seq and flit_tx are far under it because their memories are
+SRAMs.
 
 8.2 Memories
 ------------
@@ -577,29 +595,56 @@ parasitics.
 -------------
 
 The die is a rectangle W = 1.6 H less a notch 0.4 W wide and 0.5 H tall at
-the upper right, where the capture block's trace SRAMs sit. Utilization is
-the area of standard cells, taps and macros over the L-shaped core, 53% at
-the start. The PIPE lanes 0 to 3 leave on the bottom edge, left to right,
-with core_clk between lanes 1 and 2. APB, trigger, scan, test_mode and the
-core and APB resets are on the left edge, and the capture stream on the
-lower inner edge of the notch. Signals use M1 to M7.
+the upper right, where the capture block's trace SRAMs sit. The core is the
+same L inset by a margin m = 1.08 um (four rows) on every side.
+Utilization is the area of standard cells, taps and SRAMs over the L-shaped
+core, 53% at the start. The core area is therefore the synthesized area
+over 0.53, and H solves
 
-Above each lane's pins sit its lane_rx and lane_tx in a placement region of
-their own, so every Gray bus stays inside one region. The centre of the
-bottom bar holds rx_merge, flit_rx and link_ctrl. The SRAMs sit along the
-top edge of the upper-left block in back-to-back pairs, replay pairs
-nearest the notch and the script pair at the left, with soft blockages
-over their pin channels. Only the scheduler, packer and store interface sit
-under the replay store. The sequence, CRC, FEC and striping stages sit in
-the bottom bar between the centre and the lanes. The die size and region
-utilizations follow from the first synthesis and are recorded in the run
-records.
+   (1.6 H - 2 m) (H - 2 m) - 0.4 x 1.6 H x 0.5 H = core area.
+
+H is rounded up to two rows (0.54 um) and W to five sites (0.27 um), so
+the notch corner falls on row and site edges. The synthesis of run r08
+gave 9,326.1 um2 of cells and 4,213.4 um2 of SRAMs, a core of 25,546 um2
+and H = 143.47 um. The die is 229.77 x 143.64 um with the notch from
+(137.862, 71.82) um to the upper right corner, and the L-shaped core is
+25,601.4 um2, 52.9% used at the start. This outline is frozen.
+
+The six SRAMs are placed in back-to-back pairs, so each pair shows a pin
+edge on both sides, with a pin channel of at least 10 um for the hold
+buffers of about 64 pins an SRAM and a 1 um halo. Three pairs along the top
+of the upper-left block would leave (135.70 - 3 x 33.44) / 4 = 8.85 um
+channels, so the two replay pairs stay along the top edge, nearest the
+notch, with 22.896 um channels, and the script pair sits at the left end of
+the bottom bar, top-aligned with it. Soft blockages cover the pin channels.
+Only the scheduler, packer and store interface sit under the replay store.
+
+The PIPE lanes 0 to 3 leave on the bottom edge, left to right, with
+core_clk between lanes 1 and 2. The 525 bottom pins are centred on the
+174.1 um of edge to the right of the script pair and its channel. The pin
+pitch of 0.384 um does not fit there, so the pitch is the largest multiple
+of the 0.048 um track step that does, 0.288 um. The 267 pins of the
+capture stream are spread over the notch floor at 0.336 um in the same
+way. APB, trigger, scan, test_mode and the core and APB resets are on the
+left edge, where the pin placer sets them mostly 0.384 um apart. Signals
+use M1 to M7.
+
+Above each lane's pins sit its lane_rx and lane_tx in an exclusive
+placement region of their own, so every Gray bus stays inside one region.
+A region spans its lane's pins, with 1 um past the outer pins and the
+boundary between two lanes at the midpoint of their facing pins, and is as
+tall as 60% utilization needs. In run r08 the regions are 37.9 to 38.6 um
+wide and 36.2 to 36.7 um tall. The centre of the bottom bar holds
+rx_merge, flit_rx and link_ctrl. The sequence, CRC, FEC and striping stages
+sit in the bottom bar between the centre and the lanes.
 
 8.5 Power
 ---------
 
-Standard-cell rails are on M1 and M2, straps on M5 and M6 cross the SRAMs'
-M4 supply pins, and a mesh on M8 and M9 carries the block's supply pins.
+Standard-cell rails are on M1 and M2, straps on M5 and M6 at a 5.4 um
+pitch cross the SRAMs' M4 supply pins, and sparse M7 straps at 21.6 um join
+them to a mesh on M8 and M9, which carries the block's supply pins. The
+mesh straps are 1.6 um wide at a 16 um pitch on both layers.
 Static drop is at most 3% per rail at the typical corner, with 4 mW for
 each SRAM.
 

@@ -252,71 +252,244 @@ lane reset during traffic                   lane down, flits in flight lost and 
 4 Integration notes
 ===================
 
+lle_port is integrated as a hard block. This section gives what a top-level
+owner needs to place, route, time and power it. The clock, power and drop
+figures come from a named run and are written by ``make handoff-figures``
+into a generated file that this section includes, so each of their tables
+names its run.
+
 4.1 Views
 ---------
 
-lle_port is handed to chip integration as a hard block. Its views are
-written from the final layout by ``make views`` and are listed in the
-following table.
+The views are written from the final layout by ``make views`` into
+``build/lle_port/views`` and are listed in the following table.
 
-==================== ============================================ ============================
-File                 Content                                      Corner or mode
-==================== ============================================ ============================
-lle_port.gds         layout with the cells merged                 all
-lle_port.lef         abstract: size, pins, obstructions           all
-lle_port.v           final netlist, without taps and fillers      all
-lle_port.spef        parasitics of the final routing              all, one extraction
-lle_port_slow.lib    timing model                                 SS 0.63 V 100 C, func
-lle_port_typical.lib timing model                                 TT 0.70 V 25 C, func
-lle_port_fast.lib    timing model                                 FF 0.77 V 0 C, func
-lle_port_func.sdc    constraints as resolved after the tree       func
-lle_port_shift.sdc   constraints as resolved after the tree       shift
-==================== ============================================ ============================
+========================== ============================================== ==========================
+File                       Content                                        Corner or mode
+========================== ============================================== ==========================
+lle_port.gds               layout with the cells merged                   all
+lle_port.lef               abstract: outline, pins, obstructions          all
+lle_port.v                 final netlist, without taps and fillers        all
+lle_port_slow.spef         parasitics of the final routing                SS
+lle_port_fast.spef         parasitics of the final routing                FF
+lle_port_func_slow.lib     timing model                                   func, SS 0.63 V 100 C
+lle_port_func_typical.lib  timing model                                   func, TT 0.70 V 25 C
+lle_port_func_fast.lib     timing model                                   func, FF 0.77 V 0 C
+lle_port_shift_slow.lib    timing model                                   shift, SS 0.63 V 100 C
+lle_port_shift_fast.lib    timing model                                   shift, FF 0.77 V 0 C
+lle_port_func.sdc          constraints as read on the routed layout       func
+lle_port_shift.sdc         constraints as read on the routed layout       shift
+lle_port_pin_order.csv     order and position of every pin                all
+========================== ============================================== ==========================
 
-``make check-views`` compares the views with the final layout: the
-abstract's size, pins and pin shapes with the DEF and the netlist, each
-timing model's ports and arcs, the order of the corners, and the clocks of
-each constraint file.
+A typical extraction (lle_port_typical.spef) is added where the release
+run writes one. ``make check-views`` compares the views with the final
+layout. Every timing model is extracted in a session that loads only the
+cell views of its own corner. The SRAM has one typical view, which serves
+every corner (section 4.9).
 
-4.2 Outline and abstract
-------------------------
+The constraint files time the block flat, with its netlist and parasitics,
+and not the abstract. Port delays that count from the mean clock arrival
+are written against one register clock pin inside the block.
 
-The abstract is 229.77 x 143.64 um, the bounding box of the L-shaped die.
-The notch (x from 137.862 to 229.77 um, y from 71.82 to 143.64 um) holds
-no cell, wire or obstruction of the block, so the capture block's SRAMs
-can be placed there and routed to the capture pins, which end on M5 at the
-notch floor (y = 71.82 um). Every other part of the outline is obstructed
-on every layer. The supply pins are the straps on M8 and M9 of the
-lle_port Specification, section 8.5.
+4.2 Outline
+-----------
 
-4.3 Timing models
------------------
+The outline is frozen. It is an L of 229.77 x 143.64 um, the die less a
+notch that runs from (137.862, 71.82) um to the upper right corner. Its
+six corners are given in the following table, counterclockwise from the
+origin at the lower left.
 
-Each timing model is extracted from the routed netlist and its parasitics
-in a session that loads only the cell views of its own corner. The SRAM
-has one typical view, which serves all three corners. The models cover
-the functional mode (test_mode = 0, scan_en = 0), so these two ports have
-no arcs. Shift timing at the top uses the netlist, the parasitics and the
-shift constraints.
+====== ============ ============
+Corner x (um)       y (um)
+====== ============ ============
+1      0.000        0.000
+2      229.770      0.000
+3      229.770      71.820
+4      137.862      71.820
+5      137.862      143.640
+6      0.000        143.640
+====== ============ ============
 
-Every registered output has a rising-edge arc from its clock, and every
-registered input has setup and hold arcs to its clock. The resets,
-scan_in and scan_out also carry arcs, which come from their bounds as
-asynchronous ports. Path exceptions that end at a port are not carried
-into a model, so scan_out has plain clock-to-output arcs in place of its
-bound of one period.
+The core is the same L inset by 1.08 um. The notch holds no cell, wire,
+pin or obstruction of the block, and is meant for the capture block's
+SRAMs. The derivation of the outline is
+given in the lle_port Specification, section 8.4.
 
-The clock pins (core_clk, rx_clk0 to rx_clk3, pclk) are marked as clocks
-and carry the minimum and maximum tree delay to the registers. The port
-drivers of section 1.1 are left out while a model is extracted, so every
-arc starts at the block's pin and the top's own drivers set the slew.
+4.3 Pins
+--------
 
-4.4 Constraints
+Signal pins sit on three edges of the L, as given in the following table.
+Pin shapes touch the outline and reach into the block.
+
+============== ====== ===== ================ ============== =============================
+Edge           Pins   Layer Shape (um)       Pitch (um)     Position (um)
+============== ====== ===== ================ ============== =============================
+bottom, y = 0  525    M5    0.024 x 0.192    0.288          x = 66.204 to 217.116
+notch floor    267    M5    0.024 x 0.192    0.336          x = 138.876 to 228.252, top at y = 71.82
+left, x = 0    132    M4    0.084 x 0.024    0.384 mostly   y = 0.732 to 142.812
+============== ====== ===== ================ ============== =============================
+
+The bottom edge carries the lane groups 0 to 3 from left to right, each in
+the SerDes order of section 1.2, with core_clk between lanes 1 and 2
+(x = 141.660 um). The notch floor carries cap_data[0] to cap_data[255],
+cap_valid, cap_first, cap_last and cap_flags[0] to cap_flags[7] from left
+to right. The left edge carries APB, trigger, scan, test_mode and the core
+and APB resets in the order chosen by the pin placer.
+
+The order and exact place of every pin are kept in
+lle_port_pin_order.csv, which ``make views`` writes from the final DEF.
+That file, not this section, is the reference for a SerDes or capture
+block that abuts the pins.
+
+4.4 Clocks
+----------
+
+The block has six clock pins. core_clk, rx_clk0 to rx_clk3 and pclk each
+drive one tree, and every clock is asynchronous to every other. The
+insertion delay of core_clk and of each rx_clk must not exceed 350 ps, and
+the skew of every domain must not exceed 80 ps (lle_port Specification,
+section 5.1).
+
+.. include:: handoff_figures.rst
+   :start-after: .. clocks-start
+   :end-before: .. clocks-end
+
+Each of the five functional roots has a test-clock mux (clock_test_mux)
+ahead of its tree, selected by test_mode. With test_mode = 1, pclk drives
+all six roots. The muxes are plain selects with no synchronizing switch,
+so test_mode must change only while every reset is asserted (core_rst_n,
+rx_rst_n0 to rx_rst_n3 and presetn). A short pulse at the change then
+alters no state. test_mode and scan_en are static in each mode, both 0
+in the functional mode and both 1 in shift mode.
+
+4.5 Port timing
 ---------------
 
-The constraint files are the block's own constraints of each mode, written
-after they were read on the routed layout with propagated clocks. Port
-delays that count from the mean clock arrival are written against one
-register clock pin inside the block, so these files time the block flat,
-with its netlist and parasitics, and not the abstract. They keep the
-drivers and loads of section 1.1.
+The SerDes abuts the bottom edge and is timed at the block's clock pins,
+not at the registers. The budgets of the PIPE ports at the block's pins
+are given in the following table, in ps after the rising edge of the named
+clock at its own pin.
+
+=================================== ========= ========================== ==========================
+Ports                               Clock     Latest                     Earliest
+=================================== ========= ========================== ==========================
+pipe_rx_data k, pipe_rx_valid k     rx_clk k  valid 400 ps after edge    held until the edge
+pipe_tx_data k                      core_clk  valid 600 ps after edge    changes after the edge
+=================================== ========= ========================== ==========================
+
+The top must route each lane's receive data and rx_clk so that, with the
+SerDes's own skew, the data at the pins falls within this window. The
+transmit budget leaves 400 ps of each 1 ns core cycle to the wires and the
+SerDes. The rx clocks are timed at 0.9994 ns, 600 ppm faster than
+core_clk.
+
+Every other port counts from the mean clock arrival at the block's
+registers (section 4.4), with the outside delays of section 1.1. The port
+drivers and loads that the constraints assume are given in the following
+table. The timing models leave the drivers out, so every arc starts at
+the pin and the top's own drivers set the slew.
+
+========================================= ============================ ==========
+Ports                                     Driver                       Load
+========================================= ============================ ==========
+every data, control and reset input       BUFx2_ASAP7_75t_R (Y)
+core_clk, rx_clk0 to rx_clk3, pclk        BUFx4_ASAP7_75t_R (Y)
+every output                                                           4 fF
+========================================= ============================ ==========
+
+4.6 Resets
+----------
+
+Each domain has its own asynchronous active-low reset, released inside the
+block through a reset synchronizer in its domain. What each reset does
+alone is given in the following table (lle_port Specification,
+section 5.2).
+
+================ ==========================================================
+Reset            Effect when asserted alone
+================ ==========================================================
+core_rst_n       The core logic and the read side of every lane are
+                 cleared, and through them every lane's write side. Link
+                 state, credits and counters restart and the script stops.
+                 The transmitter starts again with a SKP ordered set. SRAM
+                 contents are kept. pipe_tx_data, cap_valid and
+                 trigger_out are 0.
+rx_rst_n k       The write and read sides of lane k are cleared. The lane
+                 is down until it finds its bit alignment and a SKP
+                 ordered set again. Flit alignment drops at once, and the
+                 flits in flight are recovered by Nak and replay.
+presetn          The APB slave, the pclk side of the bridge and the script
+                 staging are cleared, and an access in progress is
+                 abandoned. A core register write already taken by the
+                 core completes, and one not yet taken is lost.
+================ ==========================================================
+
+APB accesses during a core reset end with PSLVERR (section 2.1).
+
+4.7 Supply, power and drop
+--------------------------
+
+The block has one supply, VDD, and one ground, VSS. Their pins are the
+straps of the block's top mesh, which are given in the following table.
+Every strap is 1.6 um wide, and the straps of VDD and VSS alternate with
+1.0 um between them.
+
+====== ===== ========== ========== ================ ============================================
+Rail   Layer Direction  Count      Centres (um)     Extent (um)
+====== ===== ========== ========== ================ ============================================
+VDD    M9    vertical   14         x = 7.68 + 16 k  y = 1.07 to 70.82 below the notch, else to 142.57
+VSS    M9    vertical   14         x = 5.08 + 16 k  as VDD
+VDD    M8    horizontal 9          y = 7.68 + 16 k  x = 1.08 to 228.69, to 136.86 where it meets the notch
+VSS    M8    horizontal 9          y = 5.08 + 16 k  as VDD
+====== ===== ========== ========== ================ ============================================
+
+The top connects its own grid to these straps. Below M8 the block's grid
+(rails on M1 and M2, straps on M5 to M7) is internal.
+
+.. include:: handoff_figures.rst
+   :start-after: .. power-start
+   :end-before: .. power-end
+
+In a hierarchy the drop of the top's grid to the block's pins adds to the
+block's own drop. The limit of 3% per rail is shared between the levels,
+so the top must keep its drop to these pins within the part left in the
+following table. The block's drop was computed with the supply held at the
+M9 straps, so the top connects to them on M9.
+
+.. include:: handoff_figures.rst
+   :start-after: .. drop-start
+   :end-before: .. drop-end
+
+4.8 Abstract
+------------
+
+The abstract describes the L and leaves the rest to the top, as follows:
+
+- M1 to M7 are obstructed over the whole L, apart from the signal pins of
+  section 4.3 at its edges.
+- M8 and M9 carry the supply straps of section 4.7 as supply pins. The
+  space between the straps, 11.8 um in every 16 um on both layers, is open
+  for the top's routing.
+- The notch is open on every layer, and the capture pins are reached from
+  it.
+
+The top therefore crosses the block only on M8 and M9, between the straps.
+
+4.9 Estimates
+-------------
+
+The six SRAMs have one typical view, which serves every corner with a
+cell derate of 0.90 early and 1.10 late. The following figures rest on
+that view and are estimates:
+
+- setup and hold of every path into and out of the SRAMs, at SS and FF,
+  in the sign-off and in the timing models,
+- the power of the SRAMs, which is their typical view and 4 mW each, and
+  with it the total power,
+- the static drop, which spreads that power over the grid,
+- the last stage of the core_clk tree, whose load includes the SRAM clock
+  pins.
+
+The power also leaves out glitches, because its activity comes from a
+simulation without cell delays.

@@ -229,17 +229,17 @@ check-views-fault: $(VIEW_FILES)
 # Each document names the run and commit whose reports it is written from,
 # for example make report-documents RUN=r08 COMMIT=9c1d4ce. The reports are
 # read as they stand in the build folder and nothing is rebuilt.
-DOCUMENT_DIR    ?= runs
-HANDOFF_DIR     ?= doc
-SIGNOFF_REPORT  ?= build/signoff/report.json
-CLOCK_REPORT    ?= $(REPORTS_DIR)/report_clocks.log
-GRAY_BITS       ?= $(REPORTS_DIR)/report_gray_bits.rpt
-GRAY_VERDICTS   ?= $(REPORTS_DIR)/report_gray.rpt
-NAK_RTL_LOGS    ?= $(NAK_RTL_DIR)
+DOCUMENT_DIR     ?= runs
+HANDOFF_DIR      ?= doc
+SIGNOFF_REPORT   ?= build/signoff/report.json
+CLOCK_REPORT     ?= $(REPORTS_DIR)/report_clocks.log
+GRAY_BITS        ?= $(REPORTS_DIR)/report_gray_bits.rpt
+GRAY_VERDICTS    ?= $(REPORTS_DIR)/report_gray.rpt
+NAK_RTL_LOGS     ?= $(NAK_RTL_DIR)
 NAK_NETLIST_LOGS ?= $(NAK_NETLIST_DIR)
-NAK_FIXED_LIMIT := 16
-SIZE_NETLIST    ?= $(BUILD_DIR)/synth.v
-SIZE_LOG        ?= $(BUILD_DIR)/synth.log
+NAK_FIXED_LIMIT  := 16
+SIZE_NETLIST     ?= $(BUILD_DIR)/synth.v
+SIZE_LOG         ?= $(BUILD_DIR)/synth.log
 DOCUMENT_RUN     = --run "$(RUN)" --commit "$(COMMIT)"
 
 .PHONY: report-documents handoff-figures size-report document-gray document-nak document-handoff \

@@ -538,8 +538,8 @@ wait. No stage may be added to this loop without removing another.
 8.1 Units
 ---------
 
-The units, their domains and the cells planned for each are given in the
-following table.
+The units, their domains and the cells estimated for each are given in
+the following table.
 
 ============ ============== ================================================================= ======
 Unit         Domain         Function                                                          Cells
@@ -554,23 +554,23 @@ lane_tx (x4) core           scrambler, SKP ordered set, output                  
 apb_regs     pclk, core     APB slave, bridge, registers, counters, script staging            4,000
 ============ ============== ================================================================= ======
 
-The units add up to 51,200 cells, which the plan rounded to an estimate of
-50,000. That estimate is missed. The first synthesis at the smallest
-accepted lane buffer depth of 6 gave 62,420 cells (run records r01 and
-r03), and this synthesis replaces the estimate as the planned size. The
-design is neither padded nor cut to meet a size, and the limit of 100,000
-cells stands.
+The units add up to 51,200 cells, rounded to an estimate of 50,000. That
+estimate is missed. The first synthesis at the smallest accepted lane
+buffer depth of 6 gave 62,420 cells (run records r01 and r03), and this
+synthesis replaces the estimate as the expected size. The design is
+neither padded nor cut to meet a size, and the limit of 100,000 cells
+stands.
 
 .. include:: unit_sizes.rst
 
-The estimate was off in two units. lane_rx is about twice its plan,
+The estimate was off in two units. lane_rx is about twice its estimate,
 because each lane keeps 985 registers: six buffer entries of 65 bits
 (390), the aligner's input and history words (384) and the holding and
 pending words (129). Its aligner also compares the words at all 64 bit
-offsets. flit_rx is half as large again as planned, because its two flit
-banks hold 4,096 flops. The other units come in at or under their plan,
-and script_seq and flit_tx are far under it because their memories are
-SRAMs.
+offsets. flit_rx is half as large again as estimated, because its two flit
+banks hold 4,096 flops. The other units come in at or under their
+estimate, and script_seq and flit_tx are far under it because their
+memories are SRAMs.
 
 8.2 Memories
 ------------

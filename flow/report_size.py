@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # report_size.py
-# Synthesized cells per unit against the plan
+# Synthesized cells per unit against the estimate
 # ==============================================================================
 
 import argparse
@@ -25,7 +25,7 @@ def fail(message):
 # Units
 # ------------------------------------------------------------------------------
 
-# Instance prefixes of the top level, in the order of the plan's table
+# Instance prefixes of the top level, in the order of the size table
 UNITS = [
     ("lane_rx (x4)", r"g_lane_rx\[\d\]\."),
     ("rx_merge", r"u_rx_merge\."),
@@ -112,26 +112,26 @@ def read_cell_count(path):
     fail(f"{path}: no 'cells' line")
 
 
-def read_plan(path):
+def read_estimates(path):
     lines = open_text(path).read().splitlines()
     try:
         start = lines.index("8.1 Units")
     except ValueError:
         fail(f"{path}: no section 8.1 Units")
-    plan = {}
+    estimates = {}
     for line in lines[start:]:
         if line.startswith("8.2"):
             break
         match = re.match(r"^(\w+(?: \(x4\))?)\s+.*\s(\d{1,3}(?:,\d{3})*)$", line)
-        if match and unit_of_plan(match.group(1)):
-            plan[match.group(1)] = int(match.group(2).replace(",", ""))
-    missing = [unit for unit, _ in UNITS[:-1] if unit not in plan]
+        if match and listed_unit(match.group(1)):
+            estimates[match.group(1)] = int(match.group(2).replace(",", ""))
+    missing = [unit for unit, _ in UNITS[:-1] if unit not in estimates]
     if missing:
-        fail(f"{path}: section 8.1 gives no planned cells for {', '.join(missing)}")
-    return plan
+        fail(f"{path}: section 8.1 gives no cells for {', '.join(missing)}")
+    return estimates
 
 
-def unit_of_plan(name):
+def listed_unit(name):
     return name in [unit for unit, _ in UNITS]
 
 
@@ -243,7 +243,7 @@ def paragraph(text):
     return textwrap.fill(text, width=76, break_on_hyphens=False)
 
 
-def document(args, instances, owner, rule, plan):
+def document(args, instances, owner, rule, estimates):
     registers = Counter()
     cells = Counter()
     macros = Counter()
@@ -258,14 +258,14 @@ def document(args, instances, owner, rule, plan):
 
     rows = []
     for unit, _ in UNITS + [(BETWEEN, None)]:
-        planned = plan.get(unit)
-        ratio = f"{cells[unit] / planned:.2f}" if planned else "not planned"
-        rows.append([unit, f"{planned:,}" if planned else "", f"{registers[unit]:,}",
+        estimate = estimates.get(unit)
+        ratio = f"{cells[unit] / estimate:.2f}" if estimate else "not estimated"
+        rows.append([unit, f"{estimate:,}" if estimate else "", f"{registers[unit]:,}",
                      f"{cells[unit] - registers[unit]:,}", f"{cells[unit]:,}", ratio])
-    total_planned = sum(plan.values())
+    total_estimate = sum(estimates.values())
     total = sum(cells.values())
-    rows.append(["total", f"{total_planned:,}", f"{sum(registers.values()):,}",
-                 f"{total - sum(registers.values()):,}", f"{total:,}", f"{total / total_planned:.2f}"])
+    rows.append(["total", f"{total_estimate:,}", f"{sum(registers.values()):,}",
+                 f"{total - sum(registers.values()):,}", f"{total:,}", f"{total / total_estimate:.2f}"])
 
     gates = rule["feeds one unit"] + rule["fed by one unit"] + rule["between units"]
     text = [
@@ -294,7 +294,7 @@ def document(args, instances, owner, rule, plan):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Synthesized cells per unit against the plan")
+    parser = argparse.ArgumentParser(description="Synthesized cells per unit against the estimate")
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--netlist", required=True)
@@ -308,14 +308,14 @@ def main():
         print(f"FAIL run {args.run!r} or commit {args.commit!r} is not a run name and a commit")
         return 1
     try:
-        plan = read_plan(args.specification)
+        estimates = read_estimates(args.specification)
         outputs = read_directions(args.liberty)
         instances = read_netlist(args.netlist)
         logged = read_cell_count(args.log)
         if logged != len(instances):
             fail(f"{args.netlist} holds {len(instances)} instances, the synthesis log {logged}")
         owner, rule = attribute(instances, outputs)
-        text = document(args, instances, owner, rule, plan)
+        text = document(args, instances, owner, rule, estimates)
     except Unreadable as error:
         print(f"FAIL size: {error}")
         return 1

@@ -1,6 +1,6 @@
 # ==============================================================================
 # documents_size_unknown_unit.sed
-# One link_ctrl register under an unplanned unit
+# One link_ctrl register under an unlisted unit
 # ==============================================================================
 # input: size SIZE_NETLIST build/lle_port/synth.v
 

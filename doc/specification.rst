@@ -612,9 +612,10 @@ and H = 143.47 um. The die is 229.77 x 143.64 um with the notch from
 
 The six SRAMs are placed in back-to-back pairs, so each pair shows a pin
 edge on both sides, with a pin channel of at least 10 um for the hold
-buffers of about 64 pins an SRAM and a 1 um halo. Three pairs along the top
-of the upper-left block would leave (135.70 - 3 x 33.44) / 4 = 8.85 um
-channels, so the two replay pairs stay along the top edge, nearest the
+buffers of about 64 pins an SRAM and a 1 um halo. A pair is 33.44 um wide
+and the core of the upper-left block 135.70 um, so three pairs along its
+top would leave (135.70 - 3 x 33.44) / 4 = 8.85 um channels. The two
+replay pairs therefore stay along the top edge, nearest the
 notch, with 22.896 um channels, and the script pair sits at the left end of
 the bottom bar, top-aligned with it. Soft blockages cover the pin channels.
 Only the scheduler, packer and store interface sit under the replay store.

@@ -48,7 +48,7 @@ foreach lane {0 1 2 3} {
       set delay [get_property $path arrival]
       lappend delays $delay
       regexp {g_pointer_sync\[([0-9]+)\]} $name -> bit
-      puts $bits_channel [format "%-5d %-4d %-7s %9.2f  %s" $lane $bit $corner $delay $start]
+      puts $bits_channel [format "%-5d %-4d %-7s %10.3f  %s" $lane $bit $corner $delay $start]
     }
     if {[llength $delays] == 0 || [llength $strangers] > 0} {
       result "gray lane $lane $corner" 0 \

@@ -8,10 +8,11 @@ import re
 import sys
 
 LANES = 4
+CORNERS = ("slow", "fast")
 
 DELAY_LINE = re.compile(
-    r"^(PASS|FAIL)\s+gray_delay lane (\d+): ([0-9.]+) ps at most over (\d+) bits, limit [0-9.]+ ps$")
-SPREAD_LINE = re.compile(r"^(PASS|FAIL)\s+gray_spread lane (\d+): ([0-9.]+) ps, limit [0-9.]+ ps$")
+    r"^(PASS|FAIL)\s+gray_delay lane (\d+)( fast)?: ([0-9.]+) ps at most over (\d+) bits, limit [0-9.]+ ps$")
+SPREAD_LINE = re.compile(r"^(PASS|FAIL)\s+gray_spread lane (\d+)( fast)?: ([0-9.]+) ps, limit [0-9.]+ ps$")
 SUMMARY_LINE = re.compile(r"^\d+ passed, \d+ failed$")
 ENTRY_BOUND = re.compile(r"^set_max_delay\s+([0-9.]+)\s+-ignore_clock_latency\s+-from\s+\$lane_entries\s")
 
@@ -36,18 +37,18 @@ def read_report(path):
             continue
         match = DELAY_LINE.match(line)
         if match:
-            lane = int(match.group(2))
-            if lane in delays:
-                fail(f"{path}:{number}: lane {lane} delay given twice")
-            delays[lane] = float(match.group(3))
-            bits.add(int(match.group(4)))
+            key = (int(match.group(2)), "fast" if match.group(3) else "slow")
+            if key in delays:
+                fail(f"{path}:{number}: lane {key[0]} {key[1]} delay given twice")
+            delays[key] = float(match.group(4))
+            bits.add(int(match.group(5)))
             continue
         match = SPREAD_LINE.match(line)
         if match:
-            lane = int(match.group(2))
-            if lane in spreads:
-                fail(f"{path}:{number}: lane {lane} spread given twice")
-            spreads[lane] = float(match.group(3))
+            key = (int(match.group(2)), "fast" if match.group(3) else "slow")
+            if key in spreads:
+                fail(f"{path}:{number}: lane {key[0]} {key[1]} spread given twice")
+            spreads[key] = float(match.group(4))
             continue
         if SUMMARY_LINE.match(line):
             summary = True
@@ -56,11 +57,12 @@ def read_report(path):
 
     if not summary:
         fail(f"{path}: no summary line, so the report did not finish")
-    for lane in range(LANES):
-        if lane not in delays or lane not in spreads:
-            fail(f"{path}: lane {lane} has no delay and spread")
-    if set(delays) != set(range(LANES)) or set(spreads) != set(range(LANES)):
-        fail(f"{path}: lanes {sorted(set(delays) | set(spreads))} reported, expected 0 to {LANES - 1}")
+    expected = {(lane, corner) for lane in range(LANES) for corner in CORNERS}
+    for lane, corner in sorted(expected):
+        if (lane, corner) not in delays or (lane, corner) not in spreads:
+            fail(f"{path}: lane {lane} has no {corner} delay and spread")
+    if set(delays) != expected or set(spreads) != expected:
+        fail(f"{path}: lanes {sorted(set(delays) | set(spreads))} reported, expected 0 to {LANES - 1} at {CORNERS}")
     if len(bits) != 1:
         fail(f"{path}: lanes report different bit counts {sorted(bits)}")
     return delays, spreads, bits.pop()
@@ -85,15 +87,16 @@ def main():
     delays, spreads, bits = read_report(report)
     entry_bound = read_entry_bound(sdc)
 
-    # Every lane takes the worst delay and the worst spread of any lane,
-    # because the bench puts the latest lane wherever its skew falls
+    # Every lane takes the worst delay and the worst spread of any lane and
+    # corner, because the bench puts the latest lane wherever its skew falls
     worst_delay = max(delays.values())
     worst_spread = max(spreads.values())
     if worst_spread > worst_delay:
         fail(f"spread {worst_spread} ps exceeds delay {worst_delay} ps")
 
-    for lane in range(LANES):
-        print(f"crossing delays: lane {lane} pointer {delays[lane]:.1f} ps, spread {spreads[lane]:.1f} ps ({report})")
+    for lane, corner in sorted(delays):
+        print(f"crossing delays: lane {lane} {corner} pointer {delays[(lane, corner)]:.1f} ps, "
+              f"spread {spreads[(lane, corner)]:.1f} ps ({report})")
     print(f"crossing delays: applied to every lane, pointer {worst_delay:.1f} ps, spread {worst_spread:.1f} ps, "
           f"{bits} bits; entries at their bound {entry_bound:.1f} ps ({sdc})")
 

@@ -223,6 +223,21 @@ check-views-fault: $(VIEW_FILES)
 	done
 
 # ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# The pictures are drawn from the final DEF, the route log and the congestion
+# report already in the build folder, so they never start a layout run.
+# PICTURE_RUN names the run in each picture.
+PICTURE_DIR := $(BUILD_DIR)/pictures
+PICTURE_RUN ?=
+
+.PHONY: pictures
+
+pictures:
+	PICTURE_DIR=$(PICTURE_DIR) PICTURE_RUN="$(PICTURE_RUN)" $(PYTHON_EXE) $(FLOW_DIR)/picture.py
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

@@ -98,7 +98,7 @@ $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef &: $(BUILD_DIR)/5_route.odb $(BUI
 	@grep '^eco:' $(BUILD_DIR)/eco.log
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef \
-$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/layout.png &: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/finish.sha
+$(BUILD_DIR)/6_final.gds &: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/finish.sha
 	$(LAYOUT) $(FLOW_DIR)/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; false)
 	@grep '^stream:' $(BUILD_DIR)/finish.log
 

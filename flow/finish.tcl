@@ -1,6 +1,6 @@
 # ==============================================================================
 # finish.tcl
-# Final database, DEF, netlist, GDS and picture
+# Final database, DEF, netlist and GDS
 # ==============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -26,8 +26,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/6_final.spef
 
 # ------------------------------------------------------------------------------
-# GDS and picture
+# GDS
 # ------------------------------------------------------------------------------
 
-# KLayout merges the cells' GDS into the DEF and draws the picture
+# KLayout merges the cells' GDS into the DEF
 exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/stream.py >@ stdout 2>@ stderr

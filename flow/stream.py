@@ -1,19 +1,17 @@
 # ==============================================================================
 # stream.py
-# GDS merge and layout picture from the final DEF
+# GDS merge of the final DEF
 # ==============================================================================
 
 import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
 results = os.environ["RESULTS_DIR"]
 top_name = os.environ["DESIGN_TOP"]
 def_file = os.path.join(results, "6_final.def")
 gds_file = os.path.join(results, "6_final.gds")
-picture_file = os.path.join(results, "layout.png")
 
 # ------------------------------------------------------------------------------
 # DEF with the kit's layer map
@@ -61,32 +59,3 @@ used = top.called_cells()
 
 layout.write(gds_file)
 print(f"stream: {gds_file} with {len(used)} cell layouts, empty: {' '.join(allowed_empty)}")
-
-# ------------------------------------------------------------------------------
-# Picture
-# ------------------------------------------------------------------------------
-
-# Cell outlines, labels, pins and the layers below metal are hidden
-view = lay.LayoutView()
-view.set_config("text-visible", "false")
-view.set_config("grid-visible", "false")
-view.set_config("background-color", "#ffffff")
-view.load_layout(gds_file, False)
-view.load_layer_props(os.environ["KLAYOUT_LAYERS"])
-outline_layers = {(100, 0), (235, 0)}
-first_metal = 18
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current()
-    source = (properties.source_layer, properties.source_datatype)
-    if source in outline_layers or source[1] in (2, 251) or source[0] < first_metal:
-        properties.visible = False
-        view.set_layer_properties(layer, properties)
-    layer.next()
-view.max_hier()
-view.zoom_fit()
-box = top.dbbox()
-width = int(os.environ["PICTURE_WIDTH"])
-height = int(width * box.height() / box.width())
-view.save_image(picture_file, width, height)
-print(f"stream: {picture_file} at {width} x {height} px")

@@ -98,7 +98,7 @@ $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef &: $(BUILD_DIR)/5_route.odb $(BUI
 	@grep '^eco:' $(BUILD_DIR)/eco.log
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef \
-$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/layout.png &: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/finish.sha
+$(BUILD_DIR)/6_final.gds &: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/finish.sha
 	$(LAYOUT) $(FLOW_DIR)/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; false)
 	@grep '^stream:' $(BUILD_DIR)/finish.log
 
@@ -293,6 +293,21 @@ report-documents-fault:
 	    tail -5 $$log; echo "$$case: the $$1 document did not run"; exit 1; \
 	  fi; \
 	done
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# The pictures are drawn from the final DEF, the route log and the congestion
+# report already in the build folder, so they never start a layout run.
+# PICTURE_RUN names the run in each picture.
+PICTURE_DIR := $(BUILD_DIR)/pictures
+PICTURE_RUN ?=
+
+.PHONY: pictures
+
+pictures:
+	PICTURE_DIR=$(PICTURE_DIR) PICTURE_RUN="$(PICTURE_RUN)" $(PYTHON_EXE) $(FLOW_DIR)/picture.py
 
 # ------------------------------------------------------------------------------
 # Sign-off

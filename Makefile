@@ -163,44 +163,50 @@ reports-fault: $(BUILD_DIR)/6_final.gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each corner's timing model is written in a session of its own, and the
-# shift constraints too. The slow session also writes the abstract and the
-# functional constraints.
-VIEW_DIR     := $(BUILD_DIR)/views
-VIEW_CORNERS := slow typical fast
-VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
-VIEW_LAYOUT  := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP).,gds v spef)
-VIEW_FILES   := $(VIEW_MODELS) $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc \
-                $(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc $(VIEW_LAYOUT)
+# Each timing model is written in a session of its own, with only its
+# corner's cell views loaded. The slow session of each mode also writes
+# that mode's constraints, and the slow functional session the abstract and
+# the parasitics.
+VIEW_DIR        := $(BUILD_DIR)/views
+VIEW_SESSIONS   := func_slow func_typical func_fast shift_slow shift_fast
+VIEW_MODELS     := $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/$(DESIGN_TOP)_$(session).lib)
+VIEW_COPIES     := $(addprefix $(VIEW_DIR)/$(DESIGN_TOP).,gds v)
+VIEW_PIN_ORDER  := $(VIEW_DIR)/$(DESIGN_TOP)_pin_order.csv
+VIEW_FILES      := $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_PIN_ORDER) \
+                   $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .spef _func.sdc _shift.sdc)
+VIEW_INPUTS     := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views.sha
+
+# $(call view_session,MODE,CORNER)
+define view_session
+	@mkdir -p $(VIEW_DIR)
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $(LAYOUT) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/views_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/views_$(1)_$(2).log; false)
+	@grep '^views:' $(BUILD_DIR)/views_$(1)_$(2).log
+endef
 
 .PHONY: views check-views check-views-fault
 
 views: $(VIEW_FILES)
 
-$(VIEW_DIR)/$(DESIGN_TOP)_slow.lib $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc &: \
-    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views.sha
-	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=slow $(LAYOUT) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/views_slow.log 2>&1 \
-	  || (tail -20 $(BUILD_DIR)/views_slow.log; false)
-	@grep '^views:' $(BUILD_DIR)/views_slow.log
+$(VIEW_DIR)/$(DESIGN_TOP)_func_slow.lib $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).spef \
+$(VIEW_DIR)/$(DESIGN_TOP)_func.sdc &: $(VIEW_INPUTS)
+	$(call view_session,func,slow)
 
-$(VIEW_DIR)/$(DESIGN_TOP)_typical.lib $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: \
-    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views.sha
-	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* $(LAYOUT) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 \
-	  || (tail -20 $(BUILD_DIR)/views_$*.log; false)
-	@grep '^views:' $(BUILD_DIR)/views_$*.log
+$(VIEW_DIR)/$(DESIGN_TOP)_shift_slow.lib $(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc &: $(VIEW_INPUTS)
+	$(call view_session,shift,slow)
 
-$(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views.sha
-	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=slow VIEW_MODE=shift $(LAYOUT) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/views_shift.log 2>&1 \
-	  || (tail -20 $(BUILD_DIR)/views_shift.log; false)
-	@grep '^views:' $(BUILD_DIR)/views_shift.log
+$(VIEW_DIR)/$(DESIGN_TOP)_func_typical.lib $(VIEW_DIR)/$(DESIGN_TOP)_func_fast.lib \
+$(VIEW_DIR)/$(DESIGN_TOP)_shift_fast.lib: $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(VIEW_INPUTS)
+	$(call view_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
-# GDS, netlist and parasitics are the final layout's, under the block's name
-$(VIEW_LAYOUT): $(VIEW_DIR)/$(DESIGN_TOP).%: $(BUILD_DIR)/6_final.%
+# GDS and netlist are the final layout's, under the block's name
+$(VIEW_COPIES): $(VIEW_DIR)/$(DESIGN_TOP).%: $(BUILD_DIR)/6_final.%
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
+
+$(VIEW_PIN_ORDER): $(BUILD_DIR)/6_final.def $(FLOW_DIR)/pin_order.py
+	@mkdir -p $(VIEW_DIR)
+	python3 $(FLOW_DIR)/pin_order.py $< $@
 
 check-views: $(VIEW_FILES)
 	@mkdir -p $(REPORTS_DIR)

@@ -7,11 +7,11 @@
 set damaged $::env(REPORTS_DIR)/cases/views_bad_fast_corner.lib
 file mkdir [file dirname $damaged]
 
-set source [open [dict get $view_files slow]]
+set source [open [dict get $view_files func_slow]]
 set text [read $source]
 close $source
 set target [open $damaged w]
 puts -nonewline $target [regsub {library \(([^)]*)_slow\)} $text {library (\1_fast)}]
 close $target
 
-dict set view_files fast $damaged
+dict set view_files func_fast $damaged

@@ -7,7 +7,7 @@ set damaged $::env(REPORTS_DIR)/cases/views_bad_liberty_arc.lib
 file mkdir [file dirname $damaged]
 
 # Every timing group of the pin is left out, counted by its braces
-set source [open [dict get $view_files fast]]
+set source [open [dict get $view_files func_fast]]
 set target [open $damaged w]
 set in_pin 0
 set depth 0
@@ -28,4 +28,4 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 
-dict set view_files fast $damaged
+dict set view_files func_fast $damaged

@@ -731,6 +731,9 @@ section pin_order {
       error "line \"$row\""
     }
     lassign $fields pin edge layer x y lane order
+    if {[dict exists $listed $pin]} {
+      lappend wrong $pin
+    }
     dict set listed $pin 1
     if {![dict exists $expected $pin]} {
       continue

@@ -270,8 +270,7 @@ File                       Content                                        Corner
 lle_port.gds               layout with the cells merged                   all
 lle_port.lef               abstract: outline, pins, obstructions          all
 lle_port.v                 final netlist, without taps and fillers        all
-lle_port_slow.spef         parasitics of the final routing                SS
-lle_port_fast.spef         parasitics of the final routing                FF
+lle_port.spef              parasitics of the final routing                one extraction, all
 lle_port_func_slow.lib     timing model                                   func, SS 0.63 V 100 C
 lle_port_func_typical.lib  timing model                                   func, TT 0.70 V 25 C
 lle_port_func_fast.lib     timing model                                   func, FF 0.77 V 0 C
@@ -279,14 +278,29 @@ lle_port_shift_slow.lib    timing model                                   shift,
 lle_port_shift_fast.lib    timing model                                   shift, FF 0.77 V 0 C
 lle_port_func.sdc          constraints as read on the routed layout       func
 lle_port_shift.sdc         constraints as read on the routed layout       shift
-lle_port_pin_order.csv     order and position of every pin                all
+lle_port_pin_order.csv     order and position of every signal pin         all
 ========================== ============================================== ==========================
 
-A typical extraction (lle_port_typical.spef) is added where the release
-run writes one. ``make check-views`` compares the views with the final
-layout. Every timing model is extracted in a session that loads only the
-cell views of its own corner. The SRAM has one typical view, which serves
-every corner (section 4.9).
+The kit's extraction rules hold one corner, so a single SPEF serves every
+corner, and its header says so. ``make check-views`` compares the views
+with the final layout. Every timing model is extracted in a session that
+loads only the cell views of its own corner, with the port drivers of
+section 4.5 left out. The SRAM has one typical view, which serves every
+corner (section 4.9).
+
+The functional models time every port against its clock pin with
+test_mode and scan_en at 0. The shift models have pclk at all six roots
+and time scan_in and scan_out, the data ports and the resets against
+pclk. Neither kind has arcs on test_mode or scan_en, which are held by
+case analysis, so the change between capture and shift is timed only on
+the netlist with the shift constraints. The resets appear as setup and
+hold to their clocks, not as recovery and removal. Path exceptions that
+end at a port are not carried into a model.
+
+In run r08, without a port driver, the fast shift model's hold arc from
+scan_in[12] to pclk read 4.7 ps short, where sign-off with the BUFx2
+driver of section 4.5 read +3.9 ps. The top must meet this hold arc with its own driver
+and wire on the scan inputs.
 
 The constraint files time the block flat, with its netlist and parasitics,
 and not the abstract. Port delays that count from the mean clock arrival
@@ -339,6 +353,9 @@ and APB resets in the order chosen by the pin placer.
 
 The order and exact place of every pin are kept in
 lle_port_pin_order.csv, which ``make views`` writes from the final DEF.
+Its columns are pin, edge, layer, x_um, y_um (the centre of the pin
+shape), lane and order (from the left on the bottom edge and the notch
+floor, from the bottom on the left edge).
 That file, not this section, is the reference for a SerDes or capture
 block that abuts the pins.
 

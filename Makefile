@@ -323,13 +323,22 @@ pictures:
 signoff-partial: $(BUILD_DIR)/6_final.gds
 	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff-partial
 
-# From a clean checkout to GDS, then sign-off and the project's own reports
+# From a clean checkout to GDS, then sign-off, the project's own reports and
+# checks, the views, and the documents and pictures written from the run,
+# for example make signoff RUN=r09
+COMMIT ?= $(shell git rev-parse --short HEAD)
+
 signoff:
+	test -n "$(RUN)" || { echo "name the run, for example make signoff RUN=r09"; exit 1; }
 	rm -rf $(BUILD_DIR)
 	$(MAKE) final
 	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) check-floorplan check-floorplan-fault && \
 	  $(MAKE) reports reports-fault verdict-report own-checks OWN_STAGE=6_final && \
-	  $(MAKE) views check-views check-views-fault formal formal-fault && exit $$status
+	  $(MAKE) views check-views check-views-fault formal formal-fault && \
+	  $(MAKE) pictures PICTURE_RUN=$(RUN) && \
+	  $(MAKE) report-documents handoff-figures size-report report-documents-fault RUN=$(RUN) COMMIT=$(COMMIT) && \
+	  exit $$status
 
 # Correction-to-verdict paths of flit receive at the slow corner
 verdict-report: $(BUILD_DIR)/3_place.def

@@ -63,6 +63,26 @@ foreach point $die_points {
   }
 }
 result outline_points [expr {[llength $die_points] == 6}] "[llength $die_points] corners"
+
+# The outline is frozen: the die polygon must equal the settings' figures
+set frozen [list [list 0 0] [list $::env(DIE_WIDTH) 0] [list $::env(DIE_WIDTH) $::env(NOTCH_Y)] \
+  [list $::env(NOTCH_X) $::env(NOTCH_Y)] [list $::env(NOTCH_X) $::env(DIE_HEIGHT)] [list 0 $::env(DIE_HEIGHT)]]
+set mismatched {}
+foreach point $frozen {
+  lassign $point x y
+  set found 0
+  foreach corner $die_points {
+    if {abs([lindex $corner 0] - $x) < 0.0005 && abs([lindex $corner 1] - $y) < 0.0005} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend mismatched "($x, $y)"
+  }
+}
+result outline_frozen [expr {[llength $mismatched] == 0 && [llength $die_points] == [llength $frozen]}] \
+  [format "die %.3f x %.3f um, notch from (%.3f, %.3f), %d frozen corners missing %s" \
+    $die_width $die_height $notch_x $notch_y [llength $mismatched] $mismatched]
 result outline_aspect [expr {abs($die_width / $die_height - 1.6) < 0.01}] \
   [format "W / H = %.3f" [expr {$die_width / $die_height}]]
 result notch_width [expr {abs(($die_width - $notch_x) / $die_width - 0.4) < 0.005}] \

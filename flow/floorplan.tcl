@@ -18,7 +18,7 @@ proc um {value} {
 }
 
 # ------------------------------------------------------------------------------
-# Outline size
+# Outline
 # ------------------------------------------------------------------------------
 
 # Utilization counts standard cells and SRAMs over the L-shaped core
@@ -37,28 +37,13 @@ foreach inst [$block getInsts] {
 }
 stop_unless {[llength $macros] == 6} "expected six SRAMs, found [llength $macros]"
 
-set utilization   [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect        1.6
-set notch_width   0.4
-set notch_height  0.5
-set margin        $::env(CORE_MARGIN)
-set row_height    0.270
-set site_width    0.054
-set core_target   [expr {($cell_area + $macro_area) / $utilization}]
-
-# Die height H solves (1.6 H - 2m)(H - 2m) - 0.4 * 1.6 H * 0.5 H = core area
-set a [expr {$aspect * (1.0 - $notch_width * $notch_height)}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set height_raw [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# Notch edges fall on row and site boundaries
-set height_step [expr {2 * $row_height}]
-set width_step  [expr {5 * $site_width}]
-set die_height  [expr {ceil($height_raw / $height_step) * $height_step}]
-set die_width   [expr {ceil($aspect * $height_raw / $width_step) * $width_step}]
-set notch_x     [expr {(1.0 - $notch_width) * $die_width}]
-set notch_y     [expr {(1.0 - $notch_height) * $die_height}]
+set margin      $::env(CORE_MARGIN)
+set row_height  0.270
+set site_width  0.054
+set die_width   $::env(DIE_WIDTH)
+set die_height  $::env(DIE_HEIGHT)
+set notch_x     $::env(NOTCH_X)
+set notch_y     $::env(NOTCH_Y)
 
 set die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core_left   $margin
@@ -73,12 +58,18 @@ set core_polygon [list $core_left $core_bottom $core_right $core_bottom $core_ri
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
+# The outline is frozen, so a netlist that grew or shrank shows here as a
+# start utilization off its target
 set core_l_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) \
   - ($core_right - $core_notch_x) * ($core_top - $core_notch_y)}]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]
 puts [format "floorplan: die %.3f x %.3f um, notch from (%.3f, %.3f), core L %.1f um2" \
   $die_width $die_height $notch_x $notch_y $core_l_area]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, start utilization %.1f%%" \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
+  $cell_area $macro_area $start_utilization]
+stop_unless {abs($start_utilization - $::env(CORE_UTILIZATION)) <= $::env(CORE_UTILIZATION_RANGE)} \
+  [format "start utilization %.1f%% is off the target of %s%% by more than %s points" \
+    $start_utilization $::env(CORE_UTILIZATION) $::env(CORE_UTILIZATION_RANGE)]
 
 # ------------------------------------------------------------------------------
 # Notch keep-out

@@ -57,10 +57,16 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The core is sized for 53% at the start. Scan, taps and repair may raise it
-# to the limit, which the floorplan check holds the placed design to.
+# The outline was frozen at RTL freeze. The synthesized netlist must fill
+# 53% of the L within a point at the start. Scan, taps and repair may raise
+# that to the limit, which the floorplan check holds the placed design to.
+DIE_WIDTH              := 229.77
+DIE_HEIGHT             := 143.64
+NOTCH_X                := 137.862
+NOTCH_Y                := 71.82
 PLACE_SITE             := asap7sc7p5t
 CORE_UTILIZATION       := 53
+CORE_UTILIZATION_RANGE := 1
 CORE_UTILIZATION_LIMIT := 65
 CORE_MARGIN            := 1.08
 SRAM_CHANNEL_MIN       := 10.0
@@ -147,6 +153,7 @@ GRAY_SPREAD_LIMIT := 100
 
 export DESIGN_TOP RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR LIB_FILES_SLOW TECH_LEF SC_LEFS MACRO_LEF
 export MAKE_TRACKS DONT_USE_CELLS PLATFORM_DIR PLACE_SITE CORE_UTILIZATION CORE_UTILIZATION_LIMIT CORE_MARGIN
+export DIE_WIDTH DIE_HEIGHT NOTCH_X NOTCH_Y CORE_UTILIZATION_RANGE
 export SRAM_CHANNEL_MIN SRAM_HALO REPLAY_SRAM_KEY SCRIPT_SRAM_KEY TAP_CELL TAP_DISTANCE PIN_LAYER_VERTICAL
 export PIN_LAYER_HORIZONTAL PIN_PITCH REGION_UTILIZATION LANE_INSTANCE_PREFIXES LANE_GATE_PASSES MIN_ROUTING_LAYER
 export MAX_ROUTING_LAYER CORE_CHAINS SCAN_EXCLUDE CHAIN_BALANCE PLACE_DENSITY

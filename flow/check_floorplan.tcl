@@ -365,6 +365,78 @@ foreach bterm [$block getBTerms] {
 result pins_capture [expr {[llength $wrong] == 0 && $count > 0}] "[llength $wrong] of $count off the notch floor [lrange $wrong 0 3]"
 
 # ------------------------------------------------------------------------------
+# Pin tracks
+# ------------------------------------------------------------------------------
+
+# Every SRAM signal pin and every signal block pin must be centred on a
+# track of its layer, across the layer's direction. The supply pins are the
+# mesh's straps and keep the grid's own pitch.
+set track_lists [dict create]
+proc on_track {layer x0 y0 x1 y1} {
+  set name [$layer getName]
+  if {![dict exists $::track_lists $name]} {
+    set grid [$::block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      dict set ::track_lists $name {{} {}}
+    } else {
+      dict set ::track_lists $name [list [lsort -integer -unique [$grid getGridX]] \
+        [lsort -integer -unique [$grid getGridY]]]
+    }
+  }
+  lassign [dict get $::track_lists $name] columns rows
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set doubled [expr {$y0 + $y1}]
+    set tracks $rows
+  } else {
+    set doubled [expr {$x0 + $x1}]
+    set tracks $columns
+  }
+  return [expr {$doubled % 2 == 0 && [lsearch -sorted -integer -exact $tracks [expr {$doubled / 2}]] >= 0}]
+}
+
+set sram_pins 0
+set off_track {}
+foreach inst $srams {
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set box [odb::new_Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+        $transform apply $box
+        incr sram_pins
+        if {![on_track [$geometry getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          lappend off_track "[$inst getName]/[$mterm getName]"
+        }
+      }
+    }
+  }
+}
+result sram_pin_tracks [expr {$sram_pins > 0 && [llength $off_track] == 0}] \
+  "[llength $off_track] of $sram_pins SRAM pin shapes off their tracks [lrange $off_track 0 2]"
+
+set block_pins 0
+set off_track {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr block_pins
+      if {![on_track [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend off_track [$bterm getName]
+      }
+    }
+  }
+}
+result block_pin_tracks [expr {$block_pins > 0 && [llength $off_track] == 0}] \
+  "[llength $off_track] of $block_pins block pin shapes off their tracks [lrange $off_track 0 2]"
+
+# ------------------------------------------------------------------------------
 # Lane regions
 # ------------------------------------------------------------------------------
 

@@ -125,9 +125,80 @@ set upper_width [expr {$core_notch_x - $core_left}]
 set channel_three_pairs [expr {($upper_width - 3 * $pair_width) / 4.0}]
 set sram_y [expr {$core_top - $sram_height}]
 
+# Distance of an instance's signal pins above and right of the nearest
+# track of their layers, as {dx dy}. Every pin must give the same distance.
+proc pin_track_offset {inst} {
+  set offsets [dict create x {} y {}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        set grid [$::block findTrackGrid $layer]
+        lassign [pin_centre $inst $geometry] x y
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          dict lappend offsets y [track_phase $y [$grid getNumGridPatternsY] [list $grid getGridPatternY]]
+        } else {
+          dict lappend offsets x [track_phase $x [$grid getNumGridPatternsX] [list $grid getGridPatternX]]
+        }
+      }
+    }
+  }
+  set result {}
+  foreach axis {x y} {
+    set distinct [lsort -unique -integer [dict get $offsets $axis]]
+    stop_unless {[llength $distinct] <= 1} "[$inst getName] has pins at $axis offsets $distinct from its tracks"
+    lappend result [expr {[llength $distinct] ? [lindex $distinct 0] : 0}]
+  }
+  return $result
+}
+
+proc pin_centre {inst geometry} {
+  set box [odb::new_Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+  [$inst getTransform] apply $box
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Smallest distance above a track over the patterns of one direction
+proc track_phase {coordinate patterns getter} {
+  set phase ""
+  for {set index 0} {$index < $patterns} {incr index} {
+    lassign [{*}$getter $index] origin count step
+    set value [expr {($coordinate - $origin) % $step}]
+    if {$phase eq "" || $value < $phase} {
+      set phase $value
+    }
+  }
+  return $phase
+}
+
+# The nominal origin is moved left and down until the pins of both SRAMs
+# fall on their tracks. The two share an edge, so they must need the same
+# move.
 proc place_pair {banks x y} {
-  place_macro -macro_name [[lindex $banks 0] getName] -location [list $x $y] -orientation R0 -exact
-  place_macro -macro_name [[lindex $banks 1] getName] -location [list [expr {$x + $::sram_width}] $y] -orientation MY -exact
+  set first [[lindex $banks 0] getName]
+  set second [[lindex $banks 1] getName]
+  place_macro -macro_name $first -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name $second -location [list [expr {$x + $::sram_width}] $y] -orientation MY -exact
+  set offset [pin_track_offset [lindex $banks 0]]
+  stop_unless {$offset eq [pin_track_offset [lindex $banks 1]]} "$first and $second need different moves onto the tracks"
+  lassign $offset dx dy
+  if {$dx != 0 || $dy != 0} {
+    set x [expr {$x - $dx / double($::dbu)}]
+    set y [expr {$y - $dy / double($::dbu)}]
+    foreach inst $banks {
+      $inst setPlacementStatus PLACED
+    }
+    place_macro -macro_name $first -location [list $x $y] -orientation R0 -exact
+    place_macro -macro_name $second -location [list [expr {$x + $::sram_width}] $y] -orientation MY -exact
+  }
+  stop_unless {[pin_track_offset [lindex $banks 0]] eq {0 0} && [pin_track_offset [lindex $banks 1]] eq {0 0}} \
+    "$first and $second pins still off their tracks"
+  puts [format "floorplan: %s pair at (%.3f, %.3f) um, moved by %.3f, %.3f um onto the pin tracks" \
+    [lindex [split $first .] 1] $x $y [expr {$dx / double($::dbu)}] [expr {$dy / double($::dbu)}]]
+  return [list $x $y]
 }
 
 proc snap {value step} {
@@ -139,25 +210,22 @@ if {$channel_three_pairs >= $channel_min} {
   set channel [expr {floor($channel_three_pairs / $site_width) * $site_width}]
   set x [expr {$core_notch_x - $channel - $pair_width}]
   foreach banks [list [lrange $replay_banks 2 3] [lrange $replay_banks 0 1] $script_banks] {
-    place_pair $banks [snap $x $site_width] $sram_y
-    lappend pairs [list [snap $x $site_width] $sram_y]
+    lappend pairs [place_pair $banks [snap $x $site_width] $sram_y]
     set x [expr {$x - $channel - $pair_width}]
   }
   set script_location upper
 } else {
   # Channels under the minimum: the script pair moves to the left edge of
-  # the bottom bar, top-aligned with it, and the replay pairs share the top
+  # the bottom bar, top-aligned with it as far as its pin tracks allow, and
+  # the replay pairs share the top
   set channel [expr {floor(($upper_width - 2 * $pair_width) / 3.0 / $site_width) * $site_width}]
   set x [expr {$core_notch_x - $channel - $pair_width}]
   foreach banks [list [lrange $replay_banks 2 3] [lrange $replay_banks 0 1]] {
-    place_pair $banks [snap $x $site_width] $sram_y
-    lappend pairs [list [snap $x $site_width] $sram_y]
+    lappend pairs [place_pair $banks [snap $x $site_width] $sram_y]
     set x [expr {$x - $channel - $pair_width}]
   }
   set script_x [expr {ceil(($core_left + $channel_min) / $site_width) * $site_width}]
-  set script_y [snap [expr {$core_notch_y - $sram_height}] $row_height]
-  place_pair $script_banks $script_x $script_y
-  lappend pairs [list $script_x $script_y]
+  lappend pairs [place_pair $script_banks $script_x [expr {$core_notch_y - $sram_height}]]
   set script_location bottom
 }
 foreach inst $macros {

@@ -442,7 +442,17 @@ result block_pin_tracks [expr {$block_pins > 0 && [llength $off_track] == 0}] \
 
 # Four exclusive regions, one a lane, side by side without overlap
 set region_boxes {}
+set lane_boxes 0
+set lane_exclusive 0
 foreach region [$block getRegions] {
+  if {[string match lane* [$region getName]]} {
+    foreach box [$region getBoundaries] {
+      incr lane_boxes
+      if {[$region getRegionType] eq "EXCLUSIVE"} {
+        incr lane_exclusive
+      }
+    }
+  }
   foreach box [$region getBoundaries] {
     lappend region_boxes [list [$region getName] [$region getRegionType] \
       [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -459,15 +469,63 @@ foreach first $region_boxes {
     }
   }
 }
-set exclusive 0
-foreach box $region_boxes {
-  if {[lindex $box 1] eq "EXCLUSIVE"} {
-    incr exclusive
+result regions_lanes [expr {$lane_boxes == 4 && $lane_exclusive == 4}] \
+  "$lane_boxes lane region boxes, $lane_exclusive exclusive"
+result regions_overlap [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlaps $overlaps"
+
+# The capture channel lies under the notch floor, from left of the notch
+# corner to the right core edge, and holds the capture registers
+set channel [$block findRegion capture]
+set channel_box {}
+if {$channel ne "NULL" && [llength [$channel getBoundaries]] == 1} {
+  set box [lindex [$channel getBoundaries] 0]
+  set channel_box [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set channel_ok 0
+if {[llength $channel_box]} {
+  lassign $channel_box cx0 cy0 cx1 cy1
+  set channel_ok [expr {[$channel getRegionType] eq "EXCLUSIVE" && $cx0 < $notch_x - $margin
+    && abs($cx1 - ($die_width - $margin)) < 0.001 && abs($cy1 - ($notch_y - $margin)) < 0.001}]
+}
+result capture_channel $channel_ok "capture region box $channel_box"
+
+set outside {}
+set registers 0
+foreach bterm [$block getBTerms] {
+  if {![string match cap_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      break
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {$driver ne "" && [[$driver getMaster] isSequential]} {
+    incr registers
+    set box [$driver getBBox]
+    if {![llength $channel_box] || [um [$box xMin]] < $cx0 || [um [$box yMin]] < $cy0
+        || [um [$box xMax]] > $cx1 || [um [$box yMax]] > $cy1} {
+      lappend outside [$driver getName]
+    }
+  } else {
+    lappend outside "[$bterm getName] has no register"
   }
 }
-result regions_lanes [expr {[llength $region_boxes] == 4 && $exclusive == 4}] \
-  "[llength $region_boxes] region boxes, $exclusive exclusive"
-result regions_overlap [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlaps $overlaps"
+result capture_registers [expr {$registers > 0 && [llength $outside] == 0}] \
+  "$registers capture registers, [llength $outside] outside the channel [lrange $outside 0 2]"
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -234,17 +234,19 @@ foreach inst $macros {
 puts [format "floorplan: SRAM channel %.3f um, script pair %s" $channel $script_location]
 
 # Soft blockages keep other logic out of the pin channels, which carry the
-# hold buffers of about 64 pins an SRAM
+# hold buffers of about 64 pins an SRAM. They cover the minimum channel
+# only, so the rest of a wider channel holds logic that would otherwise
+# crowd the notch corner.
 set halo $::env(SRAM_HALO)
 foreach pair $pairs {
   lassign $pair x y
   foreach side {left right} {
     if {$side eq "left"} {
-      set x0 [expr {max($core_left, $x - $channel)}]
+      set x0 [expr {max($core_left, $x - $channel_min)}]
       set x1 [expr {$x - $halo}]
     } else {
       set x0 [expr {$x + $pair_width + $halo}]
-      set x1 [expr {min($core_right, $x + $pair_width + $channel)}]
+      set x1 [expr {min($core_right, $x + $pair_width + $channel_min)}]
     }
     if {$x1 > $x0} {
       set soft [odb::dbBlockage_create $block [um $x0] [um $y] [um $x1] [um [expr {$y + $sram_height}]]]
@@ -458,6 +460,73 @@ foreach lane {0 1 2 3} {
   puts [format "floorplan: lane %d region %.1f x %.1f um, %d cells, %.1f um2" \
     $lane [expr {$x1 - $x0}] $height [llength $members] $area]
 }
+
+# ------------------------------------------------------------------------------
+# Capture channel
+# ------------------------------------------------------------------------------
+
+# Every route between the upper block and the bottom bar right of the notch
+# turns the notch corner, and the M5 straps' via stacks take about half of
+# the M4 tracks in each strap column there. A band under the notch floor,
+# from a little left of the corner to the right core edge, is kept free of
+# logic as a routing channel. Only the registers and drivers of the capture
+# pins are placed in it, next to their pins.
+set members {}
+foreach bterm [$block getBTerms] {
+  if {![string match cap_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    lappend members $driver
+    set inputs {}
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs $input
+      }
+    }
+    if {[llength $inputs] == 1} {
+      foreach source [[[lindex $inputs 0] getNet] getITerms] {
+        if {[$source isOutputSignal] && [[[$source getInst] getMaster] isSequential]} {
+          lappend members [$source getInst]
+        }
+      }
+    }
+  }
+}
+set members [lsort -unique $members]
+
+set lane_top $core_bottom
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    set lane_top [expr {max($lane_top, [$box yMax] / double($dbu))}]
+  }
+}
+set capture_x0 [region_edge [expr {$core_notch_x - $::env(CAPTURE_CHANNEL_REACH)}]]
+set capture_y0 [expr {$core_notch_y - ceil($::env(CAPTURE_CHANNEL_HEIGHT) / $row_height) * $row_height}]
+stop_unless {$capture_y0 > $lane_top} "capture channel reaches the lane regions"
+set region [odb::dbRegion_create $block capture]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [um $capture_x0] [um $capture_y0] [um $core_right] [um $core_notch_y]
+set group [odb::dbGroup_create $region capture]
+foreach inst $members {
+  stop_unless {[$inst getGroup] eq "NULL"} "[$inst getName] already belongs to a lane region"
+  $group addInst $inst
+}
+puts [format "floorplan: capture channel %.1f x %.1f um, %d cells" \
+  [expr {$core_right - $capture_x0}] [expr {$core_notch_y - $capture_y0}] [llength $members]]
+
+# Routes that come down the notch wall turn at the corner of the upper
+# block, where the M5 straps' vias already take M3 tracks. A small soft
+# blockage keeps cell pins out of that corner. It is soft because the row
+# end caps lie under it.
+set corner $::env(CAPTURE_CORNER_KEEPOUT)
+set soft [odb::dbBlockage_create $block [um [region_edge [expr {$core_notch_x - $corner}]]] [um $core_notch_y] \
+  [um $core_notch_x] [um [expr {$core_notch_y + ceil($corner / $row_height) * $row_height}]]]
+$soft setSoft
 
 # ------------------------------------------------------------------------------
 # Checks and save

@@ -13,7 +13,8 @@ load_layers
 # Placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -routability_target_rc_metric $::env(PLACE_ROUTING_TARGET)
 estimate_parasitics -placement
 
 # Case analysis keeps the scan_en and test_mode nets out of repair, so it is

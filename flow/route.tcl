@@ -15,9 +15,27 @@ set_thread_count $::env(ROUTE_THREADS)
 # Global route
 # ------------------------------------------------------------------------------
 
-# Routing stops here with an error if overflow is left
+# The router writes its congestion report only when gcell edges are left
+# over capacity, so an old report is removed first and any report found
+# afterwards stops the stage
+proc check_overflow {report} {
+  stop_unless {[grt::have_routes]} "global route left no routes"
+  set edges 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set edges [regexp -all {violation type: \S+ congestion} [read $channel]]
+    close $channel
+    stop_unless {$edges > 0} "unreadable congestion report $report"
+  }
+  puts "route: $edges overflowed gcells in [file tail $report]"
+  stop_unless {$edges == 0} "global route overflow, see $report"
+}
+
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUST)
+set_global_routing_layer_adjustment $::env(ROUTE_UPPER_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_UPPER_LAYER_ADJUST)
+file delete $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+check_overflow $reports/route_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Repair on global routes
@@ -34,6 +52,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+check_overflow $reports/route_congestion_repair.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas

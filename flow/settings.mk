@@ -129,15 +129,20 @@ TEST_CLOCK_BUFFER := BUFx2_ASAP7_75t_R
 # Routing
 # ------------------------------------------------------------------------------
 
-# Fillers, decap cells among them, go in ahead of detailed routing
-ROUTE_THREADS        := 8
-CLOCK_MIN_LAYER      := M4
-ROUTE_LAYER_ADJUST   := 0.25
-ANTENNA_ITERATIONS   := 5
-ANTENNA_RATIO_MARGIN := 30
-FILL_CELLS           := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
-                          DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
-                          DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+# Fillers, decap cells among them, go in ahead of detailed routing.
+# Global routing keeps a quarter of the tracks in reserve on M2 and M3,
+# which carry the cell pins, and 15% from M4 up, where the reserve serves
+# only vias and detours.
+ROUTE_THREADS            := 8
+CLOCK_MIN_LAYER          := M4
+ROUTE_LAYER_ADJUST       := 0.25
+ROUTE_UPPER_LAYER        := M4
+ROUTE_UPPER_LAYER_ADJUST := 0.15
+ANTENNA_ITERATIONS       := 5
+ANTENNA_RATIO_MARGIN     := 30
+FILL_CELLS               := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                              DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                              DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # ------------------------------------------------------------------------------
 # Finish
@@ -170,5 +175,6 @@ export PIN_LAYER_HORIZONTAL PIN_PITCH REGION_UTILIZATION LANE_INSTANCE_PREFIXES 
 export MAX_ROUTING_LAYER CORE_CHAINS SCAN_EXCLUDE CHAIN_BALANCE PLACE_DENSITY PLACE_ROUTING_TARGET
 export LIB_FILES_FAST LIB_FILES_TYPICAL CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
 export PORT_BUFFER TEST_CLOCK_BUFFER ROUTE_THREADS CLOCK_MIN_LAYER ROUTE_LAYER_ADJUST ANTENNA_ITERATIONS
+export ROUTE_UPPER_LAYER ROUTE_UPPER_LAYER_ADJUST
 export ANTENNA_RATIO_MARGIN FILL_CELLS KLAYOUT_TECH KLAYOUT_LAYERS GDS_FILES GDS_ALLOW_EMPTY PICTURE_WIDTH
 export INSERTION_LIMIT SKEW_LIMIT SLVT_SHARE_LIMIT GRAY_DELAY_LIMIT GRAY_SPREAD_LIMIT PYTHON_EXE

@@ -484,8 +484,9 @@ if {$channel ne "NULL" && [llength [$channel getBoundaries]] == 1} {
 set channel_ok 0
 if {[llength $channel_box]} {
   lassign $channel_box cx0 cy0 cx1 cy1
+  set core_right [um [[$block getCoreArea] xMax]]
   set channel_ok [expr {[$channel getRegionType] eq "EXCLUSIVE" && $cx0 < $notch_x - $margin
-    && abs($cx1 - ($die_width - $margin)) < 0.001 && abs($cy1 - ($notch_y - $margin)) < 0.001}]
+    && abs($cx1 - $core_right) < 0.001 && abs($cy1 - ($notch_y - $margin)) < 0.001}]
 }
 result capture_channel $channel_ok "capture region box $channel_box"
 

@@ -91,6 +91,16 @@ The layout now takes these changes:
   incremental one after repair) leaves a congestion report. The router
   writes that report only when gcell edges are over capacity.
 
+The stop was seen to act on the first two full layouts named above:
+
+::
+
+   route: 3 overflowed gcells in route_congestion.rpt
+   Error: route.tcl, 38 stage check failed: global route overflow, see build/lle_port/reports/route_congestion.rpt
+
+Its other branch, a congestion report that holds no gcell, has not been
+met.
+
 3 Result
 ========
 

@@ -142,12 +142,19 @@ of 10.8 to 42.4 ps, and an SLVT share of 3.2%.
 4 Open points
 =============
 
-The whole sign-off was not run on this layout. Hold in shift mode at the
-fast corner is the thinnest margin, 3.4 ps at the route stage, where r08
-read 8.9 ps at the route stage and 3.9 ps in its sign-off. Setup at the
-slow corner after the tree dropped from +13.3 ps to +5.6 ps with the 90%
-target, and the route stage's repair restored it. The power grid is
-unchanged, so IR drop was not rerun. The views were not rebuilt, and
-the channel's figures are not yet in the lle_port Specification's
-floorplan section. The scratch script and its pictures of the congestion
-are not kept in the repository.
+Hold in shift mode at the fast corner is the thinnest margin, 3.4 ps at
+the route stage, where r08 read 8.9 ps at the route stage and 3.9 ps in
+its sign-off. Sign-off's slack check was therefore run on the final
+layout (``signoff run signoff/lle_port.toml --only slack``). It passed 45
+of 45 items, with a setup slack of +45.1 ps (func SS) and a hold slack of
++6.2 ps (shift FF, scan_in[0] to an APB counter register), against
++39.7 ps and +3.9 ps in r08. Its electrical and routing checks were run
+next (``--only electrical,routing``) and passed 13 of 13 and 5 of 5
+items. The other checks of the sign-off were not run on this layout, IR
+drop and power among them, though the power grid is unchanged.
+
+Setup at the slow corner after the tree dropped from +13.3 ps to +5.6 ps
+with the 90% target, and the route stage's repair restored it. The views
+were not rebuilt, and the channel's figures are not yet in the lle_port
+Specification's floorplan section. The scratch script and its pictures of
+the congestion are not kept in the repository.

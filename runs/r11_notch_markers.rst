@@ -45,7 +45,9 @@ The final DEF and GDS hold no shape above the notch floor. Sign-off's
 routing check runs the router's checker afresh on the final DEF, and its
 DRC runs the kit's deck on the GDS. Neither finds a shape within the pin
 ends' spacing window, so there is no end-of-line or short to report.
-Both passed in the sign-off of r08 with these pins.
+Both passed in the sign-off of r08 with these pins, and the routing check
+passed 5 of 5 items on the layout of r10, whose router report holds the
+same 534 markers.
 
 In the assembled design the notch holds the capture block's SRAMs and the
 top's wires to the capture pins. The abstract obstructs every other side

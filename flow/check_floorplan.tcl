@@ -63,6 +63,26 @@ foreach point $die_points {
   }
 }
 result outline_points [expr {[llength $die_points] == 6}] "[llength $die_points] corners"
+
+# The outline is frozen: the die polygon must equal the settings' figures
+set frozen [list [list 0 0] [list $::env(DIE_WIDTH) 0] [list $::env(DIE_WIDTH) $::env(NOTCH_Y)] \
+  [list $::env(NOTCH_X) $::env(NOTCH_Y)] [list $::env(NOTCH_X) $::env(DIE_HEIGHT)] [list 0 $::env(DIE_HEIGHT)]]
+set mismatched {}
+foreach point $frozen {
+  lassign $point x y
+  set found 0
+  foreach corner $die_points {
+    if {abs([lindex $corner 0] - $x) < 0.0005 && abs([lindex $corner 1] - $y) < 0.0005} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend mismatched "($x, $y)"
+  }
+}
+result outline_frozen [expr {[llength $mismatched] == 0 && [llength $die_points] == [llength $frozen]}] \
+  [format "die %.3f x %.3f um, notch from (%.3f, %.3f), %d frozen corners missing %s" \
+    $die_width $die_height $notch_x $notch_y [llength $mismatched] $mismatched]
 result outline_aspect [expr {abs($die_width / $die_height - 1.6) < 0.01}] \
   [format "W / H = %.3f" [expr {$die_width / $die_height}]]
 result notch_width [expr {abs(($die_width - $notch_x) / $die_width - 0.4) < 0.005}] \
@@ -345,12 +365,94 @@ foreach bterm [$block getBTerms] {
 result pins_capture [expr {[llength $wrong] == 0 && $count > 0}] "[llength $wrong] of $count off the notch floor [lrange $wrong 0 3]"
 
 # ------------------------------------------------------------------------------
+# Pin tracks
+# ------------------------------------------------------------------------------
+
+# Every SRAM signal pin and every signal block pin must be centred on a
+# track of its layer, across the layer's direction. The supply pins are the
+# mesh's straps and keep the grid's own pitch.
+set track_lists [dict create]
+proc on_track {layer x0 y0 x1 y1} {
+  set name [$layer getName]
+  if {![dict exists $::track_lists $name]} {
+    set grid [$::block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      dict set ::track_lists $name {{} {}}
+    } else {
+      dict set ::track_lists $name [list [lsort -integer -unique [$grid getGridX]] \
+        [lsort -integer -unique [$grid getGridY]]]
+    }
+  }
+  lassign [dict get $::track_lists $name] columns rows
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set doubled [expr {$y0 + $y1}]
+    set tracks $rows
+  } else {
+    set doubled [expr {$x0 + $x1}]
+    set tracks $columns
+  }
+  return [expr {$doubled % 2 == 0 && [lsearch -sorted -integer -exact $tracks [expr {$doubled / 2}]] >= 0}]
+}
+
+set sram_pins 0
+set off_track {}
+foreach inst $srams {
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set box [odb::new_Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+        $transform apply $box
+        incr sram_pins
+        if {![on_track [$geometry getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          lappend off_track "[$inst getName]/[$mterm getName]"
+        }
+      }
+    }
+  }
+}
+result sram_pin_tracks [expr {$sram_pins > 0 && [llength $off_track] == 0}] \
+  "[llength $off_track] of $sram_pins SRAM pin shapes off their tracks [lrange $off_track 0 2]"
+
+set block_pins 0
+set off_track {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr block_pins
+      if {![on_track [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend off_track [$bterm getName]
+      }
+    }
+  }
+}
+result block_pin_tracks [expr {$block_pins > 0 && [llength $off_track] == 0}] \
+  "[llength $off_track] of $block_pins block pin shapes off their tracks [lrange $off_track 0 2]"
+
+# ------------------------------------------------------------------------------
 # Lane regions
 # ------------------------------------------------------------------------------
 
 # Four exclusive regions, one a lane, side by side without overlap
 set region_boxes {}
+set lane_boxes 0
+set lane_exclusive 0
 foreach region [$block getRegions] {
+  if {[string match lane* [$region getName]]} {
+    foreach box [$region getBoundaries] {
+      incr lane_boxes
+      if {[$region getRegionType] eq "EXCLUSIVE"} {
+        incr lane_exclusive
+      }
+    }
+  }
   foreach box [$region getBoundaries] {
     lappend region_boxes [list [$region getName] [$region getRegionType] \
       [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -367,15 +469,64 @@ foreach first $region_boxes {
     }
   }
 }
-set exclusive 0
-foreach box $region_boxes {
-  if {[lindex $box 1] eq "EXCLUSIVE"} {
-    incr exclusive
+result regions_lanes [expr {$lane_boxes == 4 && $lane_exclusive == 4}] \
+  "$lane_boxes lane region boxes, $lane_exclusive exclusive"
+result regions_overlap [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlaps $overlaps"
+
+# The capture channel lies under the notch floor, from left of the notch
+# corner to the right core edge, and holds the capture registers
+set channel [$block findRegion capture]
+set channel_box {}
+if {$channel ne "NULL" && [llength [$channel getBoundaries]] == 1} {
+  set box [lindex [$channel getBoundaries] 0]
+  set channel_box [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set channel_ok 0
+if {[llength $channel_box]} {
+  lassign $channel_box cx0 cy0 cx1 cy1
+  set core_right [um [[$block getCoreArea] xMax]]
+  set channel_ok [expr {[$channel getRegionType] eq "EXCLUSIVE" && $cx0 < $notch_x - $margin
+    && abs($cx1 - $core_right) < 0.001 && abs($cy1 - ($notch_y - $margin)) < 0.001}]
+}
+result capture_channel $channel_ok "capture region box $channel_box"
+
+set outside {}
+set registers 0
+foreach bterm [$block getBTerms] {
+  if {![string match cap_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      break
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {$driver ne "" && [[$driver getMaster] isSequential]} {
+    incr registers
+    set box [$driver getBBox]
+    if {![llength $channel_box] || [um [$box xMin]] < $cx0 || [um [$box yMin]] < $cy0
+        || [um [$box xMax]] > $cx1 || [um [$box yMax]] > $cy1} {
+      lappend outside [$driver getName]
+    }
+  } else {
+    lappend outside "[$bterm getName] has no register"
   }
 }
-result regions_lanes [expr {[llength $region_boxes] == 4 && $exclusive == 4}] \
-  "[llength $region_boxes] region boxes, $exclusive exclusive"
-result regions_overlap [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlaps $overlaps"
+result capture_registers [expr {$registers > 0 && [llength $outside] == 0}] \
+  "$registers capture registers, [llength $outside] outside the channel [lrange $outside 0 2]"
 
 # ------------------------------------------------------------------------------
 # Routing layers

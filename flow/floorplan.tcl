@@ -18,7 +18,7 @@ proc um {value} {
 }
 
 # ------------------------------------------------------------------------------
-# Outline size
+# Outline
 # ------------------------------------------------------------------------------
 
 # Utilization counts standard cells and SRAMs over the L-shaped core
@@ -37,28 +37,13 @@ foreach inst [$block getInsts] {
 }
 stop_unless {[llength $macros] == 6} "expected six SRAMs, found [llength $macros]"
 
-set utilization   [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect        1.6
-set notch_width   0.4
-set notch_height  0.5
-set margin        $::env(CORE_MARGIN)
-set row_height    0.270
-set site_width    0.054
-set core_target   [expr {($cell_area + $macro_area) / $utilization}]
-
-# Die height H solves (1.6 H - 2m)(H - 2m) - 0.4 * 1.6 H * 0.5 H = core area
-set a [expr {$aspect * (1.0 - $notch_width * $notch_height)}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set height_raw [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# Notch edges fall on row and site boundaries
-set height_step [expr {2 * $row_height}]
-set width_step  [expr {5 * $site_width}]
-set die_height  [expr {ceil($height_raw / $height_step) * $height_step}]
-set die_width   [expr {ceil($aspect * $height_raw / $width_step) * $width_step}]
-set notch_x     [expr {(1.0 - $notch_width) * $die_width}]
-set notch_y     [expr {(1.0 - $notch_height) * $die_height}]
+set margin      $::env(CORE_MARGIN)
+set row_height  0.270
+set site_width  0.054
+set die_width   $::env(DIE_WIDTH)
+set die_height  $::env(DIE_HEIGHT)
+set notch_x     $::env(NOTCH_X)
+set notch_y     $::env(NOTCH_Y)
 
 set die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core_left   $margin
@@ -73,12 +58,18 @@ set core_polygon [list $core_left $core_bottom $core_right $core_bottom $core_ri
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
+# The outline is frozen, so a netlist that grew or shrank shows here as a
+# start utilization off its target
 set core_l_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) \
   - ($core_right - $core_notch_x) * ($core_top - $core_notch_y)}]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]
 puts [format "floorplan: die %.3f x %.3f um, notch from (%.3f, %.3f), core L %.1f um2" \
   $die_width $die_height $notch_x $notch_y $core_l_area]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, start utilization %.1f%%" \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
+  $cell_area $macro_area $start_utilization]
+stop_unless {abs($start_utilization - $::env(CORE_UTILIZATION)) <= $::env(CORE_UTILIZATION_RANGE)} \
+  [format "start utilization %.1f%% is off the target of %s%% by more than %s points" \
+    $start_utilization $::env(CORE_UTILIZATION) $::env(CORE_UTILIZATION_RANGE)]
 
 # ------------------------------------------------------------------------------
 # Notch keep-out
@@ -134,9 +125,80 @@ set upper_width [expr {$core_notch_x - $core_left}]
 set channel_three_pairs [expr {($upper_width - 3 * $pair_width) / 4.0}]
 set sram_y [expr {$core_top - $sram_height}]
 
+# Distance of an instance's signal pins above and right of the nearest
+# track of their layers, as {dx dy}. Every pin must give the same distance.
+proc pin_track_offset {inst} {
+  set offsets [dict create x {} y {}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        set grid [$::block findTrackGrid $layer]
+        lassign [pin_centre $inst $geometry] x y
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          dict lappend offsets y [track_phase $y [$grid getNumGridPatternsY] [list $grid getGridPatternY]]
+        } else {
+          dict lappend offsets x [track_phase $x [$grid getNumGridPatternsX] [list $grid getGridPatternX]]
+        }
+      }
+    }
+  }
+  set result {}
+  foreach axis {x y} {
+    set distinct [lsort -unique -integer [dict get $offsets $axis]]
+    stop_unless {[llength $distinct] <= 1} "[$inst getName] has pins at $axis offsets $distinct from its tracks"
+    lappend result [expr {[llength $distinct] ? [lindex $distinct 0] : 0}]
+  }
+  return $result
+}
+
+proc pin_centre {inst geometry} {
+  set box [odb::new_Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+  [$inst getTransform] apply $box
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Smallest distance above a track over the patterns of one direction
+proc track_phase {coordinate patterns getter} {
+  set phase ""
+  for {set index 0} {$index < $patterns} {incr index} {
+    lassign [{*}$getter $index] origin count step
+    set value [expr {($coordinate - $origin) % $step}]
+    if {$phase eq "" || $value < $phase} {
+      set phase $value
+    }
+  }
+  return $phase
+}
+
+# The nominal origin is moved left and down until the pins of both SRAMs
+# fall on their tracks. The two share an edge, so they must need the same
+# move.
 proc place_pair {banks x y} {
-  place_macro -macro_name [[lindex $banks 0] getName] -location [list $x $y] -orientation R0 -exact
-  place_macro -macro_name [[lindex $banks 1] getName] -location [list [expr {$x + $::sram_width}] $y] -orientation MY -exact
+  set first [[lindex $banks 0] getName]
+  set second [[lindex $banks 1] getName]
+  place_macro -macro_name $first -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name $second -location [list [expr {$x + $::sram_width}] $y] -orientation MY -exact
+  set offset [pin_track_offset [lindex $banks 0]]
+  stop_unless {$offset eq [pin_track_offset [lindex $banks 1]]} "$first and $second need different moves onto the tracks"
+  lassign $offset dx dy
+  if {$dx != 0 || $dy != 0} {
+    set x [expr {$x - $dx / double($::dbu)}]
+    set y [expr {$y - $dy / double($::dbu)}]
+    foreach inst $banks {
+      $inst setPlacementStatus PLACED
+    }
+    place_macro -macro_name $first -location [list $x $y] -orientation R0 -exact
+    place_macro -macro_name $second -location [list [expr {$x + $::sram_width}] $y] -orientation MY -exact
+  }
+  stop_unless {[pin_track_offset [lindex $banks 0]] eq {0 0} && [pin_track_offset [lindex $banks 1]] eq {0 0}} \
+    "$first and $second pins still off their tracks"
+  puts [format "floorplan: %s pair at (%.3f, %.3f) um, moved by %.3f, %.3f um onto the pin tracks" \
+    [lindex [split $first .] 1] $x $y [expr {$dx / double($::dbu)}] [expr {$dy / double($::dbu)}]]
+  return [list $x $y]
 }
 
 proc snap {value step} {
@@ -148,25 +210,22 @@ if {$channel_three_pairs >= $channel_min} {
   set channel [expr {floor($channel_three_pairs / $site_width) * $site_width}]
   set x [expr {$core_notch_x - $channel - $pair_width}]
   foreach banks [list [lrange $replay_banks 2 3] [lrange $replay_banks 0 1] $script_banks] {
-    place_pair $banks [snap $x $site_width] $sram_y
-    lappend pairs [list [snap $x $site_width] $sram_y]
+    lappend pairs [place_pair $banks [snap $x $site_width] $sram_y]
     set x [expr {$x - $channel - $pair_width}]
   }
   set script_location upper
 } else {
   # Channels under the minimum: the script pair moves to the left edge of
-  # the bottom bar, top-aligned with it, and the replay pairs share the top
+  # the bottom bar, top-aligned with it as far as its pin tracks allow, and
+  # the replay pairs share the top
   set channel [expr {floor(($upper_width - 2 * $pair_width) / 3.0 / $site_width) * $site_width}]
   set x [expr {$core_notch_x - $channel - $pair_width}]
   foreach banks [list [lrange $replay_banks 2 3] [lrange $replay_banks 0 1]] {
-    place_pair $banks [snap $x $site_width] $sram_y
-    lappend pairs [list [snap $x $site_width] $sram_y]
+    lappend pairs [place_pair $banks [snap $x $site_width] $sram_y]
     set x [expr {$x - $channel - $pair_width}]
   }
   set script_x [expr {ceil(($core_left + $channel_min) / $site_width) * $site_width}]
-  set script_y [snap [expr {$core_notch_y - $sram_height}] $row_height]
-  place_pair $script_banks $script_x $script_y
-  lappend pairs [list $script_x $script_y]
+  lappend pairs [place_pair $script_banks $script_x [expr {$core_notch_y - $sram_height}]]
   set script_location bottom
 }
 foreach inst $macros {
@@ -175,17 +234,19 @@ foreach inst $macros {
 puts [format "floorplan: SRAM channel %.3f um, script pair %s" $channel $script_location]
 
 # Soft blockages keep other logic out of the pin channels, which carry the
-# hold buffers of about 64 pins an SRAM
+# hold buffers of about 64 pins an SRAM. They cover the minimum channel
+# only, so the rest of a wider channel holds logic that would otherwise
+# crowd the notch corner.
 set halo $::env(SRAM_HALO)
 foreach pair $pairs {
   lassign $pair x y
   foreach side {left right} {
     if {$side eq "left"} {
-      set x0 [expr {max($core_left, $x - $channel)}]
+      set x0 [expr {max($core_left, $x - $channel_min)}]
       set x1 [expr {$x - $halo}]
     } else {
       set x0 [expr {$x + $pair_width + $halo}]
-      set x1 [expr {min($core_right, $x + $pair_width + $channel)}]
+      set x1 [expr {min($core_right, $x + $pair_width + $channel_min)}]
     }
     if {$x1 > $x0} {
       set soft [odb::dbBlockage_create $block [um $x0] [um $y] [um $x1] [um [expr {$y + $sram_height}]]]
@@ -399,6 +460,73 @@ foreach lane {0 1 2 3} {
   puts [format "floorplan: lane %d region %.1f x %.1f um, %d cells, %.1f um2" \
     $lane [expr {$x1 - $x0}] $height [llength $members] $area]
 }
+
+# ------------------------------------------------------------------------------
+# Capture channel
+# ------------------------------------------------------------------------------
+
+# Every route between the upper block and the bottom bar right of the notch
+# turns the notch corner, and the M5 straps' via stacks take about half of
+# the M4 tracks in each strap column there. A band under the notch floor,
+# from a little left of the corner to the right core edge, is kept free of
+# logic as a routing channel. Only the registers and drivers of the capture
+# pins are placed in it, next to their pins.
+set members {}
+foreach bterm [$block getBTerms] {
+  if {![string match cap_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    lappend members $driver
+    set inputs {}
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs $input
+      }
+    }
+    if {[llength $inputs] == 1} {
+      foreach source [[[lindex $inputs 0] getNet] getITerms] {
+        if {[$source isOutputSignal] && [[[$source getInst] getMaster] isSequential]} {
+          lappend members [$source getInst]
+        }
+      }
+    }
+  }
+}
+set members [lsort -unique $members]
+
+set lane_top $core_bottom
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    set lane_top [expr {max($lane_top, [$box yMax] / double($dbu))}]
+  }
+}
+set capture_x0 [region_edge [expr {$core_notch_x - $::env(CAPTURE_CHANNEL_REACH)}]]
+set capture_y0 [expr {$core_notch_y - ceil($::env(CAPTURE_CHANNEL_HEIGHT) / $row_height) * $row_height}]
+stop_unless {$capture_y0 > $lane_top} "capture channel reaches the lane regions"
+set region [odb::dbRegion_create $block capture]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [um $capture_x0] [um $capture_y0] [um $core_right] [um $core_notch_y]
+set group [odb::dbGroup_create $region capture]
+foreach inst $members {
+  stop_unless {[$inst getGroup] eq "NULL"} "[$inst getName] already belongs to a lane region"
+  $group addInst $inst
+}
+puts [format "floorplan: capture channel %.1f x %.1f um, %d cells" \
+  [expr {$core_right - $capture_x0}] [expr {$core_notch_y - $capture_y0}] [llength $members]]
+
+# Routes that come down the notch wall turn at the corner of the upper
+# block, where the M5 straps' vias already take M3 tracks. A small soft
+# blockage keeps cell pins out of that corner. It is soft because the row
+# end caps lie under it.
+set corner $::env(CAPTURE_CORNER_KEEPOUT)
+set soft [odb::dbBlockage_create $block [um [region_edge [expr {$core_notch_x - $corner}]]] [um $core_notch_y] \
+  [um $core_notch_x] [um [expr {$core_notch_y + ceil($corner / $row_height) * $row_height}]]]
+$soft setSoft
 
 # ------------------------------------------------------------------------------
 # Checks and save

@@ -15,9 +15,27 @@ set_thread_count $::env(ROUTE_THREADS)
 # Global route
 # ------------------------------------------------------------------------------
 
-# Routing stops here with an error if overflow is left
+# The router writes its congestion report only when gcell edges are left
+# over capacity, so an old report is removed first and any report found
+# afterwards stops the stage
+proc check_overflow {report} {
+  stop_unless {[grt::have_routes]} "global route left no routes"
+  set edges 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set edges [regexp -all {violation type: \S+ congestion} [read $channel]]
+    close $channel
+    stop_unless {$edges > 0} "unreadable congestion report $report"
+  }
+  puts "route: $edges overflowed gcells in [file tail $report]"
+  stop_unless {$edges == 0} "global route overflow, see $report"
+}
+
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUST)
+set_global_routing_layer_adjustment $::env(ROUTE_UPPER_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_UPPER_LAYER_ADJUST)
+file delete $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+check_overflow $reports/route_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Repair on global routes
@@ -34,6 +52,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+check_overflow $reports/route_congestion_repair.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -51,90 +70,6 @@ check_placement -verbose
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# SRAM pin tracks
-# ------------------------------------------------------------------------------
-
-# The SRAMs sit flush with the core edges, which leaves their M4 pins off
-# the M4 tracks, and the router finds no access to them. Across the height
-# of each SRAM row the M4 tracks are moved onto its pins.
-set block [ord::get_db_block]
-set pin_layer [[ord::get_db_tech] findLayer M4]
-set track_grid [$block findTrackGrid $pin_layer]
-lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
-set columns [$track_grid getGridPatternX 0]
-set bands [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      set box [$iterm getBBox]
-      set center [expr {([$box yMin] + [$box yMax]) / 2}]
-      set phase [expr {($center - $track_origin) % $track_step}]
-      if {$phase != 0} {
-        dict lappend bands $phase $center
-      }
-    }
-  }
-}
-
-set patterns {}
-set next_track 0
-set ordered {}
-dict for {phase centers} $bands {
-  lappend ordered [list [tcl::mathfunc::min {*}$centers] [tcl::mathfunc::max {*}$centers]]
-}
-foreach band [lsort -integer -index 0 $ordered] {
-  lassign $band lowest highest
-  set first_cut [expr {($lowest - $track_step - $track_origin) / $track_step + 1}]
-  set last_cut [expr {($highest + 2 * $track_step - $track_origin - 1) / $track_step - 1}]
-  if {$first_cut > $next_track} {
-    lappend patterns [list [expr {$track_origin + $next_track * $track_step}] [expr {$first_cut - $next_track}] $track_step]
-  }
-  lappend patterns [list $lowest [expr {($highest - $lowest) / $track_step + 1}] $track_step]
-  set next_track [expr {$last_cut + 1}]
-  puts [format "route: M4 tracks from %.3f to %.3f um moved onto SRAM pins" \
-    [expr {$lowest / double([$block getDbUnitsPerMicron])}] [expr {$highest / double([$block getDbUnitsPerMicron])}]]
-}
-if {$next_track < $track_count} {
-  lappend patterns [list [expr {$track_origin + $next_track * $track_step}] [expr {$track_count - $next_track}] $track_step]
-}
-odb::dbTrackGrid_destroy $track_grid
-set track_grid [odb::dbTrackGrid_create $block $pin_layer]
-$track_grid addGridPatternX {*}$columns
-foreach pattern $patterns {
-  $track_grid addGridPatternY {*}$pattern
-}
-
-# Block pins on M4 inside a moved band follow its tracks, a shift of a few
-# nanometres along the same edge
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] ne $pin_layer} {
-        continue
-      }
-      set center [expr {([$box yMin] + [$box yMax]) / 2}]
-      foreach pattern $patterns {
-        lassign $pattern first count step
-        set last [expr {$first + ($count - 1) * $step}]
-        if {($first - $track_origin) % $step == 0 || $center < $first - $step || $center > $last + $step} {
-          continue
-        }
-        set shift [expr {$first + round(double($center - $first) / $step) * $step - $center}]
-        if {$shift != 0} {
-          set corners [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
-          odb::dbBox_destroy $box
-          odb::dbBox_create $bpin $pin_layer {*}$corners
-          puts "route: [$bterm getName] moved by [expr {$shift / double([$block getDbUnitsPerMicron])}] um onto the M4 tracks"
-        }
-      }
-    }
-  }
-}
 
 # ------------------------------------------------------------------------------
 # Detailed route

@@ -57,10 +57,16 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The core is sized for 53% at the start. Scan, taps and repair may raise it
-# to the limit, which the floorplan check holds the placed design to.
+# The outline was frozen at RTL freeze. The synthesized netlist must fill
+# 53% of the L within a point at the start. Scan, taps and repair may raise
+# that to the limit, which the floorplan check holds the placed design to.
+DIE_WIDTH              := 229.77
+DIE_HEIGHT             := 143.64
+NOTCH_X                := 137.862
+NOTCH_Y                := 71.82
 PLACE_SITE             := asap7sc7p5t
 CORE_UTILIZATION       := 53
+CORE_UTILIZATION_RANGE := 1
 CORE_UTILIZATION_LIMIT := 65
 CORE_MARGIN            := 1.08
 SRAM_CHANNEL_MIN       := 10.0
@@ -78,6 +84,13 @@ LANE_GATE_PASSES       := 3
 MIN_ROUTING_LAYER      := M2
 MAX_ROUTING_LAYER      := M7
 
+# Routing channel under the notch floor for the routes that turn the notch
+# corner, starting left of the corner, and a soft keep-out in the upper
+# block's corner (um)
+CAPTURE_CHANNEL_REACH  := 12.0
+CAPTURE_CHANNEL_HEIGHT := 15.0
+CAPTURE_CORNER_KEEPOUT := 2.2
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -90,7 +103,10 @@ CHAIN_BALANCE   := 10
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_DENSITY   := 0.65
+# The routability pass swells cells until the routing demand it estimates
+# is at 90% of capacity, which leaves the router room for its detours
+PLACE_DENSITY        := 0.65
+PLACE_ROUTING_TARGET := 0.9
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -113,15 +129,20 @@ TEST_CLOCK_BUFFER := BUFx2_ASAP7_75t_R
 # Routing
 # ------------------------------------------------------------------------------
 
-# Fillers, decap cells among them, go in ahead of detailed routing
-ROUTE_THREADS        := 8
-CLOCK_MIN_LAYER      := M4
-ROUTE_LAYER_ADJUST   := 0.25
-ANTENNA_ITERATIONS   := 5
-ANTENNA_RATIO_MARGIN := 30
-FILL_CELLS           := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
-                          DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
-                          DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+# Fillers, decap cells among them, go in ahead of detailed routing.
+# Global routing keeps a quarter of the tracks in reserve on M2 and M3,
+# which carry the cell pins, and 15% from M4 up, where the reserve serves
+# only vias and detours.
+ROUTE_THREADS            := 8
+CLOCK_MIN_LAYER          := M4
+ROUTE_LAYER_ADJUST       := 0.25
+ROUTE_UPPER_LAYER        := M4
+ROUTE_UPPER_LAYER_ADJUST := 0.15
+ANTENNA_ITERATIONS       := 5
+ANTENNA_RATIO_MARGIN     := 30
+FILL_CELLS               := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                              DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                              DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # ------------------------------------------------------------------------------
 # Finish
@@ -146,10 +167,13 @@ GRAY_SPREAD_LIMIT := 100
 
 export DESIGN_TOP RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR LIB_FILES_SLOW TECH_LEF SC_LEFS MACRO_LEF
 export MAKE_TRACKS DONT_USE_CELLS PLATFORM_DIR PLACE_SITE CORE_UTILIZATION CORE_UTILIZATION_LIMIT CORE_MARGIN
+export DIE_WIDTH DIE_HEIGHT NOTCH_X NOTCH_Y CORE_UTILIZATION_RANGE CAPTURE_CHANNEL_REACH CAPTURE_CHANNEL_HEIGHT
+export CAPTURE_CORNER_KEEPOUT
 export SRAM_CHANNEL_MIN SRAM_HALO REPLAY_SRAM_KEY SCRIPT_SRAM_KEY TAP_CELL TAP_DISTANCE PIN_LAYER_VERTICAL
 export PIN_LAYER_HORIZONTAL PIN_PITCH REGION_UTILIZATION LANE_INSTANCE_PREFIXES LANE_GATE_PASSES MIN_ROUTING_LAYER
-export MAX_ROUTING_LAYER CORE_CHAINS SCAN_EXCLUDE CHAIN_BALANCE PLACE_DENSITY
+export MAX_ROUTING_LAYER CORE_CHAINS SCAN_EXCLUDE CHAIN_BALANCE PLACE_DENSITY PLACE_ROUTING_TARGET
 export LIB_FILES_FAST LIB_FILES_TYPICAL CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
 export PORT_BUFFER TEST_CLOCK_BUFFER ROUTE_THREADS CLOCK_MIN_LAYER ROUTE_LAYER_ADJUST ANTENNA_ITERATIONS
+export ROUTE_UPPER_LAYER ROUTE_UPPER_LAYER_ADJUST
 export ANTENNA_RATIO_MARGIN FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY PICTURE_WIDTH
 export INSERTION_LIMIT SKEW_LIMIT SLVT_SHARE_LIMIT GRAY_DELAY_LIMIT GRAY_SPREAD_LIMIT PYTHON_EXE

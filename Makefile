@@ -91,7 +91,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/cts.sha
 
 $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef &: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/route.sha
 	$(LAYOUT) $(FLOW_DIR)/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; false)
-	@grep '^route:' $(BUILD_DIR)/route.log | grep -v ' moved by '
+	@grep '^route:' $(BUILD_DIR)/route.log
 
 $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef &: $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(BUILD_DIR)/eco.sha
 	$(LAYOUT) $(FLOW_DIR)/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; false)

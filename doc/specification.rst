@@ -608,7 +608,9 @@ the notch corner falls on row and site edges. The synthesis of run r08
 gave 9,326.1 um2 of cells and 4,213.4 um2 of SRAMs, a core of 25,546 um2
 and H = 143.47 um. The die is 229.77 x 143.64 um with the notch from
 (137.862, 71.82) um to the upper right corner, and the L-shaped core is
-25,601.4 um2, 52.9% used at the start. This outline is frozen.
+25,601.4 um2, 52.9% used at the start. This outline is frozen, and the
+floorplan takes it as fixed figures. The floorplan stage stops if the
+starting utilization leaves 53% by more than one point.
 
 The six SRAMs are placed in back-to-back pairs, so each pair shows a pin
 edge on both sides, with a pin channel of at least 10 um for the hold
@@ -617,8 +619,11 @@ and the core of the upper-left block 135.70 um, so three pairs along its
 top would leave (135.70 - 3 x 33.44) / 4 = 8.85 um channels. The two
 replay pairs therefore stay along the top edge, nearest the
 notch, with 22.896 um channels, and the script pair sits at the left end of
-the bottom bar, top-aligned with it. Soft blockages cover the pin channels.
-Only the scheduler, packer and store interface sit under the replay store.
+the bottom bar, top-aligned with it. Soft blockages cover 10 um of each
+pin channel. Only the scheduler, packer and store interface sit under the
+replay store. Each pair is moved down from its edge by less than one track
+(36 nm for the script pair), so that every SRAM signal pin lies on an M4
+track and the block pins keep their tracks.
 
 The PIPE lanes 0 to 3 leave on the bottom edge, left to right, with
 core_clk between lanes 1 and 2. The 525 bottom pins are centred on the
@@ -638,6 +643,16 @@ tall as 60% utilization needs. In run r08 the regions are 37.9 to 38.6 um
 wide and 36.2 to 36.7 um tall. The centre of the bottom bar holds
 rx_merge, flit_rx and link_ctrl. The sequence, CRC, FEC and striping stages
 sit in the bottom bar between the centre and the lanes.
+
+Every route between the upper block and the part of the bottom bar right
+of the notch passes below the notch corner, where about 1,700 nets cross
+70 um of height. An exclusive region 15.1 um tall runs under the notch
+floor from 12 um left of the corner to the right core edge and holds only
+the 267 capture registers and their pin drivers, so it serves as a routing
+channel for that traffic. A soft keep-out of 2.2 um covers the upper
+block's corner at the notch. Global routing keeps 15% of M4 to M7 and 25%
+of M2 and M3 in reserve, and placement aims its routing estimate at 90% of
+capacity (run record r10).
 
 8.5 Power
 ---------

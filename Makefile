@@ -19,7 +19,7 @@ export SYNTH_STAGES  := $(BUILD_DIR)/synth_stages
 export SYNTH_REPORTS := $(REPORTS_DIR)
 
 .PHONY: all synth floorplan pdn scan place cts route eco final equiv early check-floorplan \
-        check-floorplan-fault reports reports-fault signoff-partial signoff verdict-report ci model \
+        check-floorplan-fault reports reports-fault hold-buffers signoff-partial signoff verdict-report ci model \
         versions clean
 .DELETE_ON_ERROR:
 
@@ -141,6 +141,14 @@ reports: $(BUILD_DIR)/6_final.gds
 	  grep -E '^(PASS|FAIL|NOTE)|passed, [0-9]+ failed$$|^Error' $(REPORTS_DIR)/report_$$report.log \
 	    || echo "report_$$report: no result"; \
 	done; exit $$status
+
+# Hold buffers by class, a count with no limit. It fails only where a buffer
+# cannot be classed. REPORT_STAGE=4_cts or 5_route counts an earlier stage.
+hold-buffers: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(REPORTS_DIR)
+	$(LAYOUT) $(FLOW_DIR)/report_holdbuffers.tcl > $(REPORTS_DIR)/report_holdbuffers.log 2>&1; status=$$?; \
+	  sed -n '/^Hold buffers/,$$p' $(REPORTS_DIR)/report_holdbuffers.log; \
+	  grep -E '^Error' $(REPORTS_DIR)/report_holdbuffers.log; exit $$status
 
 # Each damaged design in tests/cases must fail its report
 REPORT_CASES := $(wildcard tests/cases/report_*.tcl)

@@ -1,0 +1,230 @@
+# ==============================================================================
+# report_holdbuffers.tcl
+# Hold buffers counted by scene, domains and endpoint
+# ==============================================================================
+
+source $::env(FLOW_DIR)/late_setup.tcl
+source $::env(FLOW_DIR)/report_setup.tcl
+source $::env(FLOW_DIR)/clock_domains.tcl
+
+if {![info exists ::env(REPORT_STAGE)]} {
+  set ::env(REPORT_STAGE) 6_final
+}
+set stage $::env(REPORT_STAGE)
+read_db $results/$stage.odb
+load_modes
+
+# The routed stages carry their extraction, the tree stage only placement
+if {[file exists $results/$stage.spef]} {
+  read_spef $results/$stage.spef
+} elseif {$stage eq "4_cts"} {
+  estimate_parasitics -placement
+} else {
+  error "no parasitics for $stage in $results"
+}
+apply_case
+
+set block [ord::get_db_block]
+set roots [find_clock_roots $block]
+
+# ------------------------------------------------------------------------------
+# Buffers and their endpoints
+# ------------------------------------------------------------------------------
+
+# The hold repair names every cell it adds hold<N>, at each stage that runs
+# it. A buffer counts once, for the endpoint and scene that need the largest
+# share of the buffers' delay among the endpoints it reaches.
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    lappend buffers $inst
+  }
+}
+
+set faults {}
+proc fault {text} {
+  lappend ::faults $text
+}
+
+proc endpoint_kind {pin} {
+  if {[get_property $pin is_port]} {
+    return "output port"
+  }
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} {
+    return "SRAM input"
+  }
+  switch -- [get_property $pin lib_pin_name] {
+    D       { return D }
+    SI      { return SI }
+    SE      { return SE }
+    ENA     { return "gate enable" }
+    RESETN  -
+    SETN    { return "async reset" }
+  }
+  return ""
+}
+
+# Worst hold path of an endpoint in every scene, as scene, slack, start,
+# capture clock and the delay of the hold buffers on it. The slack less that
+# delay is what the endpoint would have on the final wires without them, and
+# the scene that needs the largest share of the delay is the one the buffers
+# are there for.
+set scene_paths [dict create]
+proc endpoint_paths {pin} {
+  set key [get_full_name $pin]
+  if {[dict exists $::scene_paths $key]} {
+    return [dict get $::scene_paths $key]
+  }
+  set paths {}
+  foreach scene $::scene_names {
+    set path_end [lindex [find_timing_paths -to $pin -path_delay min -scene $scene] 0]
+    if {$path_end eq ""} {
+      continue
+    }
+    set added 0.0
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [regexp {^hold[0-9]+/Y$} [get_full_name [get_property $point pin]]]} {
+        set added [expr {$added + $arrival - $previous}]
+      }
+      set previous $arrival
+    }
+    set slack [get_property $path_end slack]
+    set share [expr {$added > 0 ? ($added - $slack) / $added : ($slack < 0 ? 1.0 : 0.0)}]
+    lappend paths [list $scene $slack $share [get_property $path_end startpoint] [get_property $path_end endpoint_clock]]
+  }
+  dict set ::scene_paths $key $paths
+  return $paths
+}
+
+# Functional domain of a register or SRAM pin, or of the clock that times a
+# port in the functional mode
+proc pin_domain {pin paths} {
+  if {[get_property $pin is_port]} {
+    foreach path $paths {
+      lassign $path scene slack share start clock
+      if {$scene in $::corner_names && $clock ne ""} {
+        return "[get_name $clock] port"
+      }
+    }
+    return ""
+  }
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  foreach name {CLK clk} {
+    set clock_pin [$inst findITerm $name]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      return [domain_of $::roots [$clock_pin getNet]]
+    }
+  }
+  return ""
+}
+
+# ------------------------------------------------------------------------------
+# Classes
+# ------------------------------------------------------------------------------
+
+set classes [dict create]
+set endpoints [dict create]
+foreach inst $buffers {
+  set name [$inst getName]
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    fault "$name drives no net"
+    continue
+  }
+  set reached [get_fanout -from [get_pins $name/Y] -endpoints_only]
+  set worst ""
+  foreach pin $reached {
+    if {[get_property $pin direction] ni {input output} || [get_full_name $pin] eq "$name/Y"} {
+      continue
+    }
+    foreach path [endpoint_paths $pin] {
+      lassign $path scene slack share start
+      if {$worst eq "" || $share > [lindex $worst 2]} {
+        set worst [list $pin $scene $share $start]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    fault "$name reaches no endpoint with a hold check"
+    continue
+  }
+  lassign $worst pin scene share start
+
+  set kind [endpoint_kind $pin]
+  set capture [pin_domain $pin [endpoint_paths $pin]]
+  if {[get_property $start is_port]} {
+    set launch "input port"
+  } else {
+    set launch [pin_domain $start {}]
+  }
+  foreach {field value} [list kind $kind capture $capture launch $launch] {
+    if {$value eq ""} {
+      fault "$name: no $field for [get_full_name $pin] from [get_full_name $start]"
+    }
+  }
+  if {$kind eq "" || $capture eq "" || $launch eq ""} {
+    continue
+  }
+  set needed [expr {$share > 0 ? "needed" : "spare"}]
+  dict incr classes [list $scene $launch $capture $kind $needed]
+  dict set endpoints [get_full_name $pin] [list $scene $launch $capture $kind $needed]
+}
+
+# ------------------------------------------------------------------------------
+# Tables
+# ------------------------------------------------------------------------------
+
+set counted [tcl::mathop::+ 0 {*}[dict values $classes]]
+set lines {}
+lappend lines "Hold buffers of $stage by the scene that needs them most at their endpoint."
+lappend lines "An endpoint whose hold is met in every scene without its buffers counts as spare."
+lappend lines ""
+lappend lines [format "%-10s %-12s %-12s %-12s %-7s %7s %9s" scene launch capture endpoint need buffers endpoints]
+set rows {}
+dict for {class count} $classes {
+  set reached 0
+  dict for {endpoint endpoint_class} $endpoints {
+    if {$endpoint_class eq $class} {
+      incr reached
+    }
+  }
+  lappend rows [list {*}$class $count $reached]
+}
+foreach row [lsort -integer -decreasing -index 5 $rows] {
+  lappend lines [format "%-10s %-12s %-12s %-12s %-7s %7d %9d" {*}$row]
+}
+lappend lines [format "%-10s %-12s %-12s %-12s %-7s %7d %9d" total "" "" "" "" $counted [dict size $endpoints]]
+
+# Totals along each field of the class
+foreach {index title} {0 scene 1 launch 2 capture 3 endpoint 4 need} {
+  set totals [dict create]
+  dict for {class count} $classes {
+    dict incr totals [lindex $class $index] $count
+  }
+  lappend lines "" [format "%-20s %7s" $title buffers]
+  foreach key [lsort [dict keys $totals]] {
+    lappend lines [format "%-20s %7d" $key [dict get $totals $key]]
+  }
+}
+
+set channel [open $reports/hold_buffers_$stage.rpt w]
+puts $channel [join $lines "\n"]
+close $channel
+puts [join $lines "\n"]
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+# A buffer that is not classed fails the count, and so does a design in
+# which no hold buffer is found
+foreach text [lrange $faults 0 9] {
+  puts "  $text"
+}
+result classified [expr {[llength $faults] == 0 && [llength $buffers] > 0 && $counted == [llength $buffers]}] \
+  "$counted of [llength $buffers] hold buffers classed, [llength $faults] not"
+
+verdict [file rootname [file tail [info script]]]

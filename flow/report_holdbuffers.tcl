@@ -100,16 +100,20 @@ proc endpoint_paths {pin} {
 }
 
 # Functional domain of a register or SRAM pin, or of the clock that times a
-# port in the functional mode
+# port in the functional mode, or in shift mode where only that times it
 proc pin_domain {pin paths} {
   if {[get_property $pin is_port]} {
+    set clocks {}
     foreach path $paths {
       lassign $path scene slack share start clock
-      if {$scene in $::corner_names && $clock ne ""} {
-        return "[get_name $clock] port"
+      if {$clock ne ""} {
+        lappend clocks [expr {$scene in $::corner_names ? 0 : 1}] [get_name $clock]
       }
     }
-    return ""
+    if {[llength $clocks] == 0} {
+      return ""
+    }
+    return "[lindex [lsort -stride 2 -index 0 -integer $clocks] 1] port"
   }
   set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
   foreach name {CLK clk} {

@@ -56,3 +56,7 @@ SIMULATE_4STATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --ti
 # The tree builder spends skew on timing unless it is bounded
 CTS_SKEW_ARGS = -max_skew $(CLOCK_MAX_SKEW)
 export CTS_SKEW_ARGS
+
+# Estimates behind the tree follow the extraction rules
+ESTIMATE_HOOK := tools/estimates.tcl
+export ESTIMATE_HOOK

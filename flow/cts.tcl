@@ -105,6 +105,10 @@ foreach iterm $test_clock_pins {
   $iterm connect $test_clock_net
 }
 
+# The tree is built on the clock wire values above, and every estimate
+# behind it follows extraction
+use_extraction_estimates
+
 # Each SRAM is clocked with the nearest register of its domain that hangs
 # on a tree buffer, on a branch that no clock gate feeds. A gated branch
 # would stop the SRAM's clock whenever its gate is off.

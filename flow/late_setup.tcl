@@ -26,6 +26,16 @@ foreach corner $::corner_names {
 # Modes behind the tree
 # ------------------------------------------------------------------------------
 
+# Estimates behind the tree follow the extraction rules, which the router
+# takes through a hook of its own. At placement and global route the plain
+# wire values timed the long test-clock wires 35 to 50 ps later than
+# extraction did, and the repair padded hold for that. The platform's wire
+# values, read again with the constraints, set the rules aside, so every
+# load of the modes ends with the hook.
+proc use_extraction_estimates {} {
+  source $::env(ESTIMATE_HOOK)
+}
+
 # Shift mode is timed beside the functional mode, at both corners, because
 # pclk then reaches every tree and hold between domains and at the ports is
 # checked. The shift scenes exist before their constraints are read, so that
@@ -43,6 +53,7 @@ proc load_modes {} {
   set_propagated_clock [all_clocks]
   set_mode func
   set ::scene_names [concat $::corner_names shift_slow shift_fast]
+  use_extraction_estimates
 }
 
 # Case analysis holds scan_en and test_mode constant in each mode, which

@@ -11,6 +11,15 @@ load_layers
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {x y} {
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
 
 # ------------------------------------------------------------------------------
 # Port buffers
@@ -150,6 +159,7 @@ foreach inst [$block getInsts] {
   dict lappend leaves [domain_of $roots $net] [list {*}[pin_center $clock_pin] $net [$inst getName]]
 }
 
+set sram_taps {}
 foreach pair $sram_clocks {
   lassign $pair inst root_net
   set domain [dict get $roots $root_net]
@@ -167,18 +177,78 @@ foreach pair $sram_clocks {
   }
   stop_unless {$best ne ""} "no $domain tree net for [$inst getName]"
 
-  # The SRAM hangs on the net ahead of that leaf's buffer, through a buffer
-  # of its own beside it. The registers on the leaf net keep their slew, and
-  # the SRAM stays at the depth of the registers.
+  # The SRAM hangs on the net ahead of that leaf's buffer, through a strong
+  # buffer of its own beside it, so the registers on the leaf net keep
+  # their slew
   set leaf_driver [driver_of $best]
   $iterm connect [[[$leaf_driver getInst] findITerm A] getNet]
   lassign [pin_center $leaf_driver] driver_x driver_y
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer [insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -load_pins [get_pins "[$inst getName]/clk"] \
-    -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] -buffer_name sram_clock]
-  set_dont_touch [get_cells [get_full_name $buffer]]
+  set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins "[$inst getName]/clk"] \
+    -location [microns $driver_x $driver_y] -buffer_name sram_clock]
+  lappend sram_taps [list $inst [$block findInst [get_full_name $buffer]] $best $domain]
   puts [format "cts: %s clock beside %s, %.1f um away" [$inst getName] [[$leaf_driver getInst] getName] \
     [expr {$best_distance / double($dbu)}]]
+}
+
+# The SRAM's own buffer and its longer wire put its clock 35 to 50 ps behind
+# the registers of its leaf, which took hold buffers on most SRAM inputs
+# (50 ps hold time). Where the SRAM is late, its buffer moves one level up
+# the tree, beside that level's buffer, if this brings the SRAM closer to
+# the registers at the worse corner.
+proc clock_arrival {pin scene clock} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  stop_unless {[regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} \
+    "no $clock arrival at [get_full_name $pin] in $scene"
+  return [expr {($early + $late) / 2.0}]
+}
+
+# SRAM arrival less the mean of the leaf's registers, at the slow and fast
+# corners
+proc sram_lag {sram leaf_net clock} {
+  set lags {}
+  foreach scene $::corner_names {
+    set registers {}
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend registers [clock_arrival [pin_of $iterm] $scene $clock]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    lappend lags [expr {[clock_arrival [get_pins "[$sram getName]/clk"] $scene $clock] - $mean}]
+  }
+  return $lags
+}
+
+proc worst_lag {lags} {
+  return [tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag)}}]]
+}
+
+estimate_parasitics -placement
+foreach tap $sram_taps {
+  lassign $tap sram buffer leaf_net domain
+  set lags [sram_lag $sram $leaf_net $domain]
+  set tap_net [[$buffer findITerm A] getNet]
+  set upper [[driver_of $tap_net] getInst]
+  if {[tcl::mathfunc::max {*}$lags] > 0 && [string match BUF* [[$upper getMaster] getName]]} {
+    set location [$buffer getLocation]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[$upper findITerm A] getNet]
+    $buffer setLocation {*}[pin_center [$upper findITerm A]]
+    estimate_parasitics -placement
+    set raised [sram_lag $sram $leaf_net $domain]
+    if {[worst_lag $raised] < [worst_lag $lags]} {
+      set lags $raised
+    } else {
+      $input disconnect
+      $input connect $tap_net
+      $buffer setLocation {*}$location
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "cts: %s clock on %s, %+.1f ps slow, %+.1f ps fast from its leaf's registers" \
+    [$sram getName] [[[$buffer findITerm A] getNet] getName] {*}$lags]
+  set_dont_touch [get_cells [$buffer getName]]
 }
 
 # ------------------------------------------------------------------------------
@@ -202,23 +272,142 @@ estimate_parasitics -placement
 report_scenes cts
 
 # ------------------------------------------------------------------------------
+# Test clock port
+# ------------------------------------------------------------------------------
+
+# The pclk port drives some 40 fF of wire to five muxes and the pclk tree,
+# with a slew of 174 ps at the slow corner and 68 ps at the fast one. The
+# first cell of every entry then scales by more than two between corners,
+# against 1.6 for the trees. A strong buffer at the port keeps the slew
+# near the trees' own.
+set port_box [[$block findBTerm pclk] getBBox]
+set port_buffer [insert_buffer -buffer_cell $::env(TEST_CLOCK_PORT_BUFFER) -net [get_nets pclk] \
+  -location [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]] \
+  -buffer_name test_clock_port]
+set_dont_touch $port_buffer
+set test_clock_net [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getNet]
+
+# ------------------------------------------------------------------------------
 # Test clock balance
 # ------------------------------------------------------------------------------
 
 # In shift mode pclk reaches every tree through the test-clock muxes, and
-# the lane and pclk trees are shorter than the core tree. Buffers on the
-# mux test inputs, and ahead of the pclk tree, bring those registers to the
-# core registers' arrival, which spares hold buffers on every crossing in
-# shift mode. Functional clock paths through the muxes are not touched.
-proc shift_arrival {pins} {
+# the lane and pclk trees are shorter than the core tree. Buffers at each
+# mux test input, and ahead of the pclk tree, delay a domain's registers
+# against the others. A balance of mean arrivals at the slow corner left
+# the pclk registers 18 ps early at the fast one, and the derates, which
+# no common clock path offsets between domains, add about 5% of the
+# arrival to every crossing. So the delay of each domain is chosen for the
+# hold paths that cross into and out of it, at both corners.
+proc shift_arrival {pins scene} {
   set total 0.0
   foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene shift_slow -digits 3 $pin]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     stop_unless {[regexp {\(pclk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} \
-      "no pclk arrival at [get_full_name $pin]"
+      "no pclk arrival at [get_full_name $pin] in $scene"
     set total [expr {$total + ($early + $late) / 2.0}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+proc arrivals {pins} {
+  return [list [shift_arrival $pins shift_slow] [shift_arrival $pins shift_fast]]
+}
+
+# Domain of every register and SRAM, and of the ports
+set register_domain [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} {
+    continue
+  }
+  foreach name {CLK clk} {
+    set clock_pin [$inst findITerm $name]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && ![string match ICG* [$master getName]]} {
+      dict set register_domain [$inst getName] [domain_of $roots [$clock_pin getNet]]
+    }
+  }
+}
+proc pin_domain {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  set name [[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getName]
+  return [expr {[dict exists $::register_domain $name] ? [dict get $::register_domain $name] : "other"}]
+}
+
+# Hold paths in shift mode whose ends lie in two domains, or at a port, by
+# endpoint, as scene, launch, capture and slack. A domain is moved by at
+# most the window, so paths with more slack than the margin and the window
+# cannot fall short and are left out.
+set balance_window 250.0
+proc crossing_paths {} {
+  set paths [dict create]
+  foreach scene {shift_slow shift_fast} {
+    foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 1000000 \
+        -endpoint_path_count 4 -slack_max [expr {$::env(HOLD_MARGIN) + $::balance_window}]] {
+      set endpoint [get_property $path_end endpoint]
+      set launch [pin_domain [get_property $path_end startpoint]]
+      set capture [pin_domain $endpoint]
+      if {$launch ne $capture} {
+        dict lappend paths [get_full_name $endpoint] [list $scene $launch $capture [get_property $path_end slack]]
+        dict set ::endpoint_pins [get_full_name $endpoint] $endpoint
+      }
+    }
+  }
+  return $paths
+}
+
+# Hold buffers that an endpoint takes in the functional mode whatever the
+# balance, in buffer delays of each corner. The PIPE inputs, for one, take
+# more there than any shift of their lane would ask.
+set functional_need [dict create]
+set endpoint_pins [dict create]
+proc functional_need {endpoint units} {
+  if {![dict exists $::functional_need $endpoint]} {
+    set need 0.0
+    foreach scene $::corner_names {
+      set path_end [lindex [find_timing_paths -to [dict get $::endpoint_pins $endpoint] -path_delay min -scene $scene] 0]
+      if {$path_end ne ""} {
+        set need [expr {max($need, ($::env(HOLD_MARGIN) - [get_property $path_end slack]) / [dict get $units $scene])}]
+      }
+    }
+    dict set ::functional_need $endpoint $need
+  }
+  return [dict get $::functional_need $endpoint]
+}
+
+# Hold buffers that a domain's crossings add to the functional ones, when its
+# registers are moved later by the given delays. A later launch adds to the
+# slack, a later capture takes from it, and an endpoint takes buffers for
+# the scene that needs the most.
+proc shortfall {paths domain shifts units} {
+  set total 0.0
+  dict for {endpoint endpoint_paths} $paths {
+    set need -1.0
+    set moved 0
+    foreach path $endpoint_paths {
+      lassign $path scene launch capture slack
+      if {$launch eq $domain} {
+        set slack [expr {$slack + [dict get $shifts $scene]}]
+        set moved 1
+      } elseif {$capture eq $domain} {
+        set slack [expr {$slack - [dict get $shifts $scene]}]
+        set moved 1
+      }
+      set need [expr {max($need, ($::env(HOLD_MARGIN) - $slack) / [dict get $units $scene])}]
+    }
+    if {$moved && $need > 0} {
+      set total [expr {$total + max(0.0, $need - max(0.0, [functional_need $endpoint $units]))}]
+    }
+  }
+  return $total
+}
+
+proc add_balance_buffer {cell} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $::entry_pins -location $::entry_location \
+    -buffer_name test_clock_balance]
+  return [get_full_name $buffer]
 }
 
 # Each domain's entry is the mux test input, or for pclk the tree's root
@@ -232,41 +421,73 @@ foreach iterm $test_clock_pins {
   dict set entries [dict get $roots [[[$iterm getInst] findITerm Y] getNet]] $iterm
 }
 
-set arrivals [dict create]
-set samples [dict create]
-dict for {domain leaf_list} $leaves {
-  set pins {}
-  foreach leaf [lrange $leaf_list 0 39] {
-    lappend pins [get_pins "[lindex $leaf 3]/CLK"]
-  }
-  dict set samples $domain $pins
-  dict set arrivals $domain [shift_arrival $pins]
-}
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-
-# Buffers sit at the entry, so the long wire from the port keeps its strong
-# driver. Each is added while the gap left is over half the last one's
-# delay, taken as 30 ps at the slow corner for the first.
+# The test clock buffers differ in threshold, so their delays scale
+# differently between the corners. Each one's delay at the entry is
+# measured, and the mix of the two that leaves the least hold shortfall is
+# put in. The regular one stands for the repair's hold buffers when the
+# shortfall is counted. Buffers sit at the entry, so the long wire from the
+# port keeps its strong driver.
+lassign $::env(TEST_CLOCK_BUFFERS) first_cell second_cell
 set balance_buffers {}
-dict for {domain pins} $samples {
-  set arrival [dict get $arrivals $domain]
-  set entry_pins [lmap iterm [dict get $entries $domain] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  lassign [pin_center [lindex [dict get $entries $domain] 0]] entry_x entry_y
-  set step 30.0
-  while {$target - $arrival > $step / 2.0 && [llength $balance_buffers] < 200} {
-    set buffer [insert_buffer -buffer_cell $::env(TEST_CLOCK_BUFFER) -load_pins $entry_pins \
-      -location [list [expr {$entry_x / double($dbu)}] [expr {$entry_y / double($dbu)}]] -buffer_name test_clock_balance]
-    lappend balance_buffers [get_full_name $buffer]
-    set before $arrival
-    set arrival [shift_arrival $pins]
-    set step [expr {$arrival - $before}]
+foreach domain {pclk rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
+  set pins [lmap leaf [dict get $leaves $domain] {get_pins "[lindex $leaf 3]/CLK"}]
+  set entry_pins [lmap iterm [dict get $entries $domain] {pin_of $iterm}]
+  set entry_location [microns {*}[pin_center [lindex [dict get $entries $domain] 0]]]
+
+  # A chain of buffers delays less than its buffers one by one, so the
+  # choice is made again from the new arrival until it adds nothing
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [arrivals $pins] slow fast
+    set steps [dict create]
+    foreach cell [list $first_cell $second_cell] {
+      set buffer [add_balance_buffer $cell]
+      lassign [arrivals $pins] step_slow step_fast
+      remove_buffers [get_cells $buffer]
+      dict set steps $cell [list [expr {$step_slow - $slow}] [expr {$step_fast - $fast}]]
+    }
+    lassign [dict get $steps $first_cell] first_slow first_fast
+    lassign [dict get $steps $second_cell] second_slow second_fast
+    set units [dict create shift_slow $second_slow shift_fast $second_fast slow $second_slow fast $second_fast]
+
+    set paths [crossing_paths]
+    set before [shortfall $paths $domain {shift_slow 0.0 shift_fast 0.0} $units]
+    set best [list 0 0 $before]
+    for {set first 0} {$first <= 30} {incr first} {
+      for {set second 0} {$first + $second <= 30} {incr second} {
+        set shifts [dict create shift_slow [expr {$first * $first_slow + $second * $second_slow}] \
+          shift_fast [expr {$first * $first_fast + $second * $second_fast}]]
+        if {[tcl::mathfunc::max {*}[dict values $shifts]] > $balance_window} {
+          continue
+        }
+        set left [shortfall $paths $domain $shifts $units]
+        if {$left < [lindex $best 2] - 0.5} {
+          set best [list $first $second $left]
+        }
+      }
+    }
+    lassign $best first second left
+    for {set count 0} {$count < $second} {incr count} {
+      lappend balance_buffers [add_balance_buffer $second_cell]
+    }
+    for {set count 0} {$count < $first} {incr count} {
+      lappend balance_buffers [add_balance_buffer $first_cell]
+    }
+    puts [format "cts: %-8s %2d + %2d balance buffers from %6.1f ps slow, %6.1f ps fast,\
+      hold shortfall %.0f to %.0f buffers at %d crossing endpoints" $domain $first $second $slow $fast \
+      $before $left [dict size $paths]]
+    if {$first + $second == 0} {
+      break
+    }
   }
-  puts [format "cts: %-8s shift arrival %6.1f ps, target %6.1f ps" $domain $arrival $target]
 }
 if {[llength $balance_buffers]} {
   set_dont_touch [get_cells $balance_buffers]
 }
 puts "cts: [llength $balance_buffers] test clock balance buffers"
+foreach domain [dict keys $leaves] {
+  puts [format "cts: %-8s shift arrival %6.1f ps slow, %6.1f ps fast" $domain \
+    {*}[arrivals [lmap leaf [dict get $leaves $domain] {get_pins "[lindex $leaf 3]/CLK"}]]]
+}
 report_scenes cts
 
 # ------------------------------------------------------------------------------

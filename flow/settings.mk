@@ -96,18 +96,22 @@ PLACE_DENSITY   := 0.65
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Clock wires are estimated on M5, whose resistance is a third of the
-# platform's clock default. Low-threshold buffers keep the insertion delay
-# under its limit. Skew is bounded to half the target so routing keeps a
-# reserve.
-CLOCK_WIRE_LAYER  := M5
-CLOCK_BUFFERS     := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
-                     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-CLOCK_MAX_SKEW    := 40
-SETUP_MARGIN      := 10
-HOLD_MARGIN       := 10
-PORT_BUFFER       := BUFx2_ASAP7_75t_R
-TEST_CLOCK_BUFFER := BUFx2_ASAP7_75t_R
+# The tree is built on clock wires estimated on M5, whose resistance is a
+# third of the platform's clock default. Low-threshold buffers keep the
+# insertion delay under its limit. Skew is bounded to half the target so
+# routing keeps a reserve. The test clock balance mixes a low and a regular
+# threshold buffer, whose delays scale differently between corners. The
+# pclk port and each SRAM clock get a strong buffer of their own.
+CLOCK_WIRE_LAYER   := M5
+CLOCK_BUFFERS      := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                      BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CLOCK_MAX_SKEW     := 40
+SETUP_MARGIN       := 10
+HOLD_MARGIN        := 10
+PORT_BUFFER        := BUFx2_ASAP7_75t_R
+TEST_CLOCK_BUFFERS := BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+TEST_CLOCK_PORT_BUFFER := BUFx16f_ASAP7_75t_L
+SRAM_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -151,6 +155,6 @@ export SRAM_CHANNEL_MIN SRAM_HALO REPLAY_SRAM_KEY SCRIPT_SRAM_KEY TAP_CELL TAP_D
 export PIN_LAYER_HORIZONTAL PIN_PITCH REGION_UTILIZATION LANE_INSTANCE_PREFIXES LANE_GATE_PASSES MIN_ROUTING_LAYER
 export MAX_ROUTING_LAYER CORE_CHAINS SCAN_EXCLUDE CHAIN_BALANCE PLACE_DENSITY
 export LIB_FILES_FAST LIB_FILES_TYPICAL CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
-export PORT_BUFFER TEST_CLOCK_BUFFER ROUTE_THREADS CLOCK_MIN_LAYER ROUTE_LAYER_ADJUST ANTENNA_ITERATIONS
+export PORT_BUFFER TEST_CLOCK_BUFFERS TEST_CLOCK_PORT_BUFFER SRAM_CLOCK_BUFFER ROUTE_THREADS CLOCK_MIN_LAYER ROUTE_LAYER_ADJUST ANTENNA_ITERATIONS
 export ANTENNA_RATIO_MARGIN FILL_CELLS KLAYOUT_TECH KLAYOUT_LAYERS GDS_FILES GDS_ALLOW_EMPTY PICTURE_WIDTH
 export INSERTION_LIMIT SKEW_LIMIT SLVT_SHARE_LIMIT GRAY_DELAY_LIMIT GRAY_SPREAD_LIMIT PYTHON_EXE

@@ -93,7 +93,8 @@ proc endpoint_paths {pin} {
     }
     set slack [get_property $path_end slack]
     set share [expr {$added > 0 ? ($added - $slack) / $added : ($slack < 0 ? 1.0 : 0.0)}]
-    lappend paths [list $scene $slack $share [get_property $path_end startpoint] [get_property $path_end endpoint_clock]]
+    lappend paths [list $scene $slack $share [get_property $path_end startpoint] [get_property $path_end endpoint_clock] \
+      [expr {$slack - $added}]]
   }
   dict set ::scene_paths $key $paths
   return $paths
@@ -140,14 +141,18 @@ foreach inst $buffers {
   }
   set reached [get_fanout -from [get_pins $name/Y] -endpoints_only]
   set worst ""
+  set least_bare ""
   foreach pin $reached {
     if {[get_property $pin direction] ni {input output} || [get_full_name $pin] eq "$name/Y"} {
       continue
     }
     foreach path [endpoint_paths $pin] {
-      lassign $path scene slack share start
+      lassign $path scene slack share start clock bare
       if {$worst eq "" || $share > [lindex $worst 2]} {
         set worst [list $pin $scene $share $start]
+      }
+      if {$least_bare eq "" || $bare < $least_bare} {
+        set least_bare $bare
       }
     }
   }
@@ -172,7 +177,13 @@ foreach inst $buffers {
   if {$kind eq "" || $capture eq "" || $launch eq ""} {
     continue
   }
-  set needed [expr {$share > 0 ? "needed" : "spare"}]
+  if {$least_bare < 0} {
+    set needed needed
+  } elseif {$least_bare < $::env(HOLD_MARGIN)} {
+    set needed margin
+  } else {
+    set needed spare
+  }
   dict incr classes [list $scene $launch $capture $kind $needed]
   dict set endpoints [get_full_name $pin] [list $scene $launch $capture $kind $needed]
 }
@@ -184,7 +195,8 @@ foreach inst $buffers {
 set counted [tcl::mathop::+ 0 {*}[dict values $classes]]
 set lines {}
 lappend lines "Hold buffers of $stage by the scene that needs them most at their endpoint."
-lappend lines "An endpoint whose hold is met in every scene without its buffers counts as spare."
+lappend lines "Without its buffers an endpoint would fail hold (needed), meet it within the repair's margin of\
+  $::env(HOLD_MARGIN) ps (margin) or meet the margin too (spare)."
 lappend lines ""
 lappend lines [format "%-10s %-12s %-12s %-12s %-7s %7s %9s" scene launch capture endpoint need buffers endpoints]
 set rows {}

@@ -488,6 +488,10 @@ foreach domain [dict keys $leaves] {
   puts [format "cts: %-8s shift arrival %6.1f ps slow, %6.1f ps fast" $domain \
     {*}[arrivals [lmap leaf [dict get $leaves $domain] {get_pins "[lindex $leaf 3]/CLK"}]]]
 }
+
+# The balance moves the mean arrival that shift-mode port delays count from,
+# as the route stage will read them
+reload_shift_mode
 report_scenes cts
 
 # ------------------------------------------------------------------------------

@@ -56,6 +56,17 @@ proc load_modes {} {
   use_extraction_estimates
 }
 
+# Shift-mode port delays count from the mean arrival over every register,
+# taken when the constraints are read. A stage that moves whole domains in
+# shift mode reads them again. The functional constraints stay, because
+# their references are read within one domain, which moves as a whole.
+proc reload_shift_mode {} {
+  set_mode shift
+  read_sdc $::env(SDC_SHIFT)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 # Case analysis holds scan_en and test_mode constant in each mode, which
 # hides their nets from repair_design and from the limit counts, though
 # sign-off checks their slew. It is lifted in the functional mode for both.

@@ -72,7 +72,7 @@ run is named in the last column.
      - +37.0 (ECO stage)
      - 0
      - +10.9 (ECO stage, fast)
-     - not read
+     - log not kept
      - 0 (534 notch pin markers apart)
      - not kept
      - r05_clean_checkout
@@ -82,7 +82,7 @@ run is named in the last column.
      - +55.5
      - 0
      - +7.6 (shift, SS)
-     - not read
+     - log not kept
      - 0 (534 notch pin markers apart)
      - 15,746 (75,850 cells)
      - r06_signoff_pass
@@ -92,7 +92,7 @@ run is named in the last column.
      - +55.5
      - 0
      - +7.6 (shift, SS)
-     - not read
+     - log not kept
      - 0 (534 notch pin markers apart)
      - 15,746 (75,850 cells)
      - r06_signoff_pass
@@ -112,7 +112,37 @@ run is named in the last column.
      - +39.7
      - 0
      - +3.9 (shift, FF)
-     - not read
+     - 334 edges (354 tracks), 398 after repair, free tracks
      - 0 (534 notch pin markers apart)
      - 15,528 (73,600 cells)
      - r08_gated_chains
+   * - r09
+     - e175a9b
+     - route stage
+     - +35.3
+     - 0
+     - +5.0 (shift, FF, route stage)
+     - 231 edges (246 tracks), 306 after repair, free tracks
+     - 0 (534 notch pin markers apart)
+     - not read
+     - r09_frozen_outline
+   * - r10
+     - 285740d
+     - GDS, own reports, sign-off slack, electrical and routing only
+     - +45.1
+     - 0
+     - +6.2 (shift, FF)
+     - 0, and 0 after repair
+     - 0 (534 notch pin markers apart, r11_notch_markers)
+     - 15,599 (72,966 cells, utilization report)
+     - r10_route_overflow
+   * - r12
+     - 962778f (record 838516c)
+     - GDS, own reports, sign-off slack and electrical only
+     - +51.2
+     - 0
+     - +8.8 (shift, FF)
+     - 343 edges, free tracks (floorplan of r08)
+     - 0 (534 notch pin markers apart)
+     - 15,492 (72,195 cells, utilization report)
+     - r12_hold_buffers

@@ -1,6 +1,6 @@
 # ==============================================================================
 # formal.mk
-# Lane writer pending-write mutant proofs
+# Pending-write mutant proofs at the lane writer and reader
 # ==============================================================================
 
 FORMAL_DIR     := build/formal
@@ -12,9 +12,11 @@ FORMAL_INPUTS  := $(FORMAL_SBY) $(FORMAL_WRAPPER) $(FORMAL_WRITER) rtl/lle_pkg.s
 
 .PHONY: formal formal-fault
 
-formal: $(FORMAL_DIR)/free.pass $(FORMAL_DIR)/once.pass
+formal: $(FORMAL_DIR)/free.pass $(FORMAL_DIR)/once.pass \
+        $(FORMAL_DIR)/reader.pass $(FORMAL_DIR)/reader_reach.pass
 
-formal-fault: $(FORMAL_DIR)/free_fault.pass $(FORMAL_DIR)/once_fault.pass
+formal-fault: $(FORMAL_DIR)/free_fault.pass $(FORMAL_DIR)/once_fault.pass \
+              $(FORMAL_DIR)/reader_beyond.pass $(FORMAL_DIR)/reader_noreset.pass
 
 # ------------------------------------------------------------------------------
 # Mutant copies
@@ -68,6 +70,52 @@ $(FORMAL_DIR)/free_fault.pass $(FORMAL_DIR)/once_fault.pass: $(FORMAL_DIR)/%.pas
 	  echo "PASS formal $*: the check failed on the wrong mutant" && touch $@; \
 	elif grep -q '^PASS' $(FORMAL_DIR)/$*/status 2>/dev/null; then \
 	  echo "FAIL formal $*: the wrong mutant passed"; exit 1; \
+	else \
+	  tail -5 $(FORMAL_DIR)/$*.log; echo "FAIL formal $*: the check did not run"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Lane reader
+# ------------------------------------------------------------------------------
+
+READER_SBY    := tests/formal/lane_reader_pending.sby
+READER_INPUTS := $(READER_SBY) tests/formal/lane_reader_pending.sv tests/formal/lane_reader_env.v \
+                 tests/formal/kit_flops.v rtl/lane_reader.sv rtl/lane_writer.sv rtl/sync_cell.sv \
+                 rtl/reset_sync.sv rtl/lle_pkg.sv
+
+# Wrong readers: one takes an entry beyond the synchronized pointer, one
+# keeps its index through reset
+READER_BEYOND  := s/^  assign occupancy    = write_count - read_count;$$/  assign occupancy    = write_count - read_count + 1'b1;/
+READER_NORESET := s/^      read_index <= '0;$$/      read_index <= read_index;/
+
+$(FORMAL_DIR)/lane_reader_beyond.sv $(FORMAL_DIR)/lane_reader_noreset.sv: \
+  $(FORMAL_DIR)/lane_reader_%.sv: rtl/lane_reader.sv tests/formal/formal.mk
+	@mkdir -p $(dir $@)
+	sed -e "$(READER_$(shell echo $* | tr a-z A-Z))" $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" = 1 || { echo "FAIL edit did not apply to $<"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# k-induction must close, and every cover must be reached
+$(FORMAL_DIR)/reader.pass $(FORMAL_DIR)/reader_reach.pass: $(FORMAL_DIR)/%.pass: $(READER_INPUTS)
+	@rm -f $@
+	timeout $(FORMAL_TIMEOUT) sby -f -d $(FORMAL_DIR)/$* $(READER_SBY) $* > $(FORMAL_DIR)/$*.log 2>&1 || true
+	@grep -E 'summary: (engine_0|Elapsed clock|successful|  reached)' $(FORMAL_DIR)/$*.log || true
+	@if grep -q '^PASS' $(FORMAL_DIR)/$*/status 2>/dev/null; then \
+	  echo "PASS formal $*: the solver returned PASS" && touch $@; \
+	else \
+	  tail -5 $(FORMAL_DIR)/$*.log; echo "FAIL formal $*: not proven or not reached"; exit 1; \
+	fi
+
+# A twin passes only when the entry-use check itself fails in the base case
+$(FORMAL_DIR)/reader_beyond.pass $(FORMAL_DIR)/reader_noreset.pass: \
+  $(FORMAL_DIR)/%.pass: $(READER_INPUTS) $(FORMAL_DIR)/lane_%.sv
+	@rm -f $@
+	timeout $(FORMAL_TIMEOUT) sby -f -d $(FORMAL_DIR)/$* $(READER_SBY) $* > $(FORMAL_DIR)/$*.log 2>&1 || true
+	@grep -E 'summary: (engine_0|Elapsed clock|  failed)' $(FORMAL_DIR)/$*.log || true
+	@if grep 'summary:   failed assertion' $(FORMAL_DIR)/$*.log | grep -qF 'u_env.check_written'; then \
+	  echo "PASS formal $*: the check failed on the wrong reader" && touch $@; \
+	elif grep -q '^PASS' $(FORMAL_DIR)/$*/status 2>/dev/null; then \
+	  echo "FAIL formal $*: the wrong reader passed"; exit 1; \
 	else \
 	  tail -5 $(FORMAL_DIR)/$*.log; echo "FAIL formal $*: the check did not run"; exit 1; \
 	fi

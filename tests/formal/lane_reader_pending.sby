@@ -1,0 +1,45 @@
+# ==============================================================================
+# lane_reader_pending.sby
+# Lane reader entry use proof, reach and failing twins
+# ==============================================================================
+
+[tasks]
+reader         proof
+reader_reach   reach
+reader_beyond  fault
+reader_noreset fault
+
+[options]
+multiclock on
+proof: mode prove
+proof: depth 4
+reach: mode cover
+reach: depth 40
+fault: mode bmc
+fault: depth 20
+
+[engines]
+smtbmc yices
+
+[script]
+read_verilog -sv -formal kit_flops.v lane_reader_env.v
+proof:          chparam -set RESET_EDGES 2 -set LEMMAS 1 lane_reader_env
+reach:          chparam -set RESET_EDGES 2 -set LEMMAS 0 lane_reader_env
+fault:          chparam -set RESET_EDGES 2 -set LEMMAS 0 lane_reader_env
+proof:          read_slang -G LEMMAS=1 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+reach:          read_slang -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+fault:          read_slang -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+prep -top lane_reader_pending
+
+[files]
+rtl/lle_pkg.sv
+rtl/sync_cell.sv
+rtl/reset_sync.sv
+rtl/lane_writer.sv
+tests/formal/kit_flops.v
+tests/formal/lane_reader_env.v
+tests/formal/lane_reader_pending.sv
+proof: rtl/lane_reader.sv
+reach: rtl/lane_reader.sv
+reader_beyond: lane_reader.sv build/formal/lane_reader_beyond.sv
+reader_noreset: lane_reader.sv build/formal/lane_reader_noreset.sv

@@ -10,13 +10,15 @@ FORMAL_WRITER  := rtl/lane_writer.sv
 FORMAL_TIMEOUT := 900
 FORMAL_INPUTS  := $(FORMAL_SBY) $(FORMAL_WRAPPER) $(FORMAL_WRITER) rtl/lle_pkg.sv
 
-.PHONY: formal formal-fault
+.PHONY: formal formal-fault formal-open
 
 formal: $(FORMAL_DIR)/free.pass $(FORMAL_DIR)/once.pass \
         $(FORMAL_DIR)/reader.pass $(FORMAL_DIR)/reader_reach.pass
 
 formal-fault: $(FORMAL_DIR)/free_fault.pass $(FORMAL_DIR)/once_fault.pass \
               $(FORMAL_DIR)/reader_beyond.pass $(FORMAL_DIR)/reader_noreset.pass
+
+formal-open: $(FORMAL_DIR)/reader_short.open $(FORMAL_DIR)/reader_first.open
 
 # ------------------------------------------------------------------------------
 # Mutant copies
@@ -116,6 +118,23 @@ $(FORMAL_DIR)/reader_beyond.pass $(FORMAL_DIR)/reader_noreset.pass: \
 	  echo "PASS formal $*: the check failed on the wrong reader" && touch $@; \
 	elif grep -q '^PASS' $(FORMAL_DIR)/$*/status 2>/dev/null; then \
 	  echo "FAIL formal $*: the wrong reader passed"; exit 1; \
+	else \
+	  tail -5 $(FORMAL_DIR)/$*.log; echo "FAIL formal $*: the check did not run"; exit 1; \
+	fi
+
+# Open points, outside CI: each must still end in a counterexample on the
+# named check
+OPEN_CHECK_reader_short := u_env.check_written
+OPEN_CHECK_reader_first := g_first_edge.check_changed
+
+$(FORMAL_DIR)/reader_short.open $(FORMAL_DIR)/reader_first.open: $(FORMAL_DIR)/%.open: $(READER_INPUTS)
+	@rm -f $@
+	timeout $(FORMAL_TIMEOUT) sby -f -d $(FORMAL_DIR)/$* $(READER_SBY) $* > $(FORMAL_DIR)/$*.log 2>&1 || true
+	@grep -E 'summary: (engine_0|Elapsed clock|  failed|counterexample)' $(FORMAL_DIR)/$*.log || true
+	@if grep 'summary:   failed assertion' $(FORMAL_DIR)/$*.log | grep -qF '$(OPEN_CHECK_$*)'; then \
+	  echo "OPEN formal $*: counterexample found" && touch $@; \
+	elif grep -q '^PASS' $(FORMAL_DIR)/$*/status 2>/dev/null; then \
+	  echo "FAIL formal $*: no counterexample within the bound"; exit 1; \
 	else \
 	  tail -5 $(FORMAL_DIR)/$*.log; echo "FAIL formal $*: the check did not run"; exit 1; \
 	fi

@@ -1,6 +1,6 @@
 # ==============================================================================
 # lane_reader_pending.sby
-# Lane reader entry use proof, reach and failing twins
+# Lane reader entry use proof, reach, twins and open points
 # ==============================================================================
 
 [tasks]
@@ -8,6 +8,8 @@ reader         proof
 reader_reach   reach
 reader_beyond  fault
 reader_noreset fault
+reader_short   open
+reader_first   open
 
 [options]
 multiclock on
@@ -17,6 +19,10 @@ reach: mode cover
 reach: depth 40
 fault: mode bmc
 fault: depth 20
+reader_short: mode bmc
+reader_short: depth 20
+reader_first: mode bmc
+reader_first: depth 32
 
 [engines]
 smtbmc yices
@@ -26,9 +32,13 @@ read_verilog -sv -formal kit_flops.v lane_reader_env.v
 proof:          chparam -set RESET_EDGES 2 -set LEMMAS 1 lane_reader_env
 reach:          chparam -set RESET_EDGES 2 -set LEMMAS 0 lane_reader_env
 fault:          chparam -set RESET_EDGES 2 -set LEMMAS 0 lane_reader_env
+reader_short:   chparam -set RESET_EDGES 1 -set LEMMAS 0 lane_reader_env
+reader_first:   chparam -set RESET_EDGES 2 -set LEMMAS 0 lane_reader_env
 proof:          read_slang -G LEMMAS=1 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
 reach:          read_slang -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
 fault:          read_slang -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+reader_short:   read_slang -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+reader_first:   read_slang -G LEMMAS=0 -G FIRST_EDGE=1 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
 prep -top lane_reader_pending
 
 [files]
@@ -41,5 +51,6 @@ tests/formal/lane_reader_env.v
 tests/formal/lane_reader_pending.sv
 proof: rtl/lane_reader.sv
 reach: rtl/lane_reader.sv
+open: rtl/lane_reader.sv
 reader_beyond: lane_reader.sv build/formal/lane_reader_beyond.sv
 reader_noreset: lane_reader.sv build/formal/lane_reader_noreset.sv

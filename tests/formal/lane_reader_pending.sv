@@ -6,7 +6,8 @@
 module lane_reader_pending #(
   parameter int DEPTH         = 6,
   parameter int POINTER_WIDTH = $clog2(DEPTH) + 2,
-  parameter bit LEMMAS        = 1'b1
+  parameter bit LEMMAS        = 1'b1,
+  parameter bit FIRST_EDGE    = 1'b0
 ) (
   input logic                     rx_clk,
   input logic                     core_clk,
@@ -149,6 +150,45 @@ module lane_reader_pending #(
     .published        (published),
     .ages             (ages)
   );
+
+  // --------------------------------------------------------------------------
+  // Entries the mutant changes, shown at the reader's first reset edge
+  // --------------------------------------------------------------------------
+
+  // With pending_write held at 1 the writer also stores a word taken in its
+  // first reset cycle, into the entry after the last one written. That entry
+  // differs from the design's until the design writes it again. At the first
+  // core edge of a lane reset the reader still shows its head with lane_up
+  // high, so the merge can take it.
+  if (FIRST_EDGE) begin : g_first_edge
+    logic [5:0] changed = '0;
+    logic       held    = 1'b0;
+    logic       shown_q;
+    logic [2:0] shown_index_q;
+    logic [5:0] changed_q;
+    logic       released = 1'b0;
+
+    always_ff @(posedge rx_clk) begin
+      if (u_writer.pending_write)
+        changed[u_writer.pending_index] <= 1'b0;
+      else if (held)
+        changed[u_writer.pending_index] <= 1'b1;
+      if (u_writer.data_word)
+        held <= ~write_rst_n;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (read_rst_n)
+        released <= 1'b1;
+      shown_q       <= u_reader.available & ~u_reader.hold_valid & (lane_up | read_rst_n);
+      shown_index_q <= u_reader.read_index;
+      changed_q     <= changed;
+    end
+
+    always_comb
+      if (released && shown_q)
+        check_changed: assert (!changed_q[shown_index_q]);
+  end
 
   // --------------------------------------------------------------------------
   // Reach

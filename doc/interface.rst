@@ -442,6 +442,8 @@ presetn          The APB slave, the pclk side of the bridge and the script
                  core completes, and one not yet taken is lost.
 ================ ==========================================================
 
+Every reset must stay asserted across at least two rising edges of each
+clock of the logic that it clears (lle_port Specification, section 5.2).
 APB accesses during a core reset end with PSLVERR (section 2.1).
 
 4.7 Supply, power and drop

@@ -351,6 +351,14 @@ presetn          Clears the APB slave, the pclk side of the bridge and the
                  completes in the core, and one that it had not is lost.
 ================ ==========================================================
 
+Every reset must stay asserted across at least two rising edges of each
+clock of the logic that it clears: core_rst_n and rx_rst_n k across two
+edges of core_clk and of every rx_clk that they reach, presetn across two
+edges of pclk. A lane reset across a single edge can release the read
+side while its pointer synchronizers still hold the pointer from before
+the reset, so that it reads an entry that was not written since (a case
+shown by the formal proof of the lane reader, make formal-open).
+
 The core reset is signalled to the pclk side by a reset synchronizer in
 pclk whose asynchronous input is core_rst_n, so a core reset of any length
 is seen there. After every core reset the core ignores the request line

@@ -458,6 +458,7 @@ def unit_picture(path):
 # bins eight gcells wide, and the colour steps are fixed, so that the
 # pictures of two runs compare.
 BIN_GCELLS = 8
+GCELL_SIZE = 0.57
 OVERFLOW_STEPS = [(1, 0xfde28a), (3, 0xf7a04b), (6, 0xe0452b), (11, 0x8c1111)]
 TIGHTEST = 0x1f5fa8
 
@@ -500,13 +501,35 @@ def read_route_log(path, tracks):
     return int(edges.group(1)), box, int(area.group(5))
 
 
-def congestion_picture(path):
-    entries = read_congestion(congestion_file)
-    tracks = sum(entry["overflow"] for entry in entries)
-    edges, tightest, fill = read_route_log(route_log, tracks)
+# The router writes no report when no gcell edge is over capacity. The
+# route stage then logs a count of 0, which must be there.
+def read_clean_route_log(path):
+    with open(path) as log:
+        lines = log.read().splitlines()
+    if f"route: 0 overflowed gcells in {os.path.basename(congestion_file)}" not in lines:
+        sys.exit(f"picture: no congestion report, and {path} does not give 0 overflowed gcells")
+    tightest = next((line for line in lines if "GRT-9011" in line), "")
+    area = re.search(r"\(([\d.]+), ([\d.]+)\) \(([\d.]+), ([\d.]+)\) um: (\d+)%", tightest)
+    if not area:
+        sys.exit(f"picture: no tightest area in {path}")
+    box = db.DBox(*[float(value) for value in area.groups()[:4]])
+    return 0, box, int(area.group(5))
 
-    # Bins
-    bin_size = entries[0]["box"].width() * BIN_GCELLS
+
+def congestion_picture(path):
+    if os.path.exists(congestion_file):
+        entries = read_congestion(congestion_file)
+        tracks = sum(entry["overflow"] for entry in entries)
+        edges, tightest, fill = read_route_log(route_log, tracks)
+    else:
+        entries = []
+        tracks = 0
+        edges, tightest, fill = read_clean_route_log(route_log)
+
+    # Bins of a fixed size, which must match the report's gcells
+    bin_size = GCELL_SIZE * BIN_GCELLS
+    if entries and abs(entries[0]["box"].width() - GCELL_SIZE) > 0.001:
+        sys.exit(f"picture: gcells of {entries[0]['box'].width():.3f} um in the report, {GCELL_SIZE} expected")
     bins = {}
     for entry in entries:
         key = (int(entry["box"].center().x // bin_size), int(entry["box"].center().y // bin_size))

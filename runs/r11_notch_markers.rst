@@ -51,7 +51,7 @@ same 534 markers.
 
 In the assembled design the notch holds the capture block's SRAMs and the
 top's wires to the capture pins. The abstract obstructs every other side
-of the block (lle_port Interface, section 4.2), so the top must land on
+of the block (lle_port Interface, section 4.8), so the top must land on
 each pin through its end on the notch floor, which is why the pins touch
 the outline. The landing wire is of the pin's own net. fakeram_256x64
 draws its pins and obstructions on M1 to M4 only, so an SRAM set flush on

@@ -104,8 +104,10 @@ CHAIN_BALANCE   := 10
 # ------------------------------------------------------------------------------
 
 # The routability pass swells cells until the routing demand it estimates
-# is at 90% of capacity, which leaves the router room for its detours
-PLACE_DENSITY        := 0.65
+# is at 90% of capacity, which leaves the router room for its detours. The
+# density target leaves the flit receive logic at the top of the bottom bar
+# room for its vertical routes into the upper block (run record r10).
+PLACE_DENSITY        := 0.62
 PLACE_ROUTING_TARGET := 0.9
 
 # ------------------------------------------------------------------------------

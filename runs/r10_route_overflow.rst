@@ -158,3 +158,38 @@ with the 90% target, and the route stage's repair restored it. The views
 were not rebuilt, and the channel's figures are not yet in the lle_port
 Specification's floorplan section. The scratch script and its pictures of
 the congestion are not kept in the repository.
+
+5 With the new test-clock balance
+=================================
+
+The tree stage's new test-clock balance and the estimates that follow the
+extraction rules (run record r12) changed the placement of the buffers
+behind the tree. On that flow the first global route stopped the stage
+with two edges over by one track each:
+
+::
+
+   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (110.6, 67.3) (112.9, 69.5) um: 108% of what detailed routing can fill; 0.4% of the die is above 100%.
+   route: 2 overflowed gcells in route_congestion.rpt
+
+Both were vertical, one in the flit receive logic at the top of the
+bottom bar (108.3, 68.4) um and one at the notch corner. More rounds of
+the router changed nothing, because it stops once every edge left has
+free tracks. Two placements were then tried from the same netlist, each
+through global routing of the route stage:
+
+============================================ ============ ============
+Placement                                    Edges        Setup, slow
+============================================ ============ ============
+density 0.65, routing target 90% (as before) 2            +44.7 ps
+density 0.65, routing target 85%             1            not read
+density 0.62, routing target 90%             0, 0         +57.1 ps
+============================================ ============ ============
+
+A lower density target spreads the flit receive logic, which packs to the
+target in the densest part of the bottom bar, and leaves room for its
+vertical routes into the upper block. The density is now 0.62. With it
+both global routes ended with no overflow, detailed routing left no
+marker apart from the 534 notch pin markers, and the route stage read
++57.1 ps setup at the slow corner and +11.3 ps hold at the fast corners.

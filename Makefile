@@ -342,7 +342,7 @@ signoff:
 	$(MAKE) final
 	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) check-floorplan check-floorplan-fault && \
-	  $(MAKE) reports reports-fault verdict-report own-checks OWN_STAGE=6_final && \
+	  $(MAKE) reports reports-fault verdict-report hold-buffers own-checks OWN_STAGE=6_final && \
 	  $(MAKE) views check-views check-views-fault formal formal-fault && \
 	  $(MAKE) pictures PICTURE_RUN=$(RUN) && \
 	  $(MAKE) report-documents handoff-figures size-report report-documents-fault RUN=$(RUN) COMMIT=$(COMMIT) && \

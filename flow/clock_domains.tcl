@@ -31,7 +31,7 @@ proc find_clock_roots {block} {
 
 # Clock gates and buffers are followed back to a root
 proc domain_of {roots net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {[dict exists $roots $net]} {
       return [dict get $roots $net]
     }

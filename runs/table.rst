@@ -146,3 +146,13 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,492 (72,195 cells, utilization report)
      - r12_hold_buffers
+   * - r13
+     - 52aca45
+     - GDS and full sign-off, clean checkout, SIGNOFF FAIL on the record only
+     - +61.4
+     - 0
+     - +11.4 (func and shift, FF)
+     - 0, and 0 after repair
+     - 0 (534 notch pin markers apart)
+     - 15,423 (71,800 cells)
+     - r13_signoff_against_record

@@ -205,3 +205,33 @@ No full sign-off was run, so power, IR drop, equivalence, DRC, LVS, the
 views and the proofs are open on this layout. The route stage's overflow
 was read only from its log (343 gcell edges at the end of global route,
 all with free tracks).
+
+5 With the capture channel
+==========================
+
+The layout of run r13 joins these changes with the frozen outline, the
+capture channel and a placement density of 0.62 (run record r10). The
+count of ``make hold-buffers`` on its final layout is given in the
+following table, with the classes of section 3 (the count ran with the
+domain search of commit fd3ad0f, which follows the pclk registers behind
+their port buffer).
+
+========================== =======================
+Class                      r13
+========================== =======================
+PIPE inputs                2,547 (2,547/0/0)
+pclk to core_clk D         129
+rx_clk to core_clk D       151
+SRAM inputs                182
+Input ports to pclk D      110
+Output ports               0
+Scan inputs                66
+Asynchronous resets        55
+Other                      37
+Total                      3,277 (2,841/168/268)
+========================== =======================
+
+The capture registers now sit beside their pins in the channel, so the
+capture outputs need no buffer in shift mode. The full sign-off of r13
+passed its slack check with +61.4 ps setup (func SS) and +11.4 ps hold
+(FF, both modes).

@@ -156,3 +156,13 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,423 (71,800 cells)
      - r13_signoff_against_record
+   * - r14
+     - 78e37c6 (v1.0)
+     - GDS and full sign-off with the release bars, clean checkout, SIGNOFF PASS
+     - +61.4
+     - 0
+     - +11.4 (func and shift, FF)
+     - 0, and 0 after repair
+     - 0 (534 notch pin markers apart)
+     - 15,423 (71,800 cells)
+     - r14_release

@@ -297,10 +297,11 @@ the netlist with the shift constraints. The resets appear as setup and
 hold to their clocks, not as recovery and removal. Path exceptions that
 end at a port are not carried into a model.
 
-In run r08, without a port driver, the fast shift model's hold arc from
-scan_in[12] to pclk read 4.7 ps short, where sign-off with the BUFx2
-driver of section 4.5 read +3.9 ps. The top must meet this hold arc with its own driver
-and wire on the scan inputs.
+Without the port drivers the timing views see the fastest input edges.
+In run r14 the fast shift session read a worst hold slack of +4.9 ps,
+against +11.4 ps in sign-off with the BUFx2 drivers of section 4.5, and
+in run r08 the arc from scan_in[12] to pclk read 4.7 ps short. The top
+must meet the hold arcs of the scan inputs with its own driver and wire.
 
 The constraint files time the block flat, with its netlist and parasitics,
 and not the abstract. Port delays that count from the mean clock arrival

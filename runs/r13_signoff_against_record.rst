@@ -66,7 +66,7 @@ one item:
 
 The chain is whole, but the pclk registers now hang behind the new port
 buffer, the balance buffers and the tree, more than the 16 cells that the
-domain search of the clock report's helper followed. The hold buffer count
+clock-domain search (domain_of) followed. The hold buffer count
 failed for the same reason (269 of 3,277 buffers on APB registers not
 classed). The search now follows up to 64 cells (commit fd3ad0f). With
 it, the scan report passed 23 of 23 items and the count classed all

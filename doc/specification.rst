@@ -628,8 +628,9 @@ top would leave (135.70 - 3 x 33.44) / 4 = 8.85 um channels. The two
 replay pairs therefore stay along the top edge, nearest the
 notch, with 22.896 um channels, and the script pair sits at the left end of
 the bottom bar, top-aligned with it. Soft blockages cover 10 um of each
-pin channel. Only the scheduler, packer and store interface sit under the
-replay store. Each pair is moved down from its edge by less than one track
+pin channel. The scheduler, packer and store interface sit under the replay
+store. The placer is not fenced there, and in run r14 it also spread part
+of flit_rx into the upper block, above the bottom bar. Each pair is moved down from its edge by less than one track
 (36 nm for the script pair), so that every SRAM signal pin lies on an M4
 track and the block pins keep their tracks.
 

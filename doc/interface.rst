@@ -158,14 +158,16 @@ Address   Name                Type  Content
 0x038     RX_NAKS             RO    good flits carrying a Nak
 0x03C     TX_NAKS             RO    flits sent carrying a Nak
 0x040     RX_DUPLICATES       RO    duplicate flits dropped
-0x044     LANE_OVERFLOWS      RO    cycles in which any lane buffer overflows
+0x044     LANE_OVERFLOWS      RO    lane buffer overflows, one for each lane
 0x048     ALIGN_LOSSES        RO    deskew losses, lanes going down, flit alignment losses
 0x04C     REPLAY_TIMEOUTS     RO    replays started by the replay timer
 0x1000    SCRIPT              RW    script window, section 2.5
 ========= =================== ===== =============================================
 
 Counters are 32 bits wide, wrap, and are cleared by a core reset and by
-CTRL.clear. An event is counted 2 core cycles after it occurs. A read
+CTRL.clear. An event is counted 2 core cycles after it occurs.
+LANE_OVERFLOWS adds one for each lane that overflows, so lanes that
+overflow in the same cycle add their number. A read
 returns the count of one core cycle. An increment in
 that cycle may or may not be included. A clear in the same cycle as an
 increment leaves 0.

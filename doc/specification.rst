@@ -172,8 +172,8 @@ bits [7:0], the transmitter's LFSR state for the next data word in bits
 A SKP ordered set is sent only between flits. The first data word after it
 on every lane is beat 0 of a flit. The transmitter sends one SKP ordered
 set before its first flit after a core reset, and then one after every 64
-flit times (512 data words). The receiver supports intervals of up to 1024
-data words between SKP ordered sets (section 6.3).
+flit times (512 data words). The receiver supports intervals of up to 666
+data words between SKP ordered sets at the tolerated skew (section 6.3).
 
 3 Link protocol
 ===============
@@ -418,8 +418,13 @@ core side synchronizes the pointer in two stages and keeps one holding
 word, filled as soon as a word is visible. The lane presents the holding
 word, or the buffer's head directly when the holding word is empty, so
 that the latest lane is read with no extra cycle. Occupancy is computed on
-the core side, where an overflow empties the lane's read side and is
-counted.
+the core side from the synchronized pointer. A lane overflows when its
+read side sees DEPTH - 1 or more words waiting in the buffer, which is 5
+at the depth of 6. In that cycle the read side shows no word from the
+buffer, only a holding word filled earlier, and it then empties and the
+overflow is counted. The threshold lies below the depth because the
+synchronized pointer lags the writer by up to two words, and section 6.3
+shows that every overwrite of an unread entry is preceded by an overflow.
 
 6.2 Merge, deskew and flit alignment
 ------------------------------------
@@ -428,7 +433,10 @@ While not aligned, rx_merge discards the head of every lane whose head is
 not marked and holds marked heads. A lane whose marked head waits longer
 than its buffer can hold, because another lane is down or locked one SKP
 ordered set later, overflows. The overflow is counted, the lane's read
-side empties, and deskew is found again at a later SKP ordered set. A lane
+side empties, and deskew is found again at a later SKP ordered set once
+the lanes' skew is within the tolerated skew again. A lane that overflows
+while the lanes are aligned leaves a gap in its words, so the next marked
+set shows marks on some lanes only, which is a deskew loss. A lane
 going down while the lanes are aligned is a deskew loss.
 Once all four heads are marked the lanes are deskewed. It then reads all
 four lanes together in every cycle in which all four hold a word, and
@@ -450,15 +458,30 @@ one cycle earlier, reaches the second synchronizer stage by t + 1.6 ns and
 is read directly into the merge at t + 2.6 ns. The earliest lane wrote its
 marked word at t - s and holds it in its holding word, so its next entry
 was written at t - s + 1 and is overwritten at t - s + 1 + D. The entry
-survives when s < D - 1.6 ns, which at the tolerated skew of D - 3 ns
-leaves 1.4 entries.
+survives when s < D - 1.6 ns.
+
+The overflow threshold follows from the pointer's lag. The core side
+decides at a core edge T from a pointer that its first synchronizer stage
+captured at T - 2 ns. The entry at the head of the read side is
+overwritten by the D-th word written after it. The pointer that shows
+D - 1 words waiting belongs to the word two places earlier, so it is
+published at least three rx cycles (2.998 ns at 600 ppm) before the
+overwrite and reaches the first stage at least 2.4 ns before it. Every
+edge at which an overwritten entry could be sampled therefore sees D - 1
+words and declares the overflow instead, with 0.4 ns to spare. The same
+pointer can be seen at T when the overwrite follows up to 1 ns later, so
+the lane overflows with its entries still intact when s >= D - 2.6 ns.
+At the tolerated skew of D - 3 ns this leaves 0.4 ns.
 
 When the rx clocks run 600 ppm fast, the writers outrun the core by 0.0006
 words per word between SKP ordered sets, which the gap of a SKP ordered set
-then drains. An interval of 1024 data words takes 0.61 entries of the
-margin and leaves 0.79. This is the longest interval supported. The
-transmitter's own interval is 512 data words. When the rx clocks run slow,
-the buffers run dry and the merge inserts gaps instead.
+then drains. The transmitter's own interval of 512 data words takes 0.31
+ns of the 0.4 ns and leaves 0.09 ns. The longest interval supported at the
+tolerated skew is 666 data words. Release 1.0 declared the overflow only
+above D words and took intervals up to 1024, but between a skew of about
+D - 1.6 ns and the point at which it saw D + 1 words it read overwritten
+entries into the merge without counting them. When the rx clocks run
+slow, the buffers run dry and the merge inserts gaps instead.
 
 6.4 Flit receive
 ----------------

@@ -55,6 +55,12 @@ FORCE:
 # Stages
 # ------------------------------------------------------------------------------
 
+# FLOW_STAGES=none drops these rules, so that the reports, checks and views
+# below run on a layout made elsewhere (the ECO's) without rebuilding it
+FLOW_STAGES ?= all
+
+ifneq ($(FLOW_STAGES),none)
+
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
@@ -101,6 +107,8 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD
 $(BUILD_DIR)/6_final.gds &: $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/finish.sha
 	$(LAYOUT) $(FLOW_DIR)/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; false)
 	@grep '^stream:' $(BUILD_DIR)/finish.log
+
+endif
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -11,8 +11,9 @@ OWN_SCAN_LOG := $(OWN_DIR)/netlist/scan.log
 CELL_MODELS  := $(OWN_DIR)/cells/cells.v
 RAM_MODEL    := tests/cases/fakeram_256x64.v
 CELL_LIBS    := $(filter-out %fakeram_256x64.lib,$(LIB_FILES_SLOW))
-BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+DESIGN_FILE  ?= design.json
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
 .PHONY: own-checks nak-latency xcheck scan-shift nak-latency-fault xcheck-fault scan-shift-fault
 

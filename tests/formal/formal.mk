@@ -80,10 +80,17 @@ $(FORMAL_DIR)/free_fault.pass $(FORMAL_DIR)/once_fault.pass: $(FORMAL_DIR)/%.pas
 # Lane reader
 # ------------------------------------------------------------------------------
 
-READER_SBY    := tests/formal/lane_reader_pending.sby
+# READER_RTL names the RTL folder under proof, so that the same proofs run
+# on a patched copy (make eco-formal)
+READER_RTL    ?= rtl
+READER_SBY    := $(FORMAL_DIR)/lane_reader_pending.sby
 READER_INPUTS := $(READER_SBY) tests/formal/lane_reader_pending.sv tests/formal/lane_reader_env.v \
-                 tests/formal/kit_flops.v rtl/lane_reader.sv rtl/lane_writer.sv rtl/sync_cell.sv \
-                 rtl/reset_sync.sv rtl/lle_pkg.sv
+                 tests/formal/kit_flops.v $(READER_RTL)/lane_reader.sv $(READER_RTL)/lane_writer.sv \
+                 $(READER_RTL)/sync_cell.sv $(READER_RTL)/reset_sync.sv $(READER_RTL)/lle_pkg.sv
+
+$(READER_SBY): tests/formal/lane_reader_pending.sby tests/formal/formal.mk
+	@mkdir -p $(dir $@)
+	sed -e 's|^\([a-z_]*: \)\{0,1\}rtl/|\1$(READER_RTL)/|' -e 's| build/formal/| $(FORMAL_DIR)/|' $< > $@
 
 # Wrong readers: one takes an entry beyond the synchronized pointer, one
 # keeps its index through reset
@@ -91,7 +98,7 @@ READER_BEYOND  := s/^  assign occupancy    = write_count - read_count;$$/  assig
 READER_NORESET := s/^      read_index <= '0;$$/      read_index <= read_index;/
 
 $(FORMAL_DIR)/lane_reader_beyond.sv $(FORMAL_DIR)/lane_reader_noreset.sv: \
-  $(FORMAL_DIR)/lane_reader_%.sv: rtl/lane_reader.sv tests/formal/formal.mk
+  $(FORMAL_DIR)/lane_reader_%.sv: $(READER_RTL)/lane_reader.sv tests/formal/formal.mk
 	@mkdir -p $(dir $@)
 	sed -e "$(READER_$(shell echo $* | tr a-z A-Z))" $< > $@.new
 	@test "$$(diff $< $@.new | grep -c '^>')" = 1 || { echo "FAIL edit did not apply to $<"; rm -f $@.new; exit 1; }

@@ -172,7 +172,7 @@ bits [7:0], the transmitter's LFSR state for the next data word in bits
 A SKP ordered set is sent only between flits. The first data word after it
 on every lane is beat 0 of a flit. The transmitter sends one SKP ordered
 set before its first flit after a core reset, and then one after every 64
-flit times (512 data words). The receiver supports intervals of up to 666
+flit times (512 data words). The receiver supports intervals of up to 520
 data words between SKP ordered sets at the tolerated skew (section 6.3).
 
 3 Link protocol
@@ -354,7 +354,8 @@ presetn          Clears the APB slave, the pclk side of the bridge and the
 Every reset must stay asserted across at least two rising edges of each
 clock of the logic that it clears: core_rst_n and rx_rst_n k across two
 edges of core_clk and of every rx_clk that they reach, presetn across two
-edges of pclk. A lane reset across a single edge can release the read
+edges of pclk. An overflow in the cycle in which a reset clears the read
+side is not counted. A lane reset across a single edge can release the read
 side while its pointer synchronizers still hold the pointer from before
 the reset, so that it reads an entry that was not written since (a case
 shown by the formal proof of the lane reader, make formal-open).
@@ -420,8 +421,8 @@ word, or the buffer's head directly when the holding word is empty, so
 that the latest lane is read with no extra cycle. Occupancy is computed on
 the core side from the synchronized pointer. A lane overflows when its
 read side sees DEPTH - 1 or more words waiting in the buffer, which is 5
-at the depth of 6. In that cycle the read side shows no word from the
-buffer, only a holding word filled earlier, and it then empties and the
+at the depth of 6. In that cycle the read side shows no word, not even
+its holding word, and it then empties, holding word included, and the
 overflow is counted. The threshold lies below the depth because the
 synchronized pointer lags the writer by up to two words, and section 6.3
 shows that every overwrite of an unread entry is preceded by an overflow.
@@ -435,9 +436,10 @@ than its buffer can hold, because another lane is down or locked one SKP
 ordered set later, overflows. The overflow is counted, the lane's read
 side empties, and deskew is found again at a later SKP ordered set once
 the lanes' skew is within the tolerated skew again. A lane that overflows
-while the lanes are aligned leaves a gap in its words, so the next marked
-set shows marks on some lanes only, which is a deskew loss. A lane
-going down while the lanes are aligned is a deskew loss.
+while the lanes are aligned ends the alignment in that cycle. The merge
+takes no set, counts a deskew loss and starts the search, so no beat with
+a gap in one lane's words reaches flit receive. A lane going down while
+the lanes are aligned is a deskew loss too.
 Once all four heads are marked the lanes are deskewed. It then reads all
 four lanes together in every cycle in which all four hold a word, and
 inserts a gap otherwise. A set with marks on some lanes and not on others is a deskew loss. It is
@@ -452,8 +454,12 @@ anywhere inside a flit.
 --------------------------------
 
 The budget assumes depth D, skew s between the earliest and latest lane,
-rx period 1 ns, Gray-bus delay up to 0.6 ns and core clock phase up to
-1 ns. The latest lane's marked word is written at time t. Its pointer left
+rx period 1 ns, Gray-bus delay up to 0.6 ns, core clock phase up to 1 ns
+and core clock skew up to 0.08 ns between the lanes' synchronizers (the
+skew limit of section 5.1). The skew s is taken between the writes of the
+lanes' marked words into their buffers, so it holds the skew at the PIPE
+inputs plus the difference of the lanes' rx clock insertion delays (40 ps
+in the final layout of release 1.0). The latest lane's marked word is written at time t. Its pointer left
 one cycle earlier, reaches the second synchronizer stage by t + 1.6 ns and
 is read directly into the merge at t + 2.6 ns. The earliest lane wrote its
 marked word at t - s and holds it in its holding word, so its next entry
@@ -470,14 +476,15 @@ overwrite and reaches the first stage at least 2.4 ns before it. Every
 edge at which an overwritten entry could be sampled therefore sees D - 1
 words and declares the overflow instead, with 0.4 ns to spare. The same
 pointer can be seen at T when the overwrite follows up to 1 ns later, so
-the lane overflows with its entries still intact when s >= D - 2.6 ns.
-At the tolerated skew of D - 3 ns this leaves 0.4 ns.
+the lane overflows with its entries still intact when s >= D - 2.6 ns
+less the core clock skew between the two lanes. At the tolerated skew of
+D - 3 ns this leaves 0.32 ns.
 
 When the rx clocks run 600 ppm fast, the writers outrun the core by 0.0006
 words per word between SKP ordered sets, which the gap of a SKP ordered set
-then drains. The transmitter's own interval of 512 data words takes 0.31
-ns of the 0.4 ns and leaves 0.09 ns. The longest interval supported at the
-tolerated skew is 666 data words. Release 1.0 declared the overflow only
+then drains. The transmitter's own interval of 512 data words takes 0.307
+ns of the 0.32 ns and leaves 13 ps. The longest interval supported at the
+tolerated skew is 520 data words. Release 1.0 declared the overflow only
 above D words and took intervals up to 1024, but between a skew of about
 D - 1.6 ns and the point at which it saw D + 1 words it read overwritten
 entries into the merge without counting them. When the rx clocks run

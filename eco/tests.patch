@@ -5,8 +5,8 @@
 
 diff -ruN a/model/lle_ref_pkg.sv b/model/lle_ref_pkg.sv
 --- a/model/lle_ref_pkg.sv	2026-12-21 09:33:56.701781037 +0000
-+++ b/model/lle_ref_pkg.sv	2026-12-21 09:46:33.697514157 +0000
-@@ -322,6 +322,149 @@
++++ b/model/lle_ref_pkg.sv	2026-12-21 09:52:28.719137643 +0000
+@@ -322,6 +322,147 @@
    endfunction
  
    // --------------------------------------------------------------------------
@@ -19,14 +19,12 @@ diff -ruN a/model/lle_ref_pkg.sv b/model/lle_ref_pkg.sv
 +  localparam int LEAD_MUST  = 2;
 +  localparam int LEAD_EARLY = 3;
 +
-+  // The read side declares the overflow at the core edge that follows the
-+  // pointer of the (depth - 1)-th waiting word, and sees the latest lane's
-+  // mark at the edge that follows that mark's pointer. The two pointers leave
-+  // (depth - 1) rx periods less the lead searching, both one rx period ahead of
-+  // their words. The edges differ by the core clock's phase and by up to one
-+  // crossing delay, so a lead is certain to overflow (MUST), certain to do so
-+  // before the latest mark is seen (EARLY), never overflows (NEVER) or may
-+  // (MAY). A fast rx clock adds its backlog within a SKP interval to the lead.
++  // The pointer of a lane's (depth - 1)-th waiting word leaves (depth - 1)
++  // rx periods less the lead before the latest lane's mark pointer, and the
++  // core side acts on each at its next edge. The core clock's phase and the
++  // crossing delays move the two edges by up to one period and one delay,
++  // which gives the four classes. A fast rx clock adds its backlog over a
++  // SKP interval to the lead.
 +  function automatic int lead_class(real lead, int depth, real rx_period, real core_period,
 +                                    real crossing_delay, real backlog);
 +    real margin = 0.05;
@@ -126,17 +124,17 @@ diff -ruN a/model/lle_ref_pkg.sv b/model/lle_ref_pkg.sv
 +  // mismatch both states take the count read, so that later steps are judged
 +  // on their own.
 +  function automatic bit overflow_model_observe(inout overflow_model_t model, input int count);
-+    bit deskewed_fits = model.deskewed && count >= model.deskewed_low && count <= model.deskewed_high;
-+    bit searching_fits  = model.searching && count >= model.searching_low && count <= model.searching_high;
++    bit deskewed_fits  = model.deskewed && count >= model.deskewed_low && count <= model.deskewed_high;
++    bit searching_fits = model.searching && count >= model.searching_low && count <= model.searching_high;
 +
 +    if (deskewed_fits || searching_fits) begin
-+      model.deskewed = deskewed_fits;
-+      model.searching  = searching_fits;
++      model.deskewed  = deskewed_fits;
++      model.searching = searching_fits;
 +    end
-+    model.deskewed_low  = count;
-+    model.deskewed_high = count;
-+    model.searching_low   = count;
-+    model.searching_high  = count;
++    model.deskewed_low   = count;
++    model.deskewed_high  = count;
++    model.searching_low  = count;
++    model.searching_high = count;
 +    return deskewed_fits || searching_fits;
 +  endfunction
 +
@@ -156,7 +154,7 @@ diff -ruN a/model/lle_ref_pkg.sv b/model/lle_ref_pkg.sv
    // Known answers
    // --------------------------------------------------------------------------
  
-@@ -396,6 +539,13 @@
+@@ -396,6 +537,13 @@
        failures++;
      end
  

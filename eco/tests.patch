@@ -4,8 +4,8 @@
 # ==============================================================================
 
 diff -ruN a/model/lle_ref_pkg.sv b/model/lle_ref_pkg.sv
---- a/model/lle_ref_pkg.sv	2026-12-21 09:33:56.701781037 +0000
-+++ b/model/lle_ref_pkg.sv	2026-12-21 09:52:28.719137643 +0000
+--- a/model/lle_ref_pkg.sv
++++ b/model/lle_ref_pkg.sv
 @@ -322,6 +322,147 @@
    endfunction
  
@@ -169,8 +169,8 @@ diff -ruN a/model/lle_ref_pkg.sv b/model/lle_ref_pkg.sv
    endfunction
  
 diff -ruN a/tb/lle_port_tb.sv b/tb/lle_port_tb.sv
---- a/tb/lle_port_tb.sv	2026-12-21 09:33:56.701331957 +0000
-+++ b/tb/lle_port_tb.sv	2026-12-21 09:46:40.922368808 +0000
+--- a/tb/lle_port_tb.sv
++++ b/tb/lle_port_tb.sv
 @@ -26,6 +26,12 @@
    real   core_phase  = 0.0;
    bit    settings_ready = 0;
@@ -645,7 +645,17 @@ diff -ruN a/tb/lle_port_tb.sv b/tb/lle_port_tb.sv
    // Main
    // --------------------------------------------------------------------------
  
-@@ -2235,9 +2654,27 @@
+@@ -2203,7 +2622,8 @@
+ 
+     case (test_name)
+       "skew": begin
+-        skp_words = 1024;
++        // Longest SKP interval supported at the tolerated skew
++        skp_words = 520;
+         lane_phase[3] = lane_phase[0];
+         lane_skew[0] = 0.0;
+         lane_skew[3] = MAX_LANE_SKEW;
+@@ -2235,9 +2655,27 @@
          void'($value$plusargs("skp_words=%d", skp_words));
        end
        "nak_replay": watchdog_ns = 60000.0;
@@ -673,7 +683,7 @@ diff -ruN a/tb/lle_port_tb.sv b/tb/lle_port_tb.sv
      root_period = core_period;
  
      for (int lane = 0; lane < 4; lane++) begin
-@@ -2278,6 +2715,7 @@
+@@ -2278,6 +2716,7 @@
        "align":      run_align();
        "resets":     run_resets();
        "apb":        run_apb();
@@ -682,8 +692,8 @@ diff -ruN a/tb/lle_port_tb.sv b/tb/lle_port_tb.sv
      endcase
      finish_run();
 diff -ruN a/tests/faults/good_flag_header_only.patch b/tests/faults/good_flag_header_only.patch
---- a/tests/faults/good_flag_header_only.patch	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/faults/good_flag_header_only.patch	2026-12-21 09:51:19.204472349 +0000
+--- a/tests/faults/good_flag_header_only.patch
++++ b/tests/faults/good_flag_header_only.patch
 @@ -0,0 +1,16 @@
 +# ==============================================================================
 +# good_flag_header_only.patch

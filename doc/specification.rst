@@ -439,7 +439,9 @@ the lanes' skew is within the tolerated skew again. A lane that overflows
 while the lanes are aligned ends the alignment in that cycle. The merge
 takes no set, counts a deskew loss and starts the search, so no beat with
 a gap in one lane's words reaches flit receive. A lane going down while
-the lanes are aligned is a deskew loss too.
+the lanes are aligned is a deskew loss too. In the cycle in which the
+merge drops alignment it reads no lane, so an early lane one word short of
+the threshold can overflow then with no entry overwritten, and is counted.
 Once all four heads are marked the lanes are deskewed. It then reads all
 four lanes together in every cycle in which all four hold a word, and
 inserts a gap otherwise. A set with marks on some lanes and not on others is a deskew loss. It is
@@ -454,17 +456,16 @@ anywhere inside a flit.
 --------------------------------
 
 The budget assumes depth D, skew s between the earliest and latest lane,
-rx period 1 ns, Gray-bus delay up to 0.6 ns, core clock phase up to 1 ns
-and core clock skew up to 0.08 ns between the lanes' synchronizers (the
-skew limit of section 5.1). The skew s is taken between the writes of the
-lanes' marked words into their buffers, so it holds the skew at the PIPE
-inputs plus the difference of the lanes' rx clock insertion delays (40 ps
-in the final layout of release 1.0). The latest lane's marked word is written at time t. Its pointer left
-one cycle earlier, reaches the second synchronizer stage by t + 1.6 ns and
-is read directly into the merge at t + 2.6 ns. The earliest lane wrote its
-marked word at t - s and holds it in its holding word, so its next entry
-was written at t - s + 1 and is overwritten at t - s + 1 + D. The entry
-survives when s < D - 1.6 ns.
+rx period 1 ns, core clock phase up to 1 ns and a pointer bus delay B of
+at most 0.6 ns. The skew s is taken between the writes of the lanes'
+marked words into their buffers, so it holds the skew at the PIPE inputs
+plus the difference of the lanes' rx clock insertion delays. The latest
+lane's marked word is written at time t. Its pointer left one cycle
+earlier, reaches the second synchronizer stage by t + 1 + B and is read
+directly into the merge at t + 2 + B. The earliest lane wrote its marked
+word at t - s and holds it in its holding word, so its next entry was
+written at t - s + 1 and is overwritten at t - s + 1 + D. The entry
+survives when s < D - 1 - B.
 
 The overflow threshold follows from the pointer's lag. The core side
 decides at a core edge T from a pointer that its first synchronizer stage
@@ -472,23 +473,35 @@ captured at T - 2 ns. The entry at the head of the read side is
 overwritten by the D-th word written after it. The pointer that shows
 D - 1 words waiting belongs to the word two places earlier, so it is
 published at least three rx cycles (2.998 ns at 600 ppm) before the
-overwrite and reaches the first stage at least 2.4 ns before it. Every
-edge at which an overwritten entry could be sampled therefore sees D - 1
-words and declares the overflow instead, with 0.4 ns to spare. The same
-pointer can be seen at T when the overwrite follows up to 1 ns later, so
-the lane overflows with its entries still intact when s >= D - 2.6 ns
-less the core clock skew between the two lanes. At the tolerated skew of
-D - 3 ns this leaves 0.32 ns.
+overwrite. Every edge at which an overwritten entry could be sampled
+therefore sees D - 1 words and declares the overflow instead. The time to
+spare is 0.998 ns less B, less the rx clock skew r between the lane's
+pointer and entry registers and the core clock skew c between the lanes'
+first synchronizer stages, which is 0.24 ns at 80 ps for each skew.
+
+The same pointer can be seen at T when the overwrite follows up to 1 ns
+later, so a lane can overflow with its entries intact. This happens when
+s >= D - 2 - B - c - 2r - w, where r counts twice because it can publish
+the early lane's pointer early and the late lane's pointer late, and w is
+the first stage's capture window (25 ps at the slow corner). At the
+tolerated skew of D - 3 ns the margin is m = 1 - B - c - 2r - w.
 
 When the rx clocks run 600 ppm fast, the writers outrun the core by 0.0006
 words per word between SKP ordered sets, which the gap of a SKP ordered set
-then drains. The transmitter's own interval of 512 data words takes 0.307
-ns of the 0.32 ns and leaves 13 ps. The longest interval supported at the
-tolerated skew is 520 data words. Release 1.0 declared the overflow only
-above D words and took intervals up to 1024, but between a skew of about
-D - 1.6 ns and the point at which it saw D + 1 words it read overwritten
-entries into the merge without counting them. When the rx clocks run
+then drains. An interval of N data words takes 0.0006 N ns of m, so the
+longest interval at the tolerated skew is m / 0.0006 words. At the bounds
+of the crossings (B = 0.6 ns, c = r = 80 ps) m is 0.135 ns and allows only
+225 words. The layout is therefore held to B + c + 2r <= 0.663 ns, which
+gives the 520 data words of section 2.6 and covers the transmitter's own
+512 with 5 ps to spare. The lane budget report checks this sum on the
+final layout, with B from the slowest pointer bit at the slow corner and c
+and r from the propagated clocks at both corners. When the rx clocks run
 slow, the buffers run dry and the merge inserts gaps instead.
+
+Release 1.0 declared the overflow only above D words and took intervals up
+to 1024, but between a skew of about D - 1 - B and the point at which it
+saw D + 1 words it read overwritten entries into the merge without
+counting them.
 
 6.4 Flit receive
 ----------------

@@ -19,6 +19,74 @@ eco-formal: eco-sources
 	$(MAKE) FORMAL_DIR=$(ECO_FORMAL_DIR) READER_RTL=$(ECO_SOURCES)/rtl $(ECO_FORMAL:%=$(ECO_FORMAL_DIR)/%.pass)
 
 # ------------------------------------------------------------------------------
+# Lane buffers and merge
+# ------------------------------------------------------------------------------
+
+# Seeded configurations within the tolerated skew, the corner of the
+# occupancy budget, and a skew beyond the tolerated skew for three SKP
+# intervals, with one lane late or one early, from 1.5, 2.5 and 3.0 ns at
+# both ppm limits
+LANE_BENCH_DIR    := $(ECO_DIR)/lane_bench
+LANE_BENCH_RTL    := lle_pkg sync_cell lane_aligner lane_writer lane_reader lane_rx rx_merge apb_counter apb_core_regs
+LANE_BENCH_SWEEPS := 128
+LANE_BENCH_JOBS   := 8
+LANE_BENCH_LIMIT  := 300
+LANE_BENCH_RUNS   := $(foreach seed,$(shell seq $(LANE_BENCH_SWEEPS)),sweep_$(seed):+run=sweep,+seed=$(seed)) \
+                     corner_520:+run=corner \
+                     $(foreach skew,1500 2500 3000,$(foreach ppm,600 -600, \
+                       late_$(skew)_$(ppm):+run=transient,+transient=late,+skew_ps=$(skew),+ppm=$(ppm),+seed=$(skew) \
+                       early_$(skew)_$(ppm):+run=transient,+transient=early,+transient_words=4,+skew_ps=$(skew),+ppm=$(ppm),+seed=$(skew)))
+
+# The corner with a SKP interval 20 words longer must overflow
+LANE_BENCH_TWIN_WORDS := 540
+LANE_BENCH_TWIN       := corner_$(LANE_BENCH_TWIN_WORDS):+run=corner,+skp_interval=$(LANE_BENCH_TWIN_WORDS)
+
+# The bench runs best on one thread, several runs at a time
+eco-lane-bench eco-lane-bench-fault: THREADS = 1
+
+# $(call lane_bench,DIR,RTL DIR,RUNS): every run, then DIR/verdict.log with
+# the first failures of each failed run and one verdict line
+lane_bench = rm -rf $(1) && mkdir -p $(1) && start=$$(date +%s) && \
+  printf '%s\n' $(CELL_MODELS) $(addprefix $(2)/,$(LANE_BENCH_RTL:=.sv)) $(ECO_SOURCES)/tests/lane_merge_tb.sv > $(1)/files.f && \
+  printf '%s\n' $(3) | xargs -P $(LANE_BENCH_JOBS) -I{} sh -c 'timeout $(LANE_BENCH_LIMIT) \
+    $(call SIMULATE_4STATE,$$1/files.f,lane_merge_tb) $$(echo $$0 | cut -d: -f2- | tr , " ") \
+    > $$1/$$(echo $$0 | cut -d: -f1).log 2>&1' {} $(1); \
+  failed=""; \
+  for run in $(3); do \
+    name=$$(echo $$run | cut -d: -f1); log=$(1)/$$name.log; \
+    grep -q '^LANE RUN PASS' $$log && continue; \
+    failed="$$failed $$name"; \
+    grep -m 3 '^FAIL' $$log | sed "s|^FAIL |FAIL $$name: |"; \
+    grep -q '^LANE RUN FAIL' $$log || { tail -3 $$log; echo "FAIL $$name: the run ended without a verdict"; }; \
+  done > $(1)/verdict.log; \
+  checks=$$(cat $(1)/*.log | awk '/^LANE RUN FAIL/ { sub(/.*: failures /, ""); items = split($$0, item, ", "); \
+    for (i = 1; i <= items; i++) { count = item[i]; sub(/.* /, "", count); name = item[i]; sub(/ [0-9]+$$/, "", name); \
+    if (!(name in runs)) order[++names] = name; runs[name] += (count > 0) } } \
+    END { for (i = 1; i <= names; i++) if (runs[order[i]]) { printf "%s%s in %d", text ? ", " : "", order[i], runs[order[i]]; \
+    text = 1 } }'); \
+  total=$(words $(3)); count=$$(echo $$failed | wc -w); seconds=$$(( $$(date +%s) - start )); \
+  if [ $$count -eq 0 ]; then echo "LANE BENCH PASS: $$total of $$total runs passed in $$seconds s"; \
+  else echo "LANE BENCH FAIL: $$count of $$total runs failed ($$checks) in $$seconds s:$$failed"; fi >> $(1)/verdict.log; \
+  cat $(1)/verdict.log
+
+.PHONY: eco-lane-bench eco-lane-bench-fault
+
+eco-lane-bench: eco-sources $(CELL_MODELS)
+	@$(call lane_bench,$(LANE_BENCH_DIR),$(ECO_SOURCES)/rtl,$(LANE_BENCH_RUNS)); \
+	  grep -q '^LANE BENCH PASS' $(LANE_BENCH_DIR)/verdict.log
+
+# The twin must fail, and by an overflow at the corner rather than a run
+# that missed its set-up
+eco-lane-bench-fault: eco-sources $(CELL_MODELS)
+	@$(call lane_bench,$(LANE_BENCH_DIR)_fault,$(ECO_SOURCES)/rtl,$(LANE_BENCH_TWIN)) > /dev/null
+	$(call expect_failure,$(LANE_BENCH_DIR)_fault/verdict.log,LANE BENCH)
+	@log=$(LANE_BENCH_DIR)_fault/corner_$(LANE_BENCH_TWIN_WORDS).log; \
+	  grep -m 1 'overflows at' $$log; \
+	  if grep -q '^FAIL corner at .* overflows' $$log && grep -q '^LANE RUN FAIL .*, setup 0$$' $$log; then \
+	    echo "PASS $$log: the corner overflows at $(LANE_BENCH_TWIN_WORDS) words a SKP interval"; \
+	  else echo "FAIL $$log: the twin did not fail by an overflow at the corner"; exit 1; fi
+
+# ------------------------------------------------------------------------------
 # Mutants of the new logic
 # ------------------------------------------------------------------------------
 

@@ -42,7 +42,7 @@ LANE_BENCH_TWIN_WORDS := 540
 LANE_BENCH_TWIN       := corner_$(LANE_BENCH_TWIN_WORDS):+run=corner,+skp_interval=$(LANE_BENCH_TWIN_WORDS)
 
 # The bench runs best on one thread, several runs at a time
-eco-lane-bench eco-lane-bench-fault: THREADS = 1
+eco-lane-bench eco-lane-bench-fault eco-mutants: THREADS = 1
 
 # $(call lane_bench,DIR,RTL DIR,RUNS): every run, then DIR/verdict.log with
 # the first failures of each failed run and one verdict line
@@ -91,8 +91,10 @@ eco-lane-bench-fault: eco-sources $(CELL_MODELS)
 # ------------------------------------------------------------------------------
 
 # Each edit must match exactly one line of the patched RTL. A mutant is
-# caught when one of the ECO bench's runs fails on it; the overflow runs
-# go first because they are the ones aimed at this logic.
+# caught when the lane bench or one of the ECO bench's runs fails on it.
+# Every mutant goes through all of the lane bench, which passes on the
+# patched RTL first, and through the ECO bench up to its first failing run,
+# the overflow runs first because they are the ones aimed at this logic.
 ECO_MUTANTS := threshold_depth hold_shown merge_keeps_alignment merge_no_loss step_any_lane step_low_bit
 
 ECO_MUTANT_FILE_threshold_depth       := lane_reader.sv
@@ -115,13 +117,19 @@ ECO_MUTANT_EDIT_equivalent            := s/(occupancy >= POINTER_WIDTH'(DEPTH - 
 ECO_MUTANT_RUNS := $(shell python3 -c 'import json; runs = json.load(open("eco/design.json"))["bench"]["plusargs"]; \
   print(" ".join(r.replace(" ", ",") for r in sorted(runs, key=lambda r: "+test=overflow" not in r)))')
 
-eco-mutants: eco-sources $(CELL_MODELS)
+eco-mutants: eco-sources $(CELL_MODELS) eco-lane-bench
 	@rm -f $(ECO_MUTANT_DIR)/verdict.log; mkdir -p $(ECO_MUTANT_DIR); missed=0; \
 	$(foreach m,$(ECO_MUTANTS), \
 	  dir=$(ECO_MUTANT_DIR)/$(m); rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO_SOURCES)/rtl $$dir/rtl; \
 	  sed -e "$(ECO_MUTANT_EDIT_$(m))" $(ECO_SOURCES)/rtl/$(ECO_MUTANT_FILE_$(m)) > $$dir/rtl/$(ECO_MUTANT_FILE_$(m)); \
 	  if [ "$$(diff $(ECO_SOURCES)/rtl/$(ECO_MUTANT_FILE_$(m)) $$dir/rtl/$(ECO_MUTANT_FILE_$(m)) | grep -c '^>')" != 1 ]; then \
 	    echo "FAIL mutant $(m): its edit did not apply once"; exit 1; fi; \
+	  $(call lane_bench,$$dir/lane_bench,$$dir/rtl,$(LANE_BENCH_RUNS)) > /dev/null; \
+	  lane=$$(sed -n 's/^LANE BENCH FAIL: \([0-9]* of [0-9]* runs\) failed (\(.*\)) in .*/\1, \2/p' $$dir/lane_bench/verdict.log); \
+	  grep -q '^LANE BENCH PASS' $$dir/lane_bench/verdict.log || [ -n "$$lane" ] || \
+	    { tail -3 $$dir/lane_bench/verdict.log; echo "FAIL mutant $(m): the lane bench gave no verdict"; exit 1; }; \
+	  if grep -q 'ended without a verdict' $$dir/lane_bench/verdict.log; then \
+	    grep 'ended without a verdict' $$dir/lane_bench/verdict.log; echo "FAIL mutant $(m): a lane bench run gave no verdict"; exit 1; fi; \
 	  printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(addprefix $$dir/,$(RTL_FILES)) $(ECO_BENCH_FILES) > $$dir/files.f; \
 	  caught=""; \
 	  for run in $(ECO_MUTANT_RUNS); do \
@@ -130,8 +138,11 @@ eco-mutants: eco-sources $(CELL_MODELS)
 	    if grep -q '^BENCH FAIL' $$log; then caught=$$run; break; fi; \
 	    grep -q '^BENCH PASS' $$log || { tail -3 $$log; echo "FAIL mutant $(m): run $$run ended without a verdict"; exit 1; }; \
 	  done; \
-	  if [ -n "$$caught" ]; then echo "ECO MUTANT $(m): caught by $$caught" | tee -a $(ECO_MUTANT_DIR)/verdict.log; \
-	  else echo "ECO MUTANT $(m): survived every run" | tee -a $(ECO_MUTANT_DIR)/verdict.log; missed=$$((missed + 1)); fi; ) \
+	  if [ -n "$$lane" ] && [ -n "$$caught" ]; then verdict="caught by the lane bench ($$lane) and by $$caught"; \
+	  elif [ -n "$$lane" ]; then verdict="caught by the lane bench ($$lane), survived the ECO bench"; \
+	  elif [ -n "$$caught" ]; then verdict="caught by $$caught, survived the lane bench"; \
+	  else verdict="survived every run"; missed=$$((missed + 1)); fi; \
+	  echo "ECO MUTANT $(m): $$verdict" | tee -a $(ECO_MUTANT_DIR)/verdict.log; ) \
 	if [ $$missed -eq 0 ]; then echo "ECO MUTANTS PASS: $(words $(ECO_MUTANTS)) of $(words $(ECO_MUTANTS)) caught"; \
 	else echo "ECO MUTANTS FAIL: $$missed of $(words $(ECO_MUTANTS)) survived"; exit 1; fi
 

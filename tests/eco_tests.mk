@@ -71,3 +71,47 @@ eco-mutants-fault:
 	@$(MAKE) --no-print-directory eco-mutants ECO_MUTANTS=equivalent ECO_MUTANT_DIR=$(ECO_DIR)/mutants_fault \
 	  > $(ECO_DIR)/mutants_fault.log 2>&1 || true
 	$(call expect_failure,$(ECO_DIR)/mutants_fault.log,ECO MUTANTS)
+
+# ------------------------------------------------------------------------------
+# Lane buffer occupancy budget
+# ------------------------------------------------------------------------------
+
+LANE_BUDGET_LIMIT   := 663
+LANE_CAPTURE_WINDOW := 25
+LANE_BUDGET_LOG     := $(REPORTS_DIR)/report_lane_budget.log
+
+# The cases are named lane_budget_*, not report_*, because make reports-fault
+# runs every report_*.tcl case against the report its second word names
+LANE_BUDGET_CASES   := $(wildcard tests/cases/lane_budget_*.tcl)
+
+LANE_BUDGET_REPORT = LANE_BUDGET_LIMIT=$(LANE_BUDGET_LIMIT) LANE_CAPTURE_WINDOW=$(LANE_CAPTURE_WINDOW) \
+                     $(LAYOUT) $(FLOW_DIR)/report_lane_budget.tcl
+
+.PHONY: lane-budget lane-budget-fault lane-budget-inputs
+
+# The final layout in $(BUILD_DIR) is read as it stands, so these targets
+# never start a layout run
+lane-budget-inputs:
+	@test -f $(BUILD_DIR)/6_final.odb -a -f $(BUILD_DIR)/6_final.spef || \
+	  { echo "FAIL no 6_final.odb and 6_final.spef in $(BUILD_DIR)"; exit 1; }
+
+lane-budget: lane-budget-inputs
+	@mkdir -p $(REPORTS_DIR)
+	@$(LANE_BUDGET_REPORT) > $(LANE_BUDGET_LOG) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|NOTE)|passed, [0-9]+ failed$$|^Error' $(LANE_BUDGET_LOG) || echo "report_lane_budget: no result"; \
+	  grep -qE '^[0-9]+ passed, 0 failed$$' $(LANE_BUDGET_LOG) && exit $$status || exit 1
+
+# Each damaged design must fail the report after running it to its verdict
+lane-budget-fault: lane-budget-inputs
+	@mkdir -p $(REPORTS_DIR)/cases
+	@test -n "$(LANE_BUDGET_CASES)" || { echo "FAIL no lane budget case in tests/cases"; exit 1; }
+	@for case in $(LANE_BUDGET_CASES); do \
+	  log=$(REPORTS_DIR)/cases/$$(basename $$case .tcl).log; \
+	  if REPORT_CASE=$$case $(LANE_BUDGET_REPORT) > $$log 2>&1; then \
+	    echo "$$case: the report passed a damaged design"; exit 1; \
+	  elif grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $$log; then \
+	    grep '^FAIL' $$log; echo "$$case: failed as expected"; \
+	  else \
+	    tail -5 $$log; echo "$$case: the report did not run"; exit 1; \
+	  fi; \
+	done

@@ -373,3 +373,5 @@ clean:
 
 include tests/tests.mk
 include tests/formal/formal.mk
+
+include eco/eco.mk

@@ -33,6 +33,7 @@ class Cell:
         self.inverting_state = False
         self.sequential = False
         self.data_pins = []        # pins compared between the netlists
+        self.delays = {}           # output pin -> delay at a small load, ps
 
     @property
     def combinational(self):
@@ -174,6 +175,21 @@ def read_liberty(paths, mask):
     return cells
 
 
+# The delay of an output, as the largest of its rise and fall tables at
+# the third input slew and the second load, which stands for a gate that
+# drives a few near loads
+DELAY_TABLE = re.compile(r"\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{.*?\bvalues\s*\((.*?)\)\s*;", re.S)
+
+
+def table_delay(body):
+    delay = 0.0
+    for values in DELAY_TABLE.findall(body):
+        rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', values)]
+        row = rows[min(2, len(rows) - 1)]
+        delay = max(delay, row[min(1, len(row) - 1)])
+    return delay
+
+
 def read_cell(name, body, widths, mask):
     cell = Cell(name)
     functions = {}
@@ -191,6 +207,8 @@ def read_cell(name, body, widths, mask):
         attributes = dict(ATTRIBUTE.findall(own))
         if kind in ("pin", "bus"):
             direction = attributes.get("direction")
+            if direction == "output":
+                cell.delays[argument] = table_delay(inner)
             bits = [argument]
             if kind == "bus":
                 width = widths.get(BUS_WIDTH.search(inner).group(1)) if BUS_WIDTH.search(inner) else None
@@ -537,6 +555,32 @@ def net_levels(netlist):
     return levels
 
 
+# Arrival of every net after its state leaves, by each cell's table delay
+# with wires left out, as a measure of how late the net settles
+def arrivals(netlist):
+    levels = net_levels(netlist)
+    times = {}
+    for net in sorted(levels, key=levels.get):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            times[net] = 0.0
+            continue
+        instance, pin = driver
+        cell = netlist.cell(instance)
+        pins = netlist.instances[instance]
+        start = 0.0
+        if cell.combinational:
+            start = max([times.get(pins[input_pin], 0.0) for input_pin in cell.inputs if input_pin in pins] or [0.0])
+        times[net] = start + cell.delays.get(pin, 0.0)
+    return times
+
+
+# A released net stands in for a patched one only if it settles no more
+# than this much later, since the patch would otherwise lengthen the paths
+# through it (ps)
+ARRIVAL_SLACK = 20.0
+
+
 class Patch:
     def __init__(self, old, new, old_values, new_values, prefix, banned, forced):
         self.old = old
@@ -560,6 +604,8 @@ class Patch:
         self.new_keys = state_keys(new)
         self.old_hidden = hidden_nets(old, old_values)
         self.new_hidden = hidden_nets(new, new_values)
+        self.old_arrivals = arrivals(old)
+        self.new_arrivals = arrivals(new)
         self.words = defaultdict(list)
         for net, word in old_values.items():
             if net not in self.old_hidden and net in old.driver:
@@ -593,9 +639,10 @@ class Patch:
     # repeaters is taken, and never a hold buffer's output, whose delay
     # belongs to the path that it pads. A pair that a second simulation
     # told apart is never taken again.
-    def existing(self, word):
+    def existing(self, word, latest=None):
         candidates = [net for net in self.words.get(word, ())
-                      if (word, net) not in self.banned and net not in self.changing]
+                      if (word, net) not in self.banned and net not in self.changing
+                      and (latest is None or self.old_arrivals.get(net, 0.0) <= latest)]
         if not candidates:
             return None
 
@@ -658,9 +705,11 @@ class Patch:
             result = None
             word = self.new_values[net]
             if net not in self.new_hidden:
-                result = self.existing(word)
-                if result is None and self.existing(~word & MASK):
-                    result = self.inverted(self.existing(~word & MASK))
+                latest = self.new_arrivals.get(net, 0.0) + ARRIVAL_SLACK
+                result = self.existing(word, latest)
+                inverter_delay = CELLS[INVERTER].delays["Y"]
+                if result is None and self.existing(~word & MASK, latest - inverter_delay):
+                    result = self.inverted(self.existing(~word & MASK, latest - inverter_delay))
             if result is None:
                 result = self.copy(instance, pin)
         self.mapped[net] = result

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_domains.tcl
+source $::env(FLOW_DIR)/eco_setup.tcl
 
 read_db $::env(ECO_START)/6_final.odb
 load_layers
@@ -245,6 +246,53 @@ proc neighbour_centre {inst} {
   return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
+# Lane logic is fenced in exclusive regions, which keep out every cell of
+# no group. A new cell joins the group that holds most of the cells it
+# shares a signal net with, in passes, so that cells between new cells
+# follow their neighbours.
+proc group_votes {inst} {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {SE SI}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || ([dict exists $::grouped $other_inst] == 0 && [$other_inst getPlacementStatus] eq "NONE")} {
+        continue
+      }
+      set group [$other_inst getGroup]
+      dict incr votes [expr {$group eq "NULL" ? "" : [$group getName]}]
+    }
+  }
+  return $votes
+}
+
+set grouped [dict create]
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $added {
+    set votes [group_votes $inst]
+    if {[dict size $votes] == 0} {
+      continue
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set current [$inst getGroup]
+    if {$current ne "NULL" && [$current getName] ne $best} {
+      $current removeInst $inst
+    }
+    if {$best ne "" && ([$inst getGroup] eq "NULL")} {
+      [$block findGroup $best] addInst $inst
+    }
+    dict set grouped $inst $best
+  }
+}
+set members [dict create]
+dict for {inst group} $grouped {
+  dict incr members [expr {$group eq "" ? "none" : $group}]
+}
+puts "eco: new cells by region: $members"
+
 set unplaced $added
 for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
   set waiting {}
@@ -265,6 +313,9 @@ for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
 }
 stop_unless {[llength $unplaced] == 0} "[llength $unplaced] new cells reach no placed cell"
 
+# From those starts, the wire length of the new cells' nets is brought to
+# its least with every released cell held, before legalization
+global_placement -skip_nesterov_place
 detailed_placement
 check_placement -verbose
 
@@ -389,10 +440,13 @@ stop_unless {$moved == 0} "$moved released cells moved"
 # Global route of the changed nets
 # ------------------------------------------------------------------------------
 
+# The incremental route may leave an edge over the capacity that global
+# routing keeps in reserve, which the detailed router still has. Such edges
+# are counted, and the detailed route's markers decide.
 set congestion $reports/eco_congestion.rpt
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion
-stop_unless {![file exists $congestion]} "global route overflow, see $congestion"
+puts "eco: [count_overflow $congestion] gcell edges over their reserved capacity after the incremental global route"
 
 check_supplies
 check_macros

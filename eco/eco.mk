@@ -65,7 +65,7 @@ $(ECO_DIR)/patch.sha: $(BUILD_DIR)/6_final.v $(ECO_DIR)/synth.v flow/eco_patch.p
 	$(content_stamp)
 
 $(ECO_DIR)/patch.txt: $(ECO_DIR)/patch.sha
-	python3 flow/eco_patch.py --released $(BUILD_DIR)/6_final.v --patched $(ECO_DIR)/synth.v --output $@ \
+	python3 flow/eco_patch.py --released $(BUILD_DIR)/6_final.v --patched $(ECO_DIR)/synth.v --output $@ --prefix $(ECO_PREFIX) \
 	  $(LIB_FILES_SLOW) > $(ECO_DIR)/patch.log 2>&1 || (tail -20 $(ECO_DIR)/patch.log; false)
 	@grep -E 'round|cells added|every compare point' $(ECO_DIR)/patch.log
 
@@ -73,15 +73,16 @@ $(ECO_DIR)/patch.txt: $(ECO_DIR)/patch.sha
 # Layout
 # ------------------------------------------------------------------------------
 
-ECO_LAYOUT = RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) ECO_START=$(BUILD_DIR) \
+ECO_PREFIX    := eco_
+ECO_LAYOUT = RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) ECO_START=$(BUILD_DIR) ECO_PREFIX=$(ECO_PREFIX) \
              ECO_PATCH=$(ECO_DIR)/patch.txt $(LAYOUT)
 
-$(ECO_DIR)/eco_apply.sha: flow/eco_apply.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk FORCE
+$(ECO_DIR)/eco_apply.sha: flow/eco_apply.tcl flow/eco_setup.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk FORCE
 	$(content_stamp)
 $(ECO_DIR)/eco_route.sha: flow/eco_route.tcl flow/late_setup.tcl flow/setup.tcl flow/clock_domains.tcl \
     flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) FORCE
 	$(content_stamp)
-$(ECO_DIR)/eco_repair.sha: flow/eco_repair.tcl flow/late_setup.tcl flow/setup.tcl flow/clock_domains.tcl \
+$(ECO_DIR)/eco_repair.sha: flow/eco_repair.tcl flow/eco_setup.tcl flow/late_setup.tcl flow/setup.tcl flow/clock_domains.tcl \
     flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) FORCE
 	$(content_stamp)
 $(ECO_DIR)/finish.sha: flow/finish.tcl flow/stream.py flow/setup.tcl flow/settings.mk FORCE

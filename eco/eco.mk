@@ -107,3 +107,5 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 $(ECO_DIR)/6_final.gds &: $(ECO_DIR)/5_eco.odb $(ECO_DIR)/finish.sha
 	$(ECO_LAYOUT) $(FLOW_DIR)/finish.tcl > $(ECO_DIR)/finish.log 2>&1 || (tail -20 $(ECO_DIR)/finish.log; false)
 	@grep '^stream:' $(ECO_DIR)/finish.log
+
+include tools/eco.mk

@@ -381,3 +381,5 @@ clean:
 
 include tests/tests.mk
 include tests/formal/formal.mk
+
+include eco/eco.mk

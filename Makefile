@@ -12,6 +12,7 @@ FLOW_DIR    := flow
 RESULTS_DIR := $(BUILD_DIR)
 REPORTS_DIR := $(BUILD_DIR)/reports
 SIGNOFF     := signoff run signoff/lle_port.toml
+ECO_SIGNOFF := signoff run signoff/lle_port_eco.toml
 
 export FLOW_DIR RESULTS_DIR REPORTS_DIR THREADS
 export SYNTH_NETLIST := $(BUILD_DIR)/synth.v
@@ -339,21 +340,31 @@ pictures:
 signoff-partial: $(BUILD_DIR)/6_final.gds
 	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff-partial
 
-# From a clean checkout to GDS, then sign-off, the project's own reports and
-# checks, the views, and the documents and pictures written from the run,
-# for example make signoff RUN=r09
+# From a clean checkout: the 1.0 layout, its sign-off and the project's own
+# reports, checks and views on it, then the ECO on that database with its
+# own sign-off, reports, checks and views. The documents in runs/ and doc/
+# are written from the ECO run, those of the 1.0 run into build/. For
+# example make signoff RUN=r15 SIGNOFF_ARGS=--release
 COMMIT ?= $(shell git rev-parse --short HEAD)
+BASE_DOCUMENTS := build/documents-1.0
 
 signoff:
 	test -n "$(RUN)" || { echo "name the run, for example make signoff RUN=r09"; exit 1; }
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(BASE_DOCUMENTS)
 	$(MAKE) final
 	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) check-floorplan check-floorplan-fault && \
 	  $(MAKE) reports reports-fault verdict-report hold-buffers own-checks OWN_STAGE=6_final && \
 	  $(MAKE) views check-views check-views-fault formal formal-fault && \
 	  $(MAKE) pictures PICTURE_RUN=$(RUN) && \
-	  $(MAKE) report-documents handoff-figures size-report report-documents-fault RUN=$(RUN) COMMIT=$(COMMIT) && \
+	  mkdir -p $(BASE_DOCUMENTS) && \
+	  $(MAKE) report-documents handoff-figures report-documents-fault RUN=$(RUN) COMMIT=$(COMMIT) \
+	    DOCUMENT_DIR=$(BASE_DOCUMENTS) HANDOFF_DIR=$(BASE_DOCUMENTS) && \
+	  $(MAKE) size-report RUN=$(RUN) COMMIT=$(COMMIT) && \
+	  exit $$status
+	$(MAKE) eco-final eco-equiv
+	$(ECO_SIGNOFF) --out build/signoff-eco $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) eco-own RUN=$(RUN) COMMIT=$(COMMIT) && \
 	  exit $$status
 
 # Correction-to-verdict paths of flit receive at the slow corner
@@ -361,7 +372,9 @@ verdict-report: $(BUILD_DIR)/3_place.def
 	REPORT_STAGE=3_place $(LAYOUT) $(FLOW_DIR)/report_verdict.tcl
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(SIGNOFF) --only lock,design --out build/signoff-ci
+	$(MAKE) eco-sources
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
@@ -369,6 +382,7 @@ ci:
 	$(MAKE) check-floorplan-fault
 	$(MAKE) own-checks
 	$(MAKE) formal formal-fault
+	$(MAKE) eco-formal eco-lane-bench eco-lane-bench-fault
 
 model:
 	$(MAKE) -C model
@@ -383,3 +397,4 @@ include tests/tests.mk
 include tests/formal/formal.mk
 
 include eco/eco.mk
+include tests/eco_tests.mk

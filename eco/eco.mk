@@ -59,6 +59,10 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sha
 # Patch
 # ------------------------------------------------------------------------------
 
+# FLOW_STAGES=none drops the patch and layout rules too, since the reports
+# and checks then take the ECO folder as their build folder
+ifneq ($(FLOW_STAGES),none)
+
 # The patch is computed from the released layout's netlist and the patched
 # synthesis, and checked by simulation before it is written
 $(ECO_DIR)/patch.sha: $(BUILD_DIR)/6_final.v $(ECO_DIR)/synth.v flow/eco_patch.py FORCE
@@ -107,5 +111,7 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 $(ECO_DIR)/6_final.gds &: $(ECO_DIR)/5_eco.odb $(ECO_DIR)/finish.sha
 	$(ECO_LAYOUT) $(FLOW_DIR)/finish.tcl > $(ECO_DIR)/finish.log 2>&1 || (tail -20 $(ECO_DIR)/finish.log; false)
 	@grep '^stream:' $(ECO_DIR)/finish.log
+
+endif
 
 include tools/eco.mk

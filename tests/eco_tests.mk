@@ -194,3 +194,22 @@ lane-budget-fault: lane-budget-inputs
 	    tail -5 $$log; echo "$$case: the report did not run"; exit 1; \
 	  fi; \
 	done
+
+# ------------------------------------------------------------------------------
+# Own reports, checks and views on the ECO layout
+# ------------------------------------------------------------------------------
+
+# The released rules run with the ECO folder as their build folder, the
+# patched RTL and the ECO's design file. FLOW_STAGES=none keeps them from
+# rebuilding the layout that they read.
+ECO_OWN = $(MAKE) --no-print-directory FLOW_STAGES=none BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+          DESIGN_FILE=eco/design.json OWN_DIR=$(ECO_DIR)/own
+
+.PHONY: eco-own
+
+eco-own: eco-final
+	$(ECO_OWN) reports reports-fault hold-buffers lane-budget lane-budget-fault own-checks OWN_STAGE=6_final
+	$(ECO_OWN) views check-views check-views-fault
+	$(MAKE) eco-formal eco-lane-bench eco-lane-bench-fault eco-mutants eco-mutants-fault
+	$(ECO_OWN) report-documents handoff-figures report-documents-fault RUN=$(RUN) COMMIT=$(COMMIT) \
+	  SIGNOFF_REPORT=build/signoff-eco/report.json

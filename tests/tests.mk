@@ -12,6 +12,8 @@ CELL_MODELS  := $(OWN_DIR)/cells/cells.v
 RAM_MODEL    := tests/cases/fakeram_256x64.v
 CELL_LIBS    := $(filter-out %fakeram_256x64.lib,$(LIB_FILES_SLOW))
 DESIGN_FILE  ?= design.json
+# The faults are planted in a copy of the RTL folder that RTL_FILES names
+RTL_DIR      := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
@@ -109,9 +111,9 @@ nak-latency: $(CELL_MODELS) own-netlist
 # a sweep cut to its first six steps, which leaves waits unseen
 nak-latency-fault: $(CELL_MODELS)
 	rm -rf $(NAK_FAULT_DIR) && mkdir -p $(NAK_FAULT_DIR)
-	cp -r rtl $(NAK_FAULT_DIR)/rtl
+	cp -r $(RTL_DIR) $(NAK_FAULT_DIR)/rtl
 	patch -s -d $(NAK_FAULT_DIR) -p1 < tests/faults/tx_two_stages.patch
-	$(call file_list,$(NAK_FAULT_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(addprefix $(NAK_FAULT_DIR)/,$(RTL_FILES)) $(BENCH_FILES) tests/nak_probes_rtl.sv tests/nak_latency.sv)
+	$(call file_list,$(NAK_FAULT_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(addprefix $(NAK_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) tests/nak_probes_rtl.sv tests/nak_latency.sv)
 	@$(call SIMULATE_4STATE,$(NAK_FAULT_DIR)/files.f,nak_latency) $(NAK_ARGS_nak_replay) $(BENCH_PERIOD) > $(NAK_FAULT_DIR)/nak_replay.log 2>&1 || true
 	$(call expect_failure,$(NAK_FAULT_DIR)/nak_replay.log,NAK LATENCY)
 	$(call file_list,$(NAK_FAULT_DIR)/short_sweep.f,$(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) $(BENCH_FILES) tests/nak_probes_rtl.sv tests/nak_latency.sv)
@@ -136,9 +138,9 @@ xcheck: $(CELL_MODELS)
 # A control register without its reset must fail the check
 xcheck-fault: $(CELL_MODELS)
 	rm -rf $(XCHECK_FAULT_DIR) && mkdir -p $(XCHECK_FAULT_DIR)
-	cp -r rtl $(XCHECK_FAULT_DIR)/rtl
+	cp -r $(RTL_DIR) $(XCHECK_FAULT_DIR)/rtl
 	patch -s -d $(XCHECK_FAULT_DIR) -p1 < tests/faults/cap_flags_no_reset.patch
-	$(call file_list,$(XCHECK_FAULT_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(addprefix $(XCHECK_FAULT_DIR)/,$(RTL_FILES)) tests/xcheck_tb.sv)
+	$(call file_list,$(XCHECK_FAULT_DIR)/files.f,$(CELL_MODELS) $(RAM_MODEL) $(addprefix $(XCHECK_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES))) tests/xcheck_tb.sv)
 	@$(call SIMULATE_4STATE,$(XCHECK_FAULT_DIR)/files.f,xcheck_tb) > $(XCHECK_FAULT_DIR)/xcheck.log 2>&1 || true
 	$(call expect_failure,$(XCHECK_FAULT_DIR)/xcheck.log,XCHECK)
 

@@ -19,6 +19,8 @@ export SYNTH_NETLIST := $(BUILD_DIR)/synth.v
 export SYNTH_STAGES  := $(BUILD_DIR)/synth_stages
 export SYNTH_REPORTS := $(REPORTS_DIR)
 
+
+.PHONY: eco-except
 .PHONY: all synth floorplan pdn scan place cts route eco final equiv early check-floorplan \
         check-floorplan-fault reports reports-fault hold-buffers signoff-partial signoff verdict-report ci model \
         versions clean
@@ -366,6 +368,12 @@ signoff:
 	$(ECO_SIGNOFF) --out build/signoff-eco $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) eco-own RUN=$(RUN) COMMIT=$(COMMIT) && \
 	  exit $$status
+
+# The ECO configuration's frozen exceptions list the released cells that the
+# patch removes. Rewrite them after a change of the patch, and commit the
+# configuration with it.
+eco-except: $(ECO_DIR)/patch.txt
+	python3 $(FLOW_DIR)/eco_except.py $(ECO_DIR)/patch.txt signoff/lle_port_eco.toml
 
 # Correction-to-verdict paths of flit receive at the slow corner
 verdict-report: $(BUILD_DIR)/3_place.def

@@ -33,7 +33,7 @@ class Cell:
         self.inverting_state = False
         self.sequential = False
         self.data_pins = []        # pins compared between the netlists
-        self.delays = {}           # output pin -> delay at a small load, ps
+        self.delays = {}           # output pin -> load and delay table, fF and ps
 
     @property
     def combinational(self):
@@ -175,19 +175,35 @@ def read_liberty(paths, mask):
     return cells
 
 
-# The delay of an output, as the largest of its rise and fall tables at
-# the third input slew and the second load, which stands for a gate that
-# drives a few near loads
-DELAY_TABLE = re.compile(r"\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{.*?\bvalues\s*\((.*?)\)\s*;", re.S)
+# The delay of an output against its load, as the larger of its rise and
+# fall tables at the third input slew
+DELAY_TABLE = re.compile(r"\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{(.*?)\bvalues\s*\((.*?)\)\s*;", re.S)
+LOAD_INDEX = re.compile(r"\bindex_2\s*\(\s*\"([^\"]*)\"")
 
 
 def table_delay(body):
-    delay = 0.0
-    for values in DELAY_TABLE.findall(body):
+    loads = None
+    delays = None
+    for head, values in DELAY_TABLE.findall(body):
+        index = LOAD_INDEX.search(head)
         rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', values)]
         row = rows[min(2, len(rows) - 1)]
-        delay = max(delay, row[min(1, len(row) - 1)])
-    return delay
+        if index is None or len(row) < 2:
+            continue
+        loads = [float(value) for value in index.group(1).split(",")]
+        delays = row if delays is None else [max(a, b) for a, b in zip(delays, row)]
+    return (loads, delays) if loads else None
+
+
+def delay_at(table, load):
+    if table is None:
+        return 0.0
+    loads, delays = table
+    for index in range(1, len(loads)):
+        if load <= loads[index] or index == len(loads) - 1:
+            share = (load - loads[index - 1]) / (loads[index] - loads[index - 1])
+            return delays[index - 1] + share * (delays[index] - delays[index - 1])
+    return delays[0]
 
 
 def read_cell(name, body, widths, mask):
@@ -469,6 +485,8 @@ REPEATER = re.compile(r"^(BUF|HB)")
 FUNCTION_FAMILY = re.compile(r"^(.*?)x\d+[a-z0-9]*_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$")
 INVERTER = "INVx1_ASAP7_75t_R"
+REDRIVE_BUFFER = "BUFx4f_ASAP7_75t_R"
+REDRIVE_LOADS = 4
 
 
 def family(master):
@@ -556,7 +574,13 @@ def net_levels(netlist):
 
 
 # Arrival of every net after its state leaves, by each cell's table delay
-# with wires left out, as a measure of how late the net settles
+# at a load of its fanout, with wires left out, as a measure of how late
+# the net settles. Large fanouts count as buffered.
+PIN_LOAD = 0.9
+WIRE_LOAD = 1.0
+LOAD_CAP = 8.0
+
+
 def arrivals(netlist):
     levels = net_levels(netlist)
     times = {}
@@ -571,7 +595,8 @@ def arrivals(netlist):
         start = 0.0
         if cell.combinational:
             start = max([times.get(pins[input_pin], 0.0) for input_pin in cell.inputs if input_pin in pins] or [0.0])
-        times[net] = start + cell.delays.get(pin, 0.0)
+        load = min(WIRE_LOAD + PIN_LOAD * len(netlist.loads.get(net, ())), LOAD_CAP)
+        times[net] = start + delay_at(cell.delays.get(pin), load)
     return times
 
 
@@ -594,6 +619,7 @@ class Patch:
         self.cells = {}
         self.nets = []
         self.connections = []
+        self.disconnections = []
         self.removed = []
         self.inverters = {}
         self.assumed = []
@@ -707,7 +733,7 @@ class Patch:
             if net not in self.new_hidden:
                 latest = self.new_arrivals.get(net, 0.0) + ARRIVAL_SLACK
                 result = self.existing(word, latest)
-                inverter_delay = CELLS[INVERTER].delays["Y"]
+                inverter_delay = delay_at(CELLS[INVERTER].delays["Y"], WIRE_LOAD + PIN_LOAD)
                 if result is None and self.existing(~word & MASK, latest - inverter_delay):
                     result = self.inverted(self.existing(~word & MASK, latest - inverter_delay))
             if result is None:
@@ -804,9 +830,35 @@ class Patch:
                 if self.existing(word) is None and self.descend(requests, heap, levels, gate, driver[1], target):
                     self.changing.add(net)
                     continue
+                if len(loads) >= REDRIVE_LOADS:
+                    self.changing.add(net)
+                    self.redrive(net, gate, driver[1], target)
+                    continue
             for word, members in groups.items():
                 for (instance, pin), target in members:
                     self.connections.append((instance, pin, self.build(target)))
+
+    # A net whose loads all ask for a function that its gate cannot give is
+    # driven from the patch instead, so that it keeps its loads and its
+    # place in a repeater tree. A cell that the patch makes drives the net
+    # itself, and a net found in the released netlist drives it through a
+    # buffer. The released gate is left without the net.
+    def redrive(self, net, gate, pin, target):
+        source = self.build(target)
+        self.disconnections.append((gate, pin))
+        if source in self.nets:
+            self.nets.remove(source)
+            for name, (master, pins) in self.cells.items():
+                for cell_pin, cell_net in pins.items():
+                    if cell_net == source:
+                        pins[cell_pin] = net
+            self.connections = [(instance, cell_pin, net if cell_net == source else cell_net)
+                                for instance, cell_pin, cell_net in self.connections]
+            for key, value in self.mapped.items():
+                if value == source:
+                    self.mapped[key] = net
+        else:
+            self.add_cell(REDRIVE_BUFFER, {"A": source, "Y": net})
 
     def ask(self, requests, heap, levels, instance, pin, target):
         net = self.old.instances[instance][pin]
@@ -894,10 +946,12 @@ def apply(patch, released):
         old.masters[name] = master
     for instance, pin, net in patch.connections:
         old.instances[instance][pin] = net
+    for instance, pin in patch.disconnections:
+        del old.instances[instance][pin]
     for name in patch.removed:
         del old.instances[name]
     old.index()
-    suspects = set()
+    suspects = {instance for instance, pin in patch.disconnections}
     for instance, pin, net in patch.connections:
         driver = released.driver.get(released.instances[instance].get(pin))
         if driver and driver[0] != "port":
@@ -992,6 +1046,8 @@ def write_patch(patch, path, sources):
         for name, (master, pins) in patch.cells.items():
             for pin, net in sorted(pins.items()):
                 output.write("connect %s %s %s\n" % (name, pin, net))
+        for instance, pin in patch.disconnections:
+            output.write("disconnect %s %s\n" % (instance, pin))
         for instance, pin, net in patch.connections:
             output.write("connect %s %s %s\n" % (instance, pin, net))
         for name in patch.swept + patch.removed:

@@ -163,6 +163,13 @@ foreach record $records {
       connect_pin [find_inst $inst_name] $pin [find_net $net_name]
       incr connections
     }
+    disconnect {
+      lassign $fields - inst_name pin
+      set iterm [[find_inst $inst_name] findITerm $pin]
+      touch [$iterm getNet]
+      $iterm disconnect
+      incr connections
+    }
     remove {
       lappend removals [find_inst [lindex $fields 1]]
     }

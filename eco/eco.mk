@@ -10,6 +10,8 @@ ECO_PATCHES   := eco/rtl.patch $(wildcard eco/tests.patch)
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_COPIED    := rtl tb model tests
 
+include tools/eco.mk
+
 .PHONY: eco-sources eco-synth eco-patch eco-place eco-route eco-final
 
 eco-sources: $(ECO_DIR)/sources.log
@@ -83,7 +85,7 @@ $(ECO_DIR)/eco_route.sha: flow/eco_route.tcl flow/late_setup.tcl flow/setup.tcl 
     flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) FORCE
 	$(content_stamp)
 $(ECO_DIR)/eco_repair.sha: flow/eco_repair.tcl flow/eco_setup.tcl flow/late_setup.tcl flow/setup.tcl flow/clock_domains.tcl \
-    flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) FORCE
+    flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) $(ECO_REPAIR_HOOK) FORCE
 	$(content_stamp)
 $(ECO_DIR)/finish.sha: flow/finish.tcl flow/stream.py flow/setup.tcl flow/settings.mk FORCE
 	$(content_stamp)
@@ -107,5 +109,3 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 $(ECO_DIR)/6_final.gds &: $(ECO_DIR)/5_eco.odb $(ECO_DIR)/finish.sha
 	$(ECO_LAYOUT) $(FLOW_DIR)/finish.tcl > $(ECO_DIR)/finish.log 2>&1 || (tail -20 $(ECO_DIR)/finish.log; false)
 	@grep '^stream:' $(ECO_DIR)/finish.log
-
-include tools/eco.mk

@@ -64,12 +64,38 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
+# Hold is repaired only where an end misses the margin, since every end
+# that meets it was padded when the released layout was routed
+proc worst_hold {} {
+  set worst {}
+  foreach scene $::scene_names {
+    lappend worst [worst_slack -min -scene $scene]
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+
 global_route -start_incremental
+source $::env(ECO_REPAIR_HOOK)
 with_mode_ports_free {
   repair_design
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Released cells may then change threshold in place. A cell of another
+# threshold has the same outline, so neither it nor a neighbour moves.
+dict for {inst placement} $released {
+  $inst setPlacementStatus PLACED
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap
+dict for {inst placement} $released {
+  $inst setPlacementStatus LOCKED
+}
+
+if {[worst_hold] < $::env(HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+} else {
+  puts [format "eco: hold repair left out, worst hold slack %.1f ps" [worst_hold]]
+}
 detailed_placement
 
 set moved 0

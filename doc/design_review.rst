@@ -15,7 +15,11 @@ limits of skew and clock offset, mode and reset changes, and the timing and
 area budgets. Each finding that could be shown with a failing case is
 listed in the following table with its severity, the fix taken into the
 specification and the test or run that covers it. Rows R1 to R10 come from
-the first review of the plan, and rows R11 to R14 from a second one.
+the first review of the plan, and rows R11 to R14 from a second one. Rows
+R15 to R18 come from the review of the lane buffer overflow change of
+release 1.1, worked on its specification and first patch and again on the
+revised patch. Row R13's SKP interval of 1024 data words is replaced by
+the 520 of row R15.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +148,51 @@ the first review of the plan, and rows R11 to R14 from a second one.
        synchronizer, the core ignores requests until it sees the request
        low, and presetn clears staging (specification section 5.2).
      - bench runs resets and apb
+   * - R15
+     - +600 ppm, 3.0 ns skew, 666-word SKP intervals, the latest lane's
+       pointer bus at 0.6 ns and the earliest lane's at 0, and the core
+       clock 80 ps later at the earliest lane's synchronizers. The earliest
+       lane sees 5 words waiting about 1 ns before its oldest entry would
+       be overwritten and counts a false overflow.
+     - medium
+     - The occupancy budget counts the core skew between first stages, and
+       the supported SKP interval is 520 data words (specification
+       sections 2.6 and 6.3).
+     - unit bench corner run at 520 words, and its twin at 540 words, which
+       must overflow (make eco-lane-bench, make eco-lane-bench-fault)
+   * - R16
+     - A lane overflows while the lanes are aligned and skips 5 words. At
+       the next SKP ordered set its mark is 5 sets early, it overflows again
+       in the edge that sees the other lanes' marks while still showing its
+       marked holding word, and the merge aligns on it. The loop repeats at
+       every SKP ordered set and every flit fails its CRC.
+     - high
+     - The read side shows no word, holding word included, in the overflow
+       cycle, and an overflow while aligned ends the alignment in that
+       cycle with a deskew loss (specification sections 6.1 and 6.2).
+     - bench runs overflow, which return the skew to 3 ns after each case,
+       and the unit bench's transient runs from 1.5, 2.5 and 3.0 ns
+   * - R17
+     - +600 ppm, 512-word intervals, 3.0 ns skew, the earliest lane's
+       pointer registers clocked 80 ps before its entry registers and its
+       synchronizers 80 ps after the latest lane's. The earliest lane
+       counts a false overflow at word 455 of an interval, and at 512 words
+       the first stage's capture window takes the 13 ps that were left.
+     - medium
+     - The budget also counts twice the rx skew between pointer and entry
+       registers and a 25 ps capture window. The layout is held to
+       B + c + 2r <= 0.663 ns, which a report checks on the final layout
+       (specification section 6.3).
+     - lane budget report on the final layout (make lane-budget) and its
+       six damaged cases (make lane-budget-fault)
+   * - R18
+     - A lane reset while aligned at 3.0 ns skew. In the cycle in which the
+       merge drops alignment it reads no lane, so the earliest lane, one
+       word short of the threshold, overflows with no entry overwritten and
+       is counted.
+     - low
+     - None. The count is stated as behaviour in specification section 6.2,
+       since discarding heads in that cycle would add the overflow signals
+       to the read enables.
+     - none beyond the bench's overflow counts, whose model allows the
+       extra count

@@ -1,15 +1,7 @@
 # ==============================================================================
 # eco.mk
-# Repair settings and equivalence of the ECO
+# Equivalence of the ECO netlist with the patched RTL
 # ==============================================================================
-
-# Repair of the routed ECO prices area low against period
-ECO_REPAIR_HOOK := tools/eco_repair.tcl
-export ECO_REPAIR_HOOK
-
-# ------------------------------------------------------------------------------
-# Equivalence
-# ------------------------------------------------------------------------------
 
 # The same job as the placed netlist's, on the final ECO netlist, with the
 # reference written from the patched sources and the hints of their synthesis

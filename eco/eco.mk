@@ -85,7 +85,7 @@ $(ECO_DIR)/eco_route.sha: flow/eco_route.tcl flow/late_setup.tcl flow/setup.tcl 
     flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) FORCE
 	$(content_stamp)
 $(ECO_DIR)/eco_repair.sha: flow/eco_repair.tcl flow/eco_setup.tcl flow/late_setup.tcl flow/setup.tcl flow/clock_domains.tcl \
-    flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) $(ECO_REPAIR_HOOK) FORCE
+    flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) FORCE
 	$(content_stamp)
 $(ECO_DIR)/finish.sha: flow/finish.tcl flow/stream.py flow/setup.tcl flow/settings.mk FORCE
 	$(content_stamp)

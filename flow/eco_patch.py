@@ -603,7 +603,7 @@ def arrivals(netlist):
 # A released net stands in for a patched one only if it settles no more
 # than this much later, since the patch would otherwise lengthen the paths
 # through it (ps)
-ARRIVAL_SLACK = 20.0
+ARRIVAL_SLACK = -10.0
 
 
 class Patch:

@@ -75,7 +75,6 @@ proc worst_hold {} {
 }
 
 global_route -start_incremental
-source $::env(ECO_REPAIR_HOOK)
 with_mode_ports_free {
   repair_design
 }
@@ -90,6 +89,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap
 dict for {inst placement} $released {
   $inst setPlacementStatus LOCKED
 }
+
+# A last pass works on the worst path alone, which keeps its buffers few
+repair_timing -setup -setup_margin 0 -repair_tns 0
 
 if {[worst_hold] < $::env(HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -75,6 +75,14 @@ offset. pipe_tx_data k changes on rising edges of core_clk and carries a
 word in every cycle once the first SKP ordered set has been sent. It is 0
 from a core reset until then.
 
+The lanes may arrive up to 3 ns apart, with SKP ordered sets at most 520
+data words apart when the rx clocks run 600 ppm fast (lle_port
+Specification, sections 2.6 and 6.3). The skew counts at the lane
+buffers, so the difference of the lanes' rx clock insertion delays
+(section 4.4) adds to the skew at the pins. Beyond that a lane overflows,
+is counted in LANE_OVERFLOWS and is deskewed again once the skew is back
+within 3 ns.
+
 1.4 Capture stream
 ------------------
 

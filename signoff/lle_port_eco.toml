@@ -381,6 +381,13 @@ patch = "tests/faults/eco_without_fix.patch"
 build = "make eco-sources"
 fails = "bench:run/test=overflow,ppm=600,seed=10"
 
+# A good flag from the header alone must fail the overflow runs, which allow
+# the good flag only on a flit that was sent
+[[fault]]
+patch = "tests/faults/good_flag_header_only.patch"
+build = "make eco-sources"
+fails = "bench:run/test=overflow,ppm=600,seed=10"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

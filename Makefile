@@ -351,6 +351,11 @@ COMMIT ?= $(shell git rev-parse --short HEAD)
 BASE_DOCUMENTS := build/documents-1.0
 
 signoff:
+	$(MAKE) signoff-base
+	$(MAKE) signoff-eco
+
+# The two halves can also run one after the other in one checkout
+signoff-base:
 	test -n "$(RUN)" || { echo "name the run, for example make signoff RUN=r09"; exit 1; }
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(BASE_DOCUMENTS)
 	$(MAKE) final
@@ -364,10 +369,16 @@ signoff:
 	    DOCUMENT_DIR=$(BASE_DOCUMENTS) HANDOFF_DIR=$(BASE_DOCUMENTS) && \
 	  $(MAKE) size-report RUN=$(RUN) COMMIT=$(COMMIT) && \
 	  exit $$status
+
+signoff-eco:
+	test -n "$(RUN)" || { echo "name the run, for example make signoff RUN=r09"; exit 1; }
+	rm -rf $(ECO_DIR)
 	$(MAKE) eco-final eco-equiv
 	$(ECO_SIGNOFF) --out build/signoff-eco $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) eco-own RUN=$(RUN) COMMIT=$(COMMIT) && \
 	  exit $$status
+
+.PHONY: signoff-base signoff-eco
 
 # The ECO configuration's frozen exceptions list the released cells that the
 # patch removes. Rewrite them after a change of the patch, and commit the

@@ -71,6 +71,36 @@ $(ECO_DIR)/patch.txt: $(ECO_DIR)/patch.sha
 	  $(LIB_FILES_SLOW) > $(ECO_DIR)/patch.log 2>&1 || (tail -20 $(ECO_DIR)/patch.log; false)
 	@grep -E 'round|cells added|every compare point' $(ECO_DIR)/patch.log
 
+# The written patch is checked on its own, and each damaged patch in
+# tests/cases must fail that check
+ECO_PATCH_CHECK = python3 flow/eco_patch.py --released $(BUILD_DIR)/6_final.v --patched $(ECO_DIR)/synth.v \
+                  $(LIB_FILES_SLOW) --check
+ECO_PATCH_CASES := $(wildcard tests/cases/eco_patch_*.sed)
+
+.PHONY: eco-patch-check eco-patch-fault
+
+eco-patch-check: $(ECO_DIR)/patch.txt
+	@$(ECO_PATCH_CHECK) $< > $(ECO_DIR)/patch_check.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|ECO PATCH)' $(ECO_DIR)/patch_check.log || tail -5 $(ECO_DIR)/patch_check.log; \
+	  test $$status -eq 0 && grep -q '^ECO PATCH PASS' $(ECO_DIR)/patch_check.log
+
+eco-patch-fault: $(ECO_DIR)/patch.txt
+	@test -n "$(ECO_PATCH_CASES)" || { echo "FAIL no damaged patches in tests/cases"; exit 1; }
+	@mkdir -p $(ECO_DIR)/cases
+	@for case in $(ECO_PATCH_CASES); do \
+	  name=$$(basename $$case .sed); damaged=$(ECO_DIR)/cases/$$name.txt; log=$(ECO_DIR)/cases/$$name.log; \
+	  sed -f $$case $< > $$damaged; \
+	  if cmp -s $$damaged $<; then echo "FAIL $$case changed nothing in the patch"; exit 1; fi; \
+	  $(ECO_PATCH_CHECK) $$damaged > $$log 2>&1; \
+	  if grep -q '^ECO PATCH FAIL' $$log; then \
+	    grep '^FAIL' $$log | head -3; echo "PASS $$case: the check failed on the damaged patch"; \
+	  elif grep -q '^ECO PATCH PASS' $$log; then \
+	    echo "FAIL $$case: the check passed a damaged patch"; exit 1; \
+	  else \
+	    tail -5 $$log; echo "FAIL $$case: the check did not run"; exit 1; \
+	  fi; \
+	done
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------

@@ -1058,11 +1058,68 @@ CHECK_SEEDS = 3
 ROUNDS = 8
 
 
+def read_patch(path):
+    patch = Patch.__new__(Patch)
+    patch.cells = {}
+    patch.nets = []
+    patch.connections = []
+    patch.disconnections = []
+    patch.removed = []
+    for line in open(path):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "net" and len(fields) == 2:
+            patch.nets.append(fields[1])
+        elif fields[0] == "cell" and len(fields) == 3:
+            patch.cells[fields[1]] = (fields[2], {})
+        elif fields[0] == "connect" and len(fields) == 4:
+            if fields[1] in patch.cells:
+                patch.cells[fields[1]][1][fields[2]] = fields[3]
+            else:
+                patch.connections.append(tuple(fields[1:]))
+        elif fields[0] == "disconnect" and len(fields) == 3:
+            patch.disconnections.append(tuple(fields[1:]))
+        elif fields[0] == "remove" and len(fields) == 2:
+            patch.removed.append(fields[1])
+        else:
+            sys.exit("eco_patch: unreadable record in %s: %s" % (path, line.strip()))
+    for master, pins in patch.cells.values():
+        if master not in CELLS:
+            sys.exit("eco_patch: %s names cell %s, which no Liberty view holds" % (path, master))
+    return patch
+
+
+# A written patch, applied to the released netlist, must give the patched
+# netlist's function at every compare point
+def check_patch(path, released, new, seed):
+    patch = read_patch(path)
+    patched = apply(patch, released)
+    failed = extra = []
+    for check_seed in range(seed, seed + CHECK_SEEDS + 1):
+        failed, extra, _, _ = disagreements(patched, new, check_seed)
+        if failed or extra:
+            break
+    for key in failed[:10]:
+        print("FAIL %s/%s differs" % key)
+    for key in extra[:10]:
+        print("FAIL %s/%s has no counterpart" % key)
+    for net in patch.undriven[:10]:
+        print("FAIL %s has lost its driver" % net)
+    if failed or extra or patch.undriven:
+        print("ECO PATCH FAIL %s: %d compare points differ, %d are left over, %d nets have lost their driver"
+              % (path, len(failed), len(extra), len(patch.undriven)))
+        return False
+    print("ECO PATCH PASS %s: every compare point matches on %d seeds" % (path, CHECK_SEEDS + 1))
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="Functional patch from the released to the patched netlist")
     parser.add_argument("--released", required=True, help="final netlist of the released layout")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output", help="patch to write")
+    parser.add_argument("--check", help="patch to check instead")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("liberty", nargs="+")
@@ -1073,6 +1130,10 @@ def main():
     released = Netlist(arguments.released, CELLS)
     new = Netlist(arguments.patched, CELLS)
     print("eco_patch: released %d cells, patched %d cells" % (len(released.instances), len(new.instances)))
+    if arguments.check:
+        sys.exit(0 if check_patch(arguments.check, released, new, arguments.seed) else 1)
+    if not arguments.output:
+        sys.exit("eco_patch: give --output or --check")
     released_values = simulate(released, arguments.seed)
     new_values = simulate(new, arguments.seed)
 

@@ -620,6 +620,8 @@ class Patch:
         self.nets = []
         self.connections = []
         self.disconnections = []
+        self.moved = set()
+        self.idle_gates = {}
         self.removed = []
         self.inverters = {}
         self.assumed = []
@@ -816,9 +818,9 @@ class Patch:
                     groups[self.new_values[target]].append((load, target))
             if not groups:
                 continue
-            loads = set(self.old.loads.get(net, ()))
+            loads = {load for load in self.old.loads.get(net, ()) if not self.idle(load)}
             driver = self.old.driver.get(net)
-            whole = len(groups) == 1 and loads == {load for load, _ in next(iter(groups.values()))}
+            whole = len(groups) == 1 and loads <= {load for load, _ in next(iter(groups.values()))}
             if whole and net not in self.used and driver and driver[0] != "port" and self.old.cell(driver[0]).combinational:
                 gate = driver[0]
                 target = next(iter(groups.values()))[0][1]
@@ -837,6 +839,27 @@ class Patch:
             for word, members in groups.items():
                 for (instance, pin), target in members:
                     self.connections.append((instance, pin, self.build(target)))
+                    self.moved.add((instance, pin))
+
+    # A load that the patch has moved away, or a gate that feeds only such
+    # loads, will be swept, so it asks for nothing. Nets are taken from the
+    # registers back, so every load of a gate's output has been settled by
+    # the time the gate is asked about.
+    def idle(self, load):
+        instance, pin = load
+        if instance == "port":
+            return False
+        if (instance, pin) in self.moved:
+            return True
+        return self.idle_gate(instance)
+
+    def idle_gate(self, instance):
+        if instance not in self.idle_gates:
+            cell = self.old.cell(instance)
+            pins = self.old.instances[instance]
+            self.idle_gates[instance] = cell.combinational and all(
+                self.idle(load) for pin in cell.outputs if pin in pins for load in self.old.loads.get(pins[pin], ()))
+        return self.idle_gates[instance]
 
     # A net whose loads all ask for a function that its gate cannot give is
     # driven from the patch instead, so that it keeps its loads and its

@@ -1,6 +1,6 @@
 diff -ru a/rtl/apb_core_regs.sv b/rtl/apb_core_regs.sv
---- a/rtl/apb_core_regs.sv	2026-12-21 09:21:35.082257525 +0000
-+++ b/rtl/apb_core_regs.sv	2026-12-21 09:21:40.697329422 +0000
+--- a/rtl/apb_core_regs.sv
++++ b/rtl/apb_core_regs.sv
 @@ -38,7 +38,8 @@
    input  logic [9:0]   tx_next_seq,
    input  logic [9:0]   rx_expected_seq,
@@ -55,8 +55,8 @@ diff -ru a/rtl/apb_core_regs.sv b/rtl/apb_core_regs.sv
      );
    end
 diff -ru a/rtl/apb_counter.sv b/rtl/apb_counter.sv
---- a/rtl/apb_counter.sv	2026-12-21 09:21:35.082373068 +0000
-+++ b/rtl/apb_counter.sv	2026-12-21 09:21:35.409457740 +0000
+--- a/rtl/apb_counter.sv
++++ b/rtl/apb_counter.sv
 @@ -3,20 +3,22 @@
  // 32-bit wrapping event counter with clear
  // ============================================================================
@@ -89,8 +89,8 @@ diff -ru a/rtl/apb_counter.sv b/rtl/apb_counter.sv
  
  endmodule
 diff -ru a/rtl/apb_regs.sv b/rtl/apb_regs.sv
---- a/rtl/apb_regs.sv	2026-12-21 09:21:35.082416048 +0000
-+++ b/rtl/apb_regs.sv	2026-12-21 09:21:35.411592467 +0000
+--- a/rtl/apb_regs.sv
++++ b/rtl/apb_regs.sv
 @@ -51,7 +51,7 @@
    input  logic         count_rx_nak,
    input  logic         count_tx_nak,
@@ -120,26 +120,96 @@ diff -ru a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
  endmodule
 diff -ru a/rtl/lane_reader.sv b/rtl/lane_reader.sv
---- a/rtl/lane_reader.sv	2026-12-21 09:21:35.082978792 +0000
-+++ b/rtl/lane_reader.sv	2026-12-21 09:21:35.408057708 +0000
-@@ -69,9 +69,11 @@
+--- a/rtl/lane_reader.sv
++++ b/rtl/lane_reader.sv
+@@ -17,7 +17,8 @@
+   output logic [63:0]              read_data,
+   output logic                     read_mark,
+   output logic                     lane_up,
+-  output logic                     overflow
++  output logic                     overflow,
++  output logic                     overflowing
+ );
+ 
+   localparam int INDEX_WIDTH = $clog2(DEPTH);
+@@ -69,9 +70,12 @@
        write_count[b] = write_count[b + 1] ^ write_gray_sync[b];
    end
  
 +  // The synchronized pointer lags the writer by up to two entries, so a
 +  // lane holding DEPTH - 1 words may already have lost its oldest one
    assign occupancy    = write_count - read_count;
--  assign available    = (occupancy != '0);
+   assign available    = (occupancy != '0);
 -  assign overflow_now = (occupancy > POINTER_WIDTH'(DEPTH));
 +  assign overflow_now = (occupancy >= POINTER_WIDTH'(DEPTH - 1));
-+  assign available    = (occupancy != '0) & ~overflow_now;
++  assign overflowing  = overflow_now;
  
    assign read_index_next = (read_index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : read_index + 1'b1;
    assign skip_index      = INDEX_WIDTH'((32'(read_index) + 32'(occupancy)) % DEPTH);
+@@ -129,7 +133,9 @@
+       hold_entry <= head;
+   end
+ 
+-  assign read_valid = hold_valid | available;
++  // An emptying lane shows no word, so that the merge never completes a
++  // set with it
++  assign read_valid = (hold_valid | available) & ~overflow_now;
+   assign read_data  = hold_valid ? hold_entry[63:0] : head[63:0];
+   assign read_mark  = hold_valid ? hold_entry[64] : head[64];
+ 
+diff -ru a/rtl/lane_rx.sv b/rtl/lane_rx.sv
+--- a/rtl/lane_rx.sv
++++ b/rtl/lane_rx.sv
+@@ -17,7 +17,8 @@
+   output logic [63:0] read_data,
+   output logic        read_mark,
+   output logic        lane_up,
+-  output logic        overflow
++  output logic        overflow,
++  output logic        overflowing
+ );
+ 
+   localparam int POINTER_WIDTH = $clog2(DEPTH) + 2;
+@@ -78,7 +79,8 @@
+     .read_data   (read_data),
+     .read_mark   (read_mark),
+     .lane_up     (lane_up),
+-    .overflow    (overflow)
++    .overflow    (overflow),
++    .overflowing (overflowing)
+   );
+ 
+ endmodule
 diff -ru a/rtl/lle_port.sv b/rtl/lle_port.sv
---- a/rtl/lle_port.sv	2026-12-21 09:21:35.083292828 +0000
-+++ b/rtl/lle_port.sv	2026-12-21 09:21:35.414088768 +0000
-@@ -480,7 +480,7 @@
+--- a/rtl/lle_port.sv
++++ b/rtl/lle_port.sv
+@@ -144,6 +144,7 @@
+   logic [3:0]   lane_read_mark;
+   logic [3:0]   lane_up;
+   logic [3:0]   lane_overflow;
++  logic [3:0]   lane_overflowing;
+ 
+   assign pipe_rx_data[0] = pipe_rx_data0;
+   assign pipe_rx_data[1] = pipe_rx_data1;
+@@ -166,7 +167,8 @@
+       .read_data     (lane_read_data[64*lane +: 64]),
+       .read_mark     (lane_read_mark[lane]),
+       .lane_up       (lane_up[lane]),
+-      .overflow      (lane_overflow[lane])
++      .overflow      (lane_overflow[lane]),
++      .overflowing   (lane_overflowing[lane])
+     );
+   end
+ 
+@@ -187,6 +189,7 @@
+     .lane_read_valid  (lane_read_valid),
+     .lane_read_data   (lane_read_data),
+     .lane_read_mark   (lane_read_mark),
++    .lane_overflowing (lane_overflowing),
+     .lane_read_enable (lane_read_enable),
+     .beat_valid       (beat_valid),
+     .beat_data        (beat_data),
+@@ -480,7 +483,7 @@
      .count_rx_nak          (rx_nak_received),
      .count_tx_nak          (nak_sent),
      .count_rx_duplicate    (verdict_valid & rx_duplicate),
@@ -148,3 +218,25 @@ diff -ru a/rtl/lle_port.sv b/rtl/lle_port.sv
      .count_align_loss      (deskew_loss | flit_align_loss),
      .count_replay_timeout  (replay_timeout)
    );
+diff -ru a/rtl/rx_merge.sv b/rtl/rx_merge.sv
+--- a/rtl/rx_merge.sv
++++ b/rtl/rx_merge.sv
+@@ -10,6 +10,7 @@
+   input  logic [3:0]   lane_read_valid,
+   input  logic [255:0] lane_read_data,
+   input  logic [3:0]   lane_read_mark,
++  input  logic [3:0]   lane_overflowing,
+   output logic [3:0]   lane_read_enable,
+   output logic         beat_valid,
+   output logic [255:0] beat_data,
+@@ -53,8 +54,8 @@
+     end else begin
+       beat_valid  <= take_set;
+       beat_mark   <= take_set & all_marked;
+-      deskew_loss <= aligned & (~all_up | mark_split);
+-      if (~all_up | mark_split)
++      deskew_loss <= aligned & (~all_up | mark_split | (|lane_overflowing));
++      if (~all_up | mark_split | (|lane_overflowing))
+         aligned <= 1'b0;
+       else if (take_set)
+         aligned <= 1'b1;

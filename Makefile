@@ -328,11 +328,15 @@ report-documents-fault:
 # PICTURE_RUN names the run in each picture.
 PICTURE_DIR := $(BUILD_DIR)/pictures
 PICTURE_RUN ?=
+PICTURE_START ?=
 
 .PHONY: pictures
 
+# PICTURE_START names the DEF that an ECO started from: the pictures then
+# show the ECO's change against it in place of the congestion
 pictures:
-	PICTURE_DIR=$(PICTURE_DIR) PICTURE_RUN="$(PICTURE_RUN)" $(PYTHON_EXE) $(FLOW_DIR)/picture.py
+	PICTURE_DIR=$(PICTURE_DIR) PICTURE_RUN="$(PICTURE_RUN)" PICTURE_START="$(PICTURE_START)" \
+	  $(PYTHON_EXE) $(FLOW_DIR)/picture.py
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -380,12 +384,6 @@ signoff-eco:
 
 .PHONY: signoff-base signoff-eco
 
-# The ECO configuration's frozen exceptions list the released cells that the
-# patch removes. Rewrite them after a change of the patch, and commit the
-# configuration with it.
-eco-except: $(ECO_DIR)/patch.txt
-	python3 $(FLOW_DIR)/eco_except.py $(ECO_DIR)/patch.txt signoff/lle_port_eco.toml
-
 # Correction-to-verdict paths of flit receive at the slow corner
 verdict-report: $(BUILD_DIR)/3_place.def
 	REPORT_STAGE=3_place $(LAYOUT) $(FLOW_DIR)/report_verdict.tcl
@@ -417,3 +415,9 @@ include tests/formal/formal.mk
 
 include eco/eco.mk
 include tests/eco_tests.mk
+
+# The ECO configuration's frozen exceptions list the released cells that the
+# patch removes. Rewrite them after a change of the patch, and commit the
+# configuration with it.
+eco-except: $(ECO_DIR)/patch.txt
+	python3 $(FLOW_DIR)/eco_except.py $(ECO_DIR)/patch.txt signoff/lle_port_eco.toml

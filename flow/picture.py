@@ -670,9 +670,72 @@ def clock_picture(port, roots, path):
 # Pictures
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# Change against a start layout
+# ------------------------------------------------------------------------------
+
+# With PICTURE_START naming the DEF that an ECO started from, the cells that
+# the ECO added are drawn over the layout, and the places of the cells that
+# it removed are marked. The ECO folder holds no route log of its own, so no
+# congestion picture is drawn then.
+ADDED = 0xd62f2f
+REMOVED = 0x1f5fa8
+
+
+def read_start_cells(path):
+    placed = {}
+    in_components = False
+    with open(path) as start:
+        for line in start:
+            text = line.strip()
+            if text.startswith("COMPONENTS "):
+                in_components = True
+            elif text.startswith("END COMPONENTS"):
+                break
+            elif in_components and text.startswith("- "):
+                words = text.split()
+                if "PLACED" in words or "FIXED" in words:
+                    at = words.index("(")
+                    placed[words[1]] = (int(words[at + 1]) / dbu, int(words[at + 2]) / dbu, words[2])
+    if not placed:
+        sys.exit(f"picture: {path} has no placed components")
+    return placed
+
+
+def change_picture(start_path, path):
+    start = read_start_cells(start_path)
+    added = [name for name in cells if name not in start]
+    removed = [name for name, (x, y, master) in start.items()
+               if name not in instances and not FILL_MASTERS.match(master)]
+    moved = [name for name in cells if name in start and
+             (abs(start[name][0] - instances[name]["x"]) > 1e-6 or abs(start[name][1] - instances[name]["y"]) > 1e-6)]
+    canvas = Canvas(2.0, 2.0)
+    draw_cells(canvas, CELL_GREY)
+    draw_srams(canvas, False)
+    removed_marks = canvas.style(REMOVED, REMOVED)
+    for name in removed:
+        x, y, master = start[name]
+        removed_marks.insert(db.DBox(x, y, x, y).enlarged(0.8))
+    added_marks = canvas.style(ADDED, ADDED)
+    for name in added:
+        added_marks.insert(db.DBox(centre(name), centre(name)).enlarged(0.8))
+        added_marks.insert(instance_box(name))
+    legend(canvas, "ECO change",
+           [([CELL_GREY], f"start cells, {len(moved)} moved"),
+            ([ADDED], f"added ({len(added):,})"),
+            ([REMOVED], f"removed ({len(removed):,})"),
+            ([SRAM_FILL], "fakeram_256x64")])
+    canvas.save(path)
+    print(f"picture: {len(added)} cells added, {len(removed)} removed, {len(moved)} moved against {start_path}")
+
+
 os.makedirs(picture_dir, exist_ok=True)
 unit_picture(os.path.join(picture_dir, "layout.png"))
-congestion_picture(os.path.join(picture_dir, "congestion.png"))
+start_def = os.environ.get("PICTURE_START", "")
+if start_def:
+    change_picture(start_def, os.path.join(picture_dir, "change.png"))
+else:
+    congestion_picture(os.path.join(picture_dir, "congestion.png"))
 roots = clock_roots()
 for port in CLOCK_PORTS:
     clock_picture(port, roots, os.path.join(picture_dir, f"clock_tree_{port}.png"))

@@ -208,8 +208,10 @@ ECO_OWN = $(MAKE) --no-print-directory FLOW_STAGES=none BUILD_DIR=$(ECO_DIR) RTL
 .PHONY: eco-own
 
 eco-own: eco-final
+	$(MAKE) eco-patch-check eco-patch-fault
 	$(ECO_OWN) reports reports-fault hold-buffers lane-budget lane-budget-fault own-checks OWN_STAGE=6_final
 	$(ECO_OWN) views check-views check-views-fault
 	$(MAKE) eco-formal eco-lane-bench eco-lane-bench-fault eco-mutants eco-mutants-fault
 	$(ECO_OWN) report-documents handoff-figures report-documents-fault RUN=$(RUN) COMMIT=$(COMMIT) \
 	  SIGNOFF_REPORT=build/signoff-eco/report.json
+	$(ECO_OWN) pictures PICTURE_RUN=$(RUN) PICTURE_START=$(BUILD_DIR)/6_final.def

@@ -76,7 +76,6 @@ except = [
   "_084255_",
   "_084256_",
   "_084257_",
-  "_084259_",
   "_084260_",
   "_084261_",
   "_084262_",
@@ -119,8 +118,6 @@ except = [
   "_085384_",
   "_085386_",
   "_085387_",
-  "_085388_",
-  "_085392_",
   "_085393_",
   "_085396_",
   "_085397_",
@@ -145,6 +142,7 @@ except = [
   "_085418_",
   "_085419_",
   "_085420_",
+  "_085667_",
   "_085670_",
   "_085671_",
   "_085682_",
@@ -152,6 +150,7 @@ except = [
   "_085875_",
   "_085876_",
   "_085877_",
+  "_087188_",
   "_088721_",
   "_088722_",
   "_088723_",
@@ -163,8 +162,12 @@ except = [
   "_097823_",
   "_098175_",
   "_098293_",
+  "_098294_",
   "_098457_",
+  "_098458_",
   "_098459_",
+  "_098490_",
+  "_098491_",
   "_098659_",
   "_100663_",
   "_101051_",
@@ -178,14 +181,21 @@ except = [
   "_103831_",
   "_104968_",
   "_107231_",
+  "_107627_",
+  "_107628_",
   "_107629_",
   "_107630_",
   "_107631_",
   "_107632_",
   "_107633_",
   "_107636_",
+  "_107641_",
+  "_107643_",
+  "_107644_",
+  "_107645_",
   "_107646_",
   "_107647_",
+  "_107648_",
   "_107649_",
   "_107650_",
   "_107651_",
@@ -196,9 +206,8 @@ except = [
   "_107656_",
   "_107657_",
   "_107658_",
-  "_107659_",
-  "_107660_",
   "_107671_",
+  "_107673_",
   "_107676_",
   "_107678_",
   "_107679_",
@@ -212,14 +221,20 @@ except = [
   "_107748_",
   "_107775_",
   "_107776_",
-  "_107777_",
-  "_107778_",
-  "_107779_",
   "_107780_",
   "_107781_",
+  "_107782_",
+  "_107783_",
+  "_107784_",
+  "_107785_",
+  "_107786_",
   "_107787_",
+  "_107788_",
   "_107789_",
+  "_107790_",
+  "_107791_",
   "_107792_",
+  "_107793_",
   "_107794_",
   "_107795_",
   "_107796_",
@@ -240,10 +255,11 @@ except = [
   "_108862_",
   "_108863_",
   "_108864_",
-  "_108865_",
-  "_108867_",
   "_108870_",
   "_108872_",
+  "_108873_",
+  "_108874_",
+  "_108875_",
   "_108876_",
   "_108878_",
   "_108879_",
@@ -270,30 +286,23 @@ except = [
   "_113077_",
   "_113078_",
   "_113079_",
-  "_113080_",
   "_113081_",
   "_113082_",
   "_113083_",
   "_113084_",
   "_113085_",
-  "_113086_",
   "_113103_",
   "_113104_",
   "_113128_",
   "_113129_",
-  "_113130_",
   "_113131_",
   "_113134_",
   "_113135_",
-  "_113136_",
   "_113137_",
   "_113138_",
   "_113139_",
   "_113140_",
-  "_113141_",
   "_113142_",
-  "_113144_",
-  "_113145_",
   "_113146_",
   "_113147_",
   "_113149_",
@@ -306,14 +315,8 @@ except = [
   "_113164_",
   "_113165_",
   "_113166_",
-  "_113172_",
   "_113174_",
   "_113178_",
-  "_113721_",
-  "_113722_",
-  "_113723_",
-  "_113724_",
-  "_113725_",
   "_113728_",
   "_113729_",
   "_113730_",
@@ -325,8 +328,6 @@ except = [
   "_114012_",
   "_114190_",
   "_114242_",
-  "_114346_",
-  "_114347_",
   "_114390_",
   "hold11048",
   "hold11071",
@@ -337,23 +338,13 @@ except = [
   "rebuffer4145",
   "rebuffer4205",
   "rebuffer4336",
-  "rebuffer4434",
-  "rebuffer4435",
-  "rebuffer4436",
-  "rebuffer4437",
-  "rebuffer4438",
-  "rebuffer4440",
-  "rebuffer4461",
   "rebuffer4462",
-  "rebuffer4511",
-  "rebuffer4512",
   "rebuffer5091",
   "rebuffer5092",
   "rebuffer5093",
   "rebuffer5097",
   "rebuffer5100",
   "rebuffer5110",
-  "rebuffer5114",
   "rebuffer5120",
   "rebuffer5121",
   "rebuffer5122",
@@ -361,11 +352,8 @@ except = [
   "rebuffer5130",
   "rebuffer5131",
   "rebuffer5132",
-  "rebuffer5133",
-  "rebuffer5964",
   "rebuffer6019",
   "rebuffer6020",
-  "rebuffer6022",
   "u_apb_regs.u_apb_core_regs.count_pulse[9]$_SDFF_PP0_",
 ]
 # End of removed released cells

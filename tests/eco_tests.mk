@@ -208,10 +208,58 @@ ECO_OWN = $(MAKE) --no-print-directory FLOW_STAGES=none BUILD_DIR=$(ECO_DIR) RTL
 .PHONY: eco-own
 
 eco-own: eco-final
-	$(MAKE) eco-patch-check eco-patch-fault
+	$(MAKE) eco-patch-check eco-patch-fault eco-overflow-netlist eco-overflow-netlist-fault
 	$(ECO_OWN) reports reports-fault hold-buffers lane-budget lane-budget-fault own-checks OWN_STAGE=6_final
 	$(ECO_OWN) views check-views check-views-fault
 	$(MAKE) eco-formal eco-lane-bench eco-lane-bench-fault eco-mutants eco-mutants-fault
 	$(ECO_OWN) report-documents handoff-figures report-documents-fault RUN=$(RUN) COMMIT=$(COMMIT) \
 	  SIGNOFF_REPORT=build/signoff-eco/report.json
 	$(ECO_OWN) pictures PICTURE_RUN=$(RUN) PICTURE_START=$(BUILD_DIR)/6_final.def
+
+# ------------------------------------------------------------------------------
+# Overflow runs on netlists
+# ------------------------------------------------------------------------------
+
+# The overflow runs of the ECO's design file on the final ECO netlist, with
+# the cell models and the patched bench, from every register at X. Each run
+# must end in BENCH PASS. The same first run on the released final netlist
+# must end in BENCH FAIL, which shows that the runs see the overflow in a
+# netlist; its log gives the count that release 1.0 reads.
+ECO_NETLIST_BENCH_DIR := $(ECO_DIR)/overflow_netlist
+ECO_OVERFLOW_RUNS     := $(shell python3 -c 'import json; runs = json.load(open("eco/design.json"))["bench"]["plusargs"]; \
+  print(" ".join(r.replace(" ", ",") for r in runs if "+test=overflow" in r))')
+ECO_BENCH_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+
+# $(call overflow_netlist,DIR,NETLIST,RUNS): DIR/verdict.log with one line a
+# run, BENCH PASS, BENCH FAIL or NO VERDICT
+overflow_netlist = rm -rf $(1) && mkdir -p $(1) && \
+  printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(2) $(ECO_BENCH_FILES) > $(1)/files.f && \
+  printf '%s\n' $(3) | xargs -P 4 -I{} sh -c 'name=$$(echo $$0 | tr -d + | tr ,= __); \
+    timeout 1800 $(call SIMULATE_4STATE,$$1/files.f,lle_port_tb) $$(echo $$0 | tr , " ") $(BENCH_PERIOD) \
+    > $$1/$$name.log 2>&1' {} $(1); \
+  for run in $(3); do \
+    name=$$(echo $$run | tr -d + | tr ,= __); log=$(1)/$$name.log; \
+    verdict=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $$log || echo "NO VERDICT"); \
+    echo "$$verdict: $$run on $(2)"; \
+  done > $(1)/verdict.log; cat $(1)/verdict.log
+
+.PHONY: eco-overflow-netlist eco-overflow-netlist-fault
+
+eco-overflow-netlist: eco-sources $(CELL_MODELS)
+	@test -f $(ECO_DIR)/6_final.v || { echo "FAIL no final ECO netlist in $(ECO_DIR)"; exit 1; }
+	@test -n "$(ECO_OVERFLOW_RUNS)" || { echo "FAIL eco/design.json names no overflow run"; exit 1; }
+	@$(call overflow_netlist,$(ECO_NETLIST_BENCH_DIR),$(ECO_DIR)/6_final.v,$(ECO_OVERFLOW_RUNS))
+	@for log in $(ECO_NETLIST_BENCH_DIR)/*.log; do grep -h '^OVERFLOW CASE' $$log || true; done
+	@if grep -qv '^BENCH PASS' $(ECO_NETLIST_BENCH_DIR)/verdict.log; then \
+	  echo "ECO OVERFLOW NETLIST FAIL"; exit 1; else echo "ECO OVERFLOW NETLIST PASS"; fi
+
+eco-overflow-netlist-fault: eco-sources $(CELL_MODELS)
+	@test -f $(BUILD_DIR)/6_final.v || { echo "FAIL no released final netlist in $(BUILD_DIR)"; exit 1; }
+	@$(call overflow_netlist,$(ECO_NETLIST_BENCH_DIR)_fault,$(BUILD_DIR)/6_final.v,$(firstword $(ECO_OVERFLOW_RUNS)))
+	@log=$$(ls $(ECO_NETLIST_BENCH_DIR)_fault/*.log | grep -v verdict.log); \
+	  grep -m 1 '^overflow: first wrong flit' $$log || true; grep -h '^OVERFLOW CASE' $$log || true; \
+	  if grep -q '^BENCH FAIL' $(ECO_NETLIST_BENCH_DIR)_fault/verdict.log; then \
+	    echo "PASS $$log: the overflow run failed on the released netlist"; \
+	  elif grep -q '^BENCH PASS' $(ECO_NETLIST_BENCH_DIR)_fault/verdict.log; then \
+	    echo "FAIL $$log: the overflow run passed on the released netlist"; exit 1; \
+	  else tail -5 $$log; echo "FAIL $$log: the run ended without a verdict"; exit 1; fi

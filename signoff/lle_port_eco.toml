@@ -369,12 +369,41 @@ patch = "tests/faults/eco_without_fix.patch"
 build = "make eco-sources"
 fails = "bench:run/test=overflow,ppm=600,seed=10"
 
-# A good flag from the header alone must fail the overflow runs, which allow
-# the good flag only on a flit that was sent
+# A good flag from the header alone must fail the bench. On the patched RTL
+# no unsent flit reaches the capture stream in the overflow runs, so the
+# workload run's flag check catches it first.
 [[fault]]
 patch = "tests/faults/good_flag_header_only.patch"
 build = "make eco-sources"
-fails = "bench:run/test=overflow,ppm=600,seed=10"
+fails = "bench:run/test=workload,seed=1"
+
+# ----------------------------------------------------------------------------
+# Size of the change
+# ----------------------------------------------------------------------------
+
+# The patch adds 440 cells and removes 310 released ones. Repair may add 10
+# cells and swap no released cell. Rerouted nets are held to twice the 809
+# nets that the patch changes, which lets detailed routing rip up about one
+# neighbouring net for each.
+[[goal]]
+figure = "cells_added"
+max = 450
+
+[[goal]]
+figure = "cells_removed"
+max = 310
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1618
 
 # ----------------------------------------------------------------------------
 # Crossings

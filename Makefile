@@ -291,21 +291,26 @@ document-size:
 	  --specification doc/specification.rst --output $(HANDOFF_DIR)/unit_sizes.rst $(LIB_FILES_SLOW)
 
 # Each case in tests/cases damages one input of one document. Its input line
-# names the document, the make variable of the input, the input and, for a
-# folder, the file in it that the sed script changes.
+# names the document, the make variable of the input and, for a folder, the
+# file in it that the sed script changes. The input is the variable's value,
+# so the cases also damage the ECO's inputs.
 DOCUMENT_CASES := $(wildcard tests/cases/documents_*.sed)
-CASE_DIR       := build/document_cases
+CASE_DIR       := $(BUILD_DIR)/document_cases
 
 report-documents-fault:
-	@for case in $(DOCUMENT_CASES); do \
+	@GRAY_BITS='$(GRAY_BITS)'; SIGNOFF_REPORT='$(SIGNOFF_REPORT)'; NAK_NETLIST_LOGS='$(NAK_NETLIST_LOGS)'; \
+	SIZE_NETLIST='$(SIZE_NETLIST)'; \
+	for case in $(DOCUMENT_CASES); do \
 	  set -- $$(sed -n 's/^# input: //p' $$case); \
-	  test $$# -ge 3 || { echo "$$case: no input line"; exit 1; }; \
+	  test $$# -ge 2 || { echo "$$case: no input line"; exit 1; }; \
+	  eval "input=\$$$$2"; \
+	  test -n "$$input" -a -e "$$input" || { echo "$$case: no input $$2 ($$input)"; exit 1; }; \
 	  dir=$(CASE_DIR)/$$(basename $$case .sed); log=$$dir.log; \
 	  rm -rf $$dir && mkdir -p $$dir; \
-	  if [ -d "$$3" ]; then \
-	    cp -r $$3/. $$dir/input; original=$$3/$$4; damaged=$$dir/input/$$4; \
+	  if [ -d "$$input" ]; then \
+	    cp -r $$input/. $$dir/input; original=$$input/$$3; damaged=$$dir/input/$$3; \
 	  else \
-	    original=$$3; damaged=$$dir/input; cp $$3 $$damaged; \
+	    original=$$input; damaged=$$dir/input; cp $$input $$damaged; \
 	  fi; \
 	  sed -i -f $$case $$damaged; \
 	  if cmp -s $$damaged $$original; then echo "$$case: the sed script changed nothing"; exit 1; fi; \

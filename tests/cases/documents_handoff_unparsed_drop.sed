@@ -2,6 +2,6 @@
 # documents_handoff_unparsed_drop.sed
 # Drop lines of both rails in another form
 # ==============================================================================
-# input: handoff SIGNOFF_REPORT build/signoff/report.json
+# input: handoff SIGNOFF_REPORT
 
 s/ mV at \(u_\)/ mV near \1/

@@ -8,7 +8,7 @@ r14 Release 1.0 run
 ======================
 
 ``make signoff RUN=r14 SIGNOFF_ARGS=--release`` ran from a clean checkout
-of commit 78e37c6, the commit tagged v1.0. It rebuilt every stage from
+of commit 78e37c6, the commit of release 1.0. It rebuilt every stage from
 synthesis to GDS, ran the whole sign-off with the release bars, then the
 floorplan check, the own reports and checks on the final netlist, the
 hand-off views and their check, the formal proofs, the pictures and the

@@ -157,7 +157,7 @@ run is named in the last column.
      - 15,423 (71,800 cells)
      - r13_signoff_against_record
    * - r14
-     - 78e37c6 (v1.0)
+     - 78e37c6
      - GDS and full sign-off with the release bars, clean checkout, SIGNOFF PASS
      - +61.4
      - 0

@@ -229,3 +229,47 @@ above. The twelve runs took 33.8 s together, of which the new ones took
 - The 1.0 skew runs use SKP intervals of 1024 data words, above the 666 of
   section 2.6. They pass in the RTL and were not run with routed delays
   here.
+
+6 Second revision
+=================
+
+The second revision of the RTL patch, which stands in eco/rtl.patch, adds
+what the 4.5 ns miss of section 3 showed to be missing. A lane overflows at
+DEPTH - 1 waiting words and shows no word in that cycle, and the merge
+drops alignment in the cycle in which any lane overflows (lle_port
+Specification, sections 6.1 and 6.2). The ECO's design file runs the two
+list runs and the 4.5 ns run at +600 ppm with the nine released runs.
+
+On the patched RTL, the sign-off bench of the ECO configuration (run r15)
+passed all twelve runs. On the final ECO netlist, with the cell models and
+every register starting at X, ``make eco-overflow-netlist`` passed the
+three overflow runs with the same counts as the RTL. ``make
+eco-overflow-netlist-fault`` ran the +600 ppm list run on the released
+final netlist, where it failed as on the 1.0 RTL. The counts are given in
+the following table.
+
+============= ======== =========== ===================== =================
+Case          ppm      Model       ECO RTL and netlist   1.0 netlist
+============= ======== =========== ===================== =================
+late 3.5      +600     0           0                     0
+late 6.0      +600     15 to 19    19                    0
+early 6.5     +600     17          17                    10
+early 9.5     +600     17          17                    9
+lane down     +600     12          12                    6
+early 3.5     -600     0           0                     not run
+late 6.0      -600     15 to 19    19                    not run
+early 6.5     -600     17          17                    not run
+late 9.0      -600     19          19                    not run
+lane down     -600     12          12                    not run
+late 4.5      +600     0 to 19     3                     not run
+early 4.5     +600     0 to 17     17                    not run
+============= ======== =========== ===================== =================
+
+No wrong flit reached the capture stream in any ECO run. On the released
+netlist the first wrong flit came at 3237.139 ns (type 1, sequence 382,
+flags 00000100), the same as on the 1.0 RTL, and the run ended with
+``BENCH FAIL 244 errors``.
+
+Still open: the 4.5 ns runs at -600 ppm and the runs of one case each of
+section 3 are not in the design file, and none of the overflow runs was
+made with routed crossing delays.

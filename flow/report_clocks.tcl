@@ -7,12 +7,7 @@ set ::corner_names {slow typical fast}
 source $::env(FLOW_DIR)/late_setup.tcl
 source $::env(FLOW_DIR)/report_setup.tcl
 
-read_db $results/6_final.odb
-set ::clock_tree_built 1
-load_constraints
-set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
-apply_case
+load_final_layout
 
 # ------------------------------------------------------------------------------
 # Arrivals at the sinks

@@ -22,6 +22,16 @@ proc apply_case {} {
   }
 }
 
+# Routed layout with its parasitics and propagated clocks
+proc load_final_layout {} {
+  read_db $::results/6_final.odb
+  set ::clock_tree_built 1
+  load_constraints
+  set_propagated_clock [all_clocks]
+  read_spef $::results/6_final.spef
+  apply_case
+}
+
 # The verdict goes to the log and to the report file, or to a file of the
 # case. A report with no items has read nothing and fails.
 proc verdict {name} {

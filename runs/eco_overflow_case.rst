@@ -270,6 +270,9 @@ netlist the first wrong flit came at 3237.139 ns (type 1, sequence 382,
 flags 00000100), the same as on the 1.0 RTL, and the run ended with
 ``BENCH FAIL 244 errors``.
 
-Still open: the 4.5 ns runs at -600 ppm and the runs of one case each of
-section 3 are not in the design file, and none of the overflow runs was
-made with routed crossing delays.
+The 4.5 ns runs at -600 ppm and the runs of one case each of section 3
+are not in the design file. After r15, ``+test=overflow +skew_ps=4500``
+with seeds 13 (-600 ppm), 14 (+600 ppm) and 15 (-600 ppm) passed on the
+patched RTL in the simulator, with LANE_OVERFLOWS +3 and +17, +11 and +5,
+and +15 and +0 for the late and early cases, each within the model. None
+of the overflow runs was made with routed crossing delays.

@@ -166,6 +166,16 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,423 (71,800 cells)
      - r14_release
+   * - r15 trial
+     - 034d3df (layout of 22f2644)
+     - ECO GDS and the ECO sign-off with --record, SIGNOFF FAIL on faults
+     - +12.6 (ECO)
+     - 0
+     - +11.4 (func and shift, FF)
+     - 0 after the ECO's incremental route
+     - 0 (534 notch pin markers apart)
+     - 15,438 (71,932 cells, ECO)
+     - r15_eco_trial
    * - r15
      - 05cd0c9
      - 1.0 GDS and the overflow ECO on it, both sign-offs with the release bars, clean checkout, SIGNOFF PASS on both

@@ -153,8 +153,10 @@ reports: $(BUILD_DIR)/6_final.gds
 	    || echo "report_$$report: no result"; \
 	done; exit $$status
 
-# Hold buffers by class, a count with no limit. It fails only where a buffer
-# cannot be classed. REPORT_STAGE=4_cts or 5_route counts an earlier stage.
+# Hold buffers by class, held to the PIPE-input limit and the reference
+# table's classes, and the placed cells to their limit. It also fails where
+# a buffer cannot be classed. REPORT_STAGE=4_cts or 5_route counts an
+# earlier stage.
 hold-buffers: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(REPORTS_DIR)
 	$(LAYOUT) $(FLOW_DIR)/report_holdbuffers.tcl > $(REPORTS_DIR)/report_holdbuffers.log 2>&1; status=$$?; \

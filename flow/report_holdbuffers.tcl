@@ -232,6 +232,74 @@ close $channel
 puts [join $lines "\n"]
 
 # ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+# A class for the targets is a launch, capture and endpoint kind over every
+# scene and need. The PIPE inputs of the four lanes form one class, held to
+# HOLD_PIPE_LIMIT. Every other class is held to its count in the reference
+# table, a class missing there to none.
+proc class_key {launch capture kind} {
+  if {$launch eq "input port" && [string match rx_clk* $capture] && $kind eq "D"} {
+    return "input port,rx_clk0-3,D"
+  }
+  return "$launch,$capture,$kind"
+}
+
+set class_totals [dict create]
+dict for {class count} $classes {
+  lassign $class scene launch capture kind needed
+  dict incr class_totals [class_key $launch $capture $kind] $count
+}
+set channel [open $reports/hold_classes_$stage.csv w]
+puts $channel "launch,capture,endpoint,buffers"
+foreach key [lsort [dict keys $class_totals]] {
+  puts $channel "$key,[dict get $class_totals $key]"
+}
+close $channel
+
+set reference [dict create]
+set channel [open $::env(HOLD_REFERENCE)]
+while {[gets $channel header] >= 0 && [string match #* $header]} {}
+stop_unless {$header eq "launch,capture,endpoint,buffers"} "unreadable reference $::env(HOLD_REFERENCE)"
+while {[gets $channel line] >= 0} {
+  set fields [split $line ,]
+  stop_unless {[llength $fields] == 4 && [string is integer -strict [lindex $fields 3]]} \
+    "unreadable line in $::env(HOLD_REFERENCE): $line"
+  dict set reference [join [lrange $fields 0 2] ,] [lindex $fields 3]
+}
+close $channel
+stop_unless {[dict exists $reference "input port,rx_clk0-3,D"]} "no PIPE-input class in $::env(HOLD_REFERENCE)"
+
+set pipe_key "input port,rx_clk0-3,D"
+set pipe_count [expr {[dict exists $class_totals $pipe_key] ? [dict get $class_totals $pipe_key] : 0}]
+result pipe_inputs [expr {$pipe_count <= $::env(HOLD_PIPE_LIMIT)}] \
+  "$pipe_count hold buffers on the PIPE inputs, limit $::env(HOLD_PIPE_LIMIT), [dict get $reference $pipe_key] in the reference"
+
+set grown {}
+dict for {key count} $class_totals {
+  if {$key eq $pipe_key} {
+    continue
+  }
+  set limit [expr {[dict exists $reference $key] ? [dict get $reference $key] : 0}]
+  if {$count > $limit} {
+    lappend grown "$key $count (reference $limit)"
+  }
+}
+result other_classes [expr {[llength $grown] == 0}] [expr {[llength $grown] ? \
+  "[llength $grown] classes above the reference: [join $grown {; }]" : "no class above the reference"}]
+
+# Placed cells as sign-off counts them: no filler, decap, tap or macro
+set placed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    incr placed
+  }
+}
+result placed_cells [expr {$placed <= $::env(PLACED_CELLS_LIMIT)}] "$placed placed cells, limit $::env(PLACED_CELLS_LIMIT)"
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

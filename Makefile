@@ -12,7 +12,6 @@ FLOW_DIR    := flow
 RESULTS_DIR := $(BUILD_DIR)
 REPORTS_DIR := $(BUILD_DIR)/reports
 SIGNOFF     := signoff run signoff/lle_port.toml
-ECO_SIGNOFF := signoff run signoff/lle_port_eco.toml
 
 export FLOW_DIR RESULTS_DIR REPORTS_DIR THREADS
 export SYNTH_NETLIST := $(BUILD_DIR)/synth.v
@@ -59,7 +58,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 # FLOW_STAGES=none drops these rules, so that the reports, checks and views
-# below run on a layout made elsewhere (the ECO's) without rebuilding it
+# below run on a layout made elsewhere (an ECO's) without rebuilding it
 FLOW_STAGES ?= all
 
 ifneq ($(FLOW_STAGES),none)
@@ -293,7 +292,7 @@ document-size:
 # Each case in tests/cases damages one input of one document. Its input line
 # names the document, the make variable of the input and, for a folder, the
 # file in it that the sed script changes. The input is the variable's value,
-# so the cases also damage the ECO's inputs.
+# so the cases also damage inputs named on the command line.
 DOCUMENT_CASES := $(wildcard tests/cases/documents_*.sed)
 CASE_DIR       := $(BUILD_DIR)/document_cases
 
@@ -338,7 +337,8 @@ PICTURE_START ?=
 .PHONY: pictures
 
 # PICTURE_START names the DEF that an ECO started from: the pictures then
-# show the ECO's change against it in place of the congestion
+# show the ECO's change against it in place of the congestion. The layout
+# of make signoff is no ECO, so it leaves PICTURE_START empty.
 pictures:
 	PICTURE_DIR=$(PICTURE_DIR) PICTURE_RUN="$(PICTURE_RUN)" PICTURE_START="$(PICTURE_START)" \
 	  $(PYTHON_EXE) $(FLOW_DIR)/picture.py
@@ -351,60 +351,41 @@ pictures:
 signoff-partial: $(BUILD_DIR)/6_final.gds
 	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff-partial
 
-# From a clean checkout: the 1.0 layout, its sign-off and the project's own
-# reports, checks and views on it, then the ECO on that database with its
-# own sign-off, reports, checks and views. The documents in runs/ and doc/
-# are written from the ECO run, those of the 1.0 run into build/. For
-# example make signoff RUN=r15 SIGNOFF_ARGS=--release
+# From a clean checkout: the layout from synthesis to GDS, its sign-off,
+# then the project's own reports, checks and views on the layout, each with
+# its damaged inputs, the pictures, and the documents in runs/ and doc/.
+# For example make signoff RUN=r16 SIGNOFF_ARGS=--release
 COMMIT ?= $(shell git rev-parse --short HEAD)
-BASE_DOCUMENTS := build/documents-1.0
 
 signoff:
-	$(MAKE) signoff-base
-	$(MAKE) signoff-eco
-
-# The two halves can also run one after the other in one checkout
-signoff-base:
 	test -n "$(RUN)" || { echo "name the run, for example make signoff RUN=r09"; exit 1; }
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(BASE_DOCUMENTS)
+	rm -rf $(BUILD_DIR) $(OWN_DIR) $(FORMAL_DIR)
 	$(MAKE) final
 	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) check-floorplan check-floorplan-fault && \
 	  $(MAKE) reports reports-fault verdict-report hold-buffers own-checks OWN_STAGE=6_final && \
-	  $(MAKE) views check-views check-views-fault formal formal-fault && \
+	  $(MAKE) lane-budget lane-budget-fault overflow-netlist overflow-netlist-fault && \
+	  $(MAKE) views check-views check-views-fault && \
+	  $(MAKE) formal formal-fault overflow-formal && \
+	  $(MAKE) lane-bench lane-bench-fault overflow-mutants overflow-mutants-fault && \
 	  $(MAKE) pictures PICTURE_RUN=$(RUN) && \
-	  mkdir -p $(BASE_DOCUMENTS) && \
-	  $(MAKE) report-documents handoff-figures report-documents-fault RUN=$(RUN) COMMIT=$(COMMIT) \
-	    DOCUMENT_DIR=$(BASE_DOCUMENTS) HANDOFF_DIR=$(BASE_DOCUMENTS) && \
-	  $(MAKE) size-report RUN=$(RUN) COMMIT=$(COMMIT) && \
+	  $(MAKE) report-documents handoff-figures report-documents-fault size-report RUN=$(RUN) COMMIT=$(COMMIT) && \
 	  exit $$status
-
-signoff-eco:
-	test -n "$(RUN)" || { echo "name the run, for example make signoff RUN=r09"; exit 1; }
-	rm -rf $(ECO_DIR)
-	$(MAKE) eco-final eco-equiv
-	$(ECO_SIGNOFF) --out build/signoff-eco $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) eco-own RUN=$(RUN) COMMIT=$(COMMIT) && \
-	  exit $$status
-
-.PHONY: signoff-base signoff-eco
 
 # Correction-to-verdict paths of flit receive at the slow corner
 verdict-report: $(BUILD_DIR)/3_place.def
 	REPORT_STAGE=3_place $(LAYOUT) $(FLOW_DIR)/report_verdict.tcl
 
 ci:
-	$(SIGNOFF) --only lock,design --out build/signoff-ci
-	$(MAKE) eco-sources
-	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) own-checks
-	$(MAKE) formal formal-fault
-	$(MAKE) eco-formal eco-lane-bench eco-lane-bench-fault
+	$(MAKE) formal formal-fault overflow-formal
+	$(MAKE) lane-bench lane-bench-fault
 
 model:
 	$(MAKE) -C model
@@ -418,11 +399,14 @@ clean:
 include tests/tests.mk
 include tests/formal/formal.mk
 
+include tests/overflow.mk
 include eco/eco.mk
-include tests/eco_tests.mk
 
-# The ECO configuration's frozen exceptions list the released cells that the
-# patch removes. Rewrite them after a change of the patch, and commit the
-# configuration with it.
+# An ECO's configuration lists under its frozen exceptions the released
+# cells that the patch removes. Rewrite them after a change of the patch,
+# and commit the configuration with it.
+ECO_CONFIG ?= signoff/lle_port_eco.toml
+
 eco-except: $(ECO_DIR)/patch.txt
-	python3 $(FLOW_DIR)/eco_except.py $(ECO_DIR)/patch.txt signoff/lle_port_eco.toml
+	@test -f $(ECO_CONFIG) || { echo "FAIL no ECO configuration $(ECO_CONFIG)"; exit 1; }
+	python3 $(FLOW_DIR)/eco_except.py $(ECO_DIR)/patch.txt $(ECO_CONFIG)

@@ -117,7 +117,10 @@
       "+test=skew +ppm=-600 +seed=6",
       "+test=align +seed=7",
       "+test=resets +seed=8",
-      "+test=apb +seed=9"
+      "+test=apb +seed=9 +counters",
+      "+test=overflow +ppm=600 +seed=10",
+      "+test=overflow +ppm=-600 +seed=11",
+      "+test=overflow +skew_ps=4500 +ppm=600 +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -159,7 +159,7 @@ the 520 of row R15.
        the supported SKP interval is 520 data words (specification
        sections 2.6 and 6.3).
      - unit bench corner run at 520 words, and its twin at 540 words, which
-       must overflow (make eco-lane-bench, make eco-lane-bench-fault)
+       must overflow (make lane-bench, make lane-bench-fault)
    * - R16
      - A lane overflows while the lanes are aligned and skips 5 words. At
        the next SKP ordered set its mark is 5 sets early, it overflows again

@@ -1,12 +1,12 @@
 # ==============================================================================
 # eco.mk
-# Functional ECO on the final 1.0 database
+# Functional ECO on the final database
 # ==============================================================================
 
 ECO_DIR       := build/eco
 ECO_SOURCES   := $(ECO_DIR)/src
 ECO_REPORTS   := $(ECO_DIR)/reports
-ECO_PATCHES   := eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_COPIED    := rtl tb model tests
 
@@ -27,7 +27,8 @@ eco-final: $(ECO_DIR)/6_final.gds
 
 # The copy is made afresh for every change, so a file that a patch no longer
 # touches returns to its released text. Patches apply without fuzz, and a
-# rejected hunk stops the build.
+# rejected hunk stops the build. With no patch in eco/ the copy is the
+# released sources.
 $(ECO_DIR)/sources.sha: $(shell find $(ECO_COPIED) -type f) $(ECO_PATCHES) FORCE
 	$(content_stamp)
 

@@ -48,6 +48,18 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 patch = "tests/faults/idle_cycle_per_flit.patch"
 fails = "bench:run/test=workload,seed=1"
 
+# The lane reader without the overflow fix must fail the overflow runs
+[[fault]]
+patch = "tests/faults/overflow_without_fix.patch"
+fails = "bench:run/test=overflow,ppm=600,seed=10"
+
+# A good flag from the header alone must fail the bench. With the overflow
+# fix no unsent flit reaches the capture stream in the overflow runs, so
+# the workload run's flag check catches it first.
+[[fault]]
+patch = "tests/faults/good_flag_header_only.patch"
+fails = "bench:run/test=workload,seed=1"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

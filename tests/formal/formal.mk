@@ -80,8 +80,8 @@ $(FORMAL_DIR)/free_fault.pass $(FORMAL_DIR)/once_fault.pass: $(FORMAL_DIR)/%.pas
 # Lane reader
 # ------------------------------------------------------------------------------
 
-# READER_RTL names the RTL folder under proof, so that the same proofs run
-# on a patched copy (make eco-formal)
+# READER_RTL names the RTL folder under proof, so that the same proofs can
+# run on an ECO's patched copy of the sources
 READER_RTL    ?= rtl
 READER_SBY    := $(FORMAL_DIR)/lane_reader_pending.sby
 READER_INPUTS := $(READER_SBY) tests/formal/lane_reader_pending.sv tests/formal/lane_reader_env.v \

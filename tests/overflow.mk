@@ -1,22 +1,20 @@
 # ==============================================================================
-# eco_tests.mk
-# Own checks of the overflow ECO's patched RTL
+# overflow.mk
+# Own checks of lane buffer overflow
 # ==============================================================================
 
-ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
-ECO_MUTANT_DIR := $(ECO_DIR)/mutants
+OVERFLOW_RUNS := $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]; \
+  print(" ".join(r.replace(" ", ",") for r in runs if "+test=overflow" in r))')
 
 # ------------------------------------------------------------------------------
-# Reader proofs on the patched RTL
+# Lane reader proofs
 # ------------------------------------------------------------------------------
 
-ECO_FORMAL_DIR := $(ECO_DIR)/formal
-ECO_FORMAL     := reader reader_reach reader_beyond reader_noreset
+# The reader proofs of make formal and make formal-fault, named on their own
+# because they are the ones that hold the overflow threshold
+.PHONY: overflow-formal
 
-.PHONY: eco-formal eco-mutants eco-mutants-fault
-
-eco-formal: eco-sources
-	$(MAKE) FORMAL_DIR=$(ECO_FORMAL_DIR) READER_RTL=$(ECO_SOURCES)/rtl $(ECO_FORMAL:%=$(ECO_FORMAL_DIR)/%.pass)
+overflow-formal: $(addprefix $(FORMAL_DIR)/,reader.pass reader_reach.pass reader_beyond.pass reader_noreset.pass)
 
 # ------------------------------------------------------------------------------
 # Lane buffers and merge
@@ -26,10 +24,9 @@ eco-formal: eco-sources
 # occupancy budget, and a skew beyond the tolerated skew for three SKP
 # intervals, with one lane late or one early, from 1.5, 2.5 and 3.0 ns at
 # both ppm limits
-LANE_BENCH_DIR    := $(ECO_DIR)/lane_bench
+LANE_BENCH_DIR    := $(OWN_DIR)/lane_bench
 LANE_BENCH_RTL    := lle_pkg sync_cell lane_aligner lane_writer lane_reader lane_rx rx_merge apb_counter apb_core_regs
 LANE_BENCH_SWEEPS := 128
-LANE_BENCH_JOBS   := 8
 LANE_BENCH_LIMIT  := 300
 LANE_BENCH_RUNS   := $(foreach seed,$(shell seq $(LANE_BENCH_SWEEPS)),sweep_$(seed):+run=sweep,+seed=$(seed)) \
                      corner_520:+run=corner \
@@ -41,13 +38,14 @@ LANE_BENCH_RUNS   := $(foreach seed,$(shell seq $(LANE_BENCH_SWEEPS)),sweep_$(se
 LANE_BENCH_TWIN_WORDS := 540
 LANE_BENCH_TWIN       := corner_$(LANE_BENCH_TWIN_WORDS):+run=corner,+skp_interval=$(LANE_BENCH_TWIN_WORDS)
 
-# The bench runs best on one thread, several runs at a time
-eco-lane-bench eco-lane-bench-fault eco-mutants: THREADS = 1
+# The bench runs best on one thread, so THREADS runs go at a time
+LANE_BENCH_JOBS := $(THREADS)
+lane-bench lane-bench-fault overflow-mutants: THREADS = 1
 
 # $(call lane_bench,DIR,RTL DIR,RUNS): every run, then DIR/verdict.log with
 # the first failures of each failed run and one verdict line
 lane_bench = rm -rf $(1) && mkdir -p $(1) && start=$$(date +%s) && \
-  printf '%s\n' $(CELL_MODELS) $(addprefix $(2)/,$(LANE_BENCH_RTL:=.sv)) $(ECO_SOURCES)/tests/lane_merge_tb.sv > $(1)/files.f && \
+  printf '%s\n' $(CELL_MODELS) $(addprefix $(2)/,$(LANE_BENCH_RTL:=.sv)) tests/lane_merge_tb.sv > $(1)/files.f && \
   printf '%s\n' $(3) | xargs -P $(LANE_BENCH_JOBS) -I{} sh -c 'timeout $(LANE_BENCH_LIMIT) \
     $(call SIMULATE_4STATE,$$1/files.f,lane_merge_tb) $$(echo $$0 | cut -d: -f2- | tr , " ") \
     > $$1/$$(echo $$0 | cut -d: -f1).log 2>&1' {} $(1); \
@@ -69,16 +67,16 @@ lane_bench = rm -rf $(1) && mkdir -p $(1) && start=$$(date +%s) && \
   else echo "LANE BENCH FAIL: $$count of $$total runs failed ($$checks) in $$seconds s:$$failed"; fi >> $(1)/verdict.log; \
   cat $(1)/verdict.log
 
-.PHONY: eco-lane-bench eco-lane-bench-fault
+.PHONY: lane-bench lane-bench-fault
 
-eco-lane-bench: eco-sources $(CELL_MODELS)
-	@$(call lane_bench,$(LANE_BENCH_DIR),$(ECO_SOURCES)/rtl,$(LANE_BENCH_RUNS)); \
+lane-bench: $(CELL_MODELS)
+	@$(call lane_bench,$(LANE_BENCH_DIR),$(RTL_DIR),$(LANE_BENCH_RUNS)); \
 	  grep -q '^LANE BENCH PASS' $(LANE_BENCH_DIR)/verdict.log
 
 # The twin must fail, and by an overflow at the corner rather than a run
 # that missed its set-up
-eco-lane-bench-fault: eco-sources $(CELL_MODELS)
-	@$(call lane_bench,$(LANE_BENCH_DIR)_fault,$(ECO_SOURCES)/rtl,$(LANE_BENCH_TWIN)) > /dev/null
+lane-bench-fault: $(CELL_MODELS)
+	@$(call lane_bench,$(LANE_BENCH_DIR)_fault,$(RTL_DIR),$(LANE_BENCH_TWIN)) > /dev/null
 	$(call expect_failure,$(LANE_BENCH_DIR)_fault/verdict.log,LANE BENCH)
 	@log=$(LANE_BENCH_DIR)_fault/corner_$(LANE_BENCH_TWIN_WORDS).log; \
 	  grep -m 1 'overflows at' $$log; \
@@ -87,42 +85,45 @@ eco-lane-bench-fault: eco-sources $(CELL_MODELS)
 	  else echo "FAIL $$log: the twin did not fail by an overflow at the corner"; exit 1; fi
 
 # ------------------------------------------------------------------------------
-# Mutants of the new logic
+# Mutants of the overflow logic
 # ------------------------------------------------------------------------------
 
-# Each edit must match exactly one line of the patched RTL. A mutant is
-# caught when the lane bench or one of the ECO bench's runs fails on it.
-# Every mutant goes through all of the lane bench, which passes on the
-# patched RTL first, and through the ECO bench up to its first failing run,
-# the overflow runs first because they are the ones aimed at this logic.
-ECO_MUTANTS := threshold_depth hold_shown merge_keeps_alignment merge_no_loss step_any_lane step_low_bit
+# Each edit must match exactly one line of the RTL. A mutant is caught when
+# the lane bench or one of the bench's runs fails on it. Every mutant goes
+# through all of the lane bench, which passes on the RTL first, and through
+# the bench up to its first failing run, the overflow runs first because
+# they are the ones aimed at this logic.
+OVERFLOW_MUTANT_DIR := $(OWN_DIR)/mutants
+OVERFLOW_MUTANTS    := threshold_depth hold_shown merge_keeps_alignment merge_no_loss step_any_lane step_low_bit
 
-ECO_MUTANT_FILE_threshold_depth       := lane_reader.sv
-ECO_MUTANT_EDIT_threshold_depth       := s/(occupancy >= POINTER_WIDTH'(DEPTH - 1))/(occupancy >= POINTER_WIDTH'(DEPTH))/
-ECO_MUTANT_FILE_hold_shown            := lane_reader.sv
-ECO_MUTANT_EDIT_hold_shown            := s/= (hold_valid | available) \& ~overflow_now;/= hold_valid | (available \& ~overflow_now);/
-ECO_MUTANT_FILE_merge_keeps_alignment := rx_merge.sv
-ECO_MUTANT_EDIT_merge_keeps_alignment := s/^      if (~all_up | mark_split | (|lane_overflowing))$$/      if (~all_up | mark_split)/
-ECO_MUTANT_FILE_merge_no_loss         := rx_merge.sv
-ECO_MUTANT_EDIT_merge_no_loss         := s/deskew_loss <= aligned \& (~all_up | mark_split | (|lane_overflowing));/deskew_loss <= aligned \& (~all_up | mark_split);/
-ECO_MUTANT_FILE_step_any_lane         := apb_core_regs.sv
-ECO_MUTANT_EDIT_step_any_lane         := s/overflow_step <= 3'(lane_overflow\[0\]) + .*;/overflow_step <= 3'(|lane_overflow);/
-ECO_MUTANT_FILE_step_low_bit          := apb_counter.sv
-ECO_MUTANT_EDIT_step_low_bit          := s/value <= value + 32'(increment);/value <= value + 32'(increment[0]);/
+MUTANT_FILE_threshold_depth       := lane_reader.sv
+MUTANT_EDIT_threshold_depth       := s/(occupancy >= POINTER_WIDTH'(DEPTH - 1))/(occupancy >= POINTER_WIDTH'(DEPTH))/
+MUTANT_FILE_hold_shown            := lane_reader.sv
+MUTANT_EDIT_hold_shown            := s/= (hold_valid | available) \& ~overflow_now;/= hold_valid | (available \& ~overflow_now);/
+MUTANT_FILE_merge_keeps_alignment := rx_merge.sv
+MUTANT_EDIT_merge_keeps_alignment := s/^      if (~all_up | mark_split | (|lane_overflowing))$$/      if (~all_up | mark_split)/
+MUTANT_FILE_merge_no_loss         := rx_merge.sv
+MUTANT_EDIT_merge_no_loss         := s/deskew_loss <= aligned \& (~all_up | mark_split | (|lane_overflowing));/deskew_loss <= aligned \& (~all_up | mark_split);/
+MUTANT_FILE_step_any_lane         := apb_core_regs.sv
+MUTANT_EDIT_step_any_lane         := s/overflow_step <= 3'(lane_overflow\[0\]) + .*;/overflow_step <= 3'(|lane_overflow);/
+MUTANT_FILE_step_low_bit          := apb_counter.sv
+MUTANT_EDIT_step_low_bit          := s/value <= value + 32'(increment);/value <= value + 32'(increment[0]);/
 
 # An equivalent edit, which no run can catch, must fail the check
-ECO_MUTANT_FILE_equivalent            := lane_reader.sv
-ECO_MUTANT_EDIT_equivalent            := s/(occupancy >= POINTER_WIDTH'(DEPTH - 1))/(occupancy > POINTER_WIDTH'(DEPTH - 2))/
+MUTANT_FILE_equivalent            := lane_reader.sv
+MUTANT_EDIT_equivalent            := s/(occupancy >= POINTER_WIDTH'(DEPTH - 1))/(occupancy > POINTER_WIDTH'(DEPTH - 2))/
 
-ECO_MUTANT_RUNS := $(shell python3 -c 'import json; runs = json.load(open("eco/design.json"))["bench"]["plusargs"]; \
+MUTANT_BENCH_RUNS := $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]; \
   print(" ".join(r.replace(" ", ",") for r in sorted(runs, key=lambda r: "+test=overflow" not in r)))')
 
-eco-mutants: eco-sources $(CELL_MODELS) eco-lane-bench
-	@rm -f $(ECO_MUTANT_DIR)/verdict.log; mkdir -p $(ECO_MUTANT_DIR); missed=0; \
-	$(foreach m,$(ECO_MUTANTS), \
-	  dir=$(ECO_MUTANT_DIR)/$(m); rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO_SOURCES)/rtl $$dir/rtl; \
-	  sed -e "$(ECO_MUTANT_EDIT_$(m))" $(ECO_SOURCES)/rtl/$(ECO_MUTANT_FILE_$(m)) > $$dir/rtl/$(ECO_MUTANT_FILE_$(m)); \
-	  if [ "$$(diff $(ECO_SOURCES)/rtl/$(ECO_MUTANT_FILE_$(m)) $$dir/rtl/$(ECO_MUTANT_FILE_$(m)) | grep -c '^>')" != 1 ]; then \
+.PHONY: overflow-mutants overflow-mutants-fault
+
+overflow-mutants: $(CELL_MODELS) lane-bench
+	@rm -f $(OVERFLOW_MUTANT_DIR)/verdict.log; mkdir -p $(OVERFLOW_MUTANT_DIR); missed=0; \
+	$(foreach m,$(OVERFLOW_MUTANTS), \
+	  dir=$(OVERFLOW_MUTANT_DIR)/$(m); rm -rf $$dir && mkdir -p $$dir && cp -r $(RTL_DIR) $$dir/rtl; \
+	  sed -e "$(MUTANT_EDIT_$(m))" $(RTL_DIR)/$(MUTANT_FILE_$(m)) > $$dir/rtl/$(MUTANT_FILE_$(m)); \
+	  if [ "$$(diff $(RTL_DIR)/$(MUTANT_FILE_$(m)) $$dir/rtl/$(MUTANT_FILE_$(m)) | grep -c '^>')" != 1 ]; then \
 	    echo "FAIL mutant $(m): its edit did not apply once"; exit 1; fi; \
 	  $(call lane_bench,$$dir/lane_bench,$$dir/rtl,$(LANE_BENCH_RUNS)) > /dev/null; \
 	  lane=$$(sed -n 's/^LANE BENCH FAIL: \([0-9]* of [0-9]* runs\) failed (\(.*\)) in .*/\1, \2/p' $$dir/lane_bench/verdict.log); \
@@ -130,26 +131,27 @@ eco-mutants: eco-sources $(CELL_MODELS) eco-lane-bench
 	    { tail -3 $$dir/lane_bench/verdict.log; echo "FAIL mutant $(m): the lane bench gave no verdict"; exit 1; }; \
 	  if grep -q 'ended without a verdict' $$dir/lane_bench/verdict.log; then \
 	    grep 'ended without a verdict' $$dir/lane_bench/verdict.log; echo "FAIL mutant $(m): a lane bench run gave no verdict"; exit 1; fi; \
-	  printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(addprefix $$dir/,$(RTL_FILES)) $(ECO_BENCH_FILES) > $$dir/files.f; \
+	  printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(addprefix $$dir/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $$dir/files.f; \
 	  caught=""; \
-	  for run in $(ECO_MUTANT_RUNS); do \
+	  for run in $(MUTANT_BENCH_RUNS); do \
 	    log=$$dir/$$(echo $$run | tr -d '+=,').log; \
 	    timeout 600 $(call SIMULATE_4STATE,$$dir/files.f,lle_port_tb) $$(echo $$run | tr ',' ' ') $(BENCH_PERIOD) > $$log 2>&1; \
 	    if grep -q '^BENCH FAIL' $$log; then caught=$$run; break; fi; \
 	    grep -q '^BENCH PASS' $$log || { tail -3 $$log; echo "FAIL mutant $(m): run $$run ended without a verdict"; exit 1; }; \
 	  done; \
 	  if [ -n "$$lane" ] && [ -n "$$caught" ]; then verdict="caught by the lane bench ($$lane) and by $$caught"; \
-	  elif [ -n "$$lane" ]; then verdict="caught by the lane bench ($$lane), survived the ECO bench"; \
+	  elif [ -n "$$lane" ]; then verdict="caught by the lane bench ($$lane), survived the bench"; \
 	  elif [ -n "$$caught" ]; then verdict="caught by $$caught, survived the lane bench"; \
 	  else verdict="survived every run"; missed=$$((missed + 1)); fi; \
-	  echo "ECO MUTANT $(m): $$verdict" | tee -a $(ECO_MUTANT_DIR)/verdict.log; ) \
-	if [ $$missed -eq 0 ]; then echo "ECO MUTANTS PASS: $(words $(ECO_MUTANTS)) of $(words $(ECO_MUTANTS)) caught"; \
-	else echo "ECO MUTANTS FAIL: $$missed of $(words $(ECO_MUTANTS)) survived"; exit 1; fi
+	  echo "OVERFLOW MUTANT $(m): $$verdict" | tee -a $(OVERFLOW_MUTANT_DIR)/verdict.log; ) \
+	if [ $$missed -eq 0 ]; then echo "OVERFLOW MUTANTS PASS: $(words $(OVERFLOW_MUTANTS)) of $(words $(OVERFLOW_MUTANTS)) caught"; \
+	else echo "OVERFLOW MUTANTS FAIL: $$missed of $(words $(OVERFLOW_MUTANTS)) survived"; exit 1; fi
 
-eco-mutants-fault:
-	@$(MAKE) --no-print-directory eco-mutants ECO_MUTANTS=equivalent ECO_MUTANT_DIR=$(ECO_DIR)/mutants_fault \
-	  > $(ECO_DIR)/mutants_fault.log 2>&1 || true
-	$(call expect_failure,$(ECO_DIR)/mutants_fault.log,ECO MUTANTS)
+overflow-mutants-fault:
+	@mkdir -p $(OWN_DIR)
+	@$(MAKE) --no-print-directory overflow-mutants OVERFLOW_MUTANTS=equivalent OVERFLOW_MUTANT_DIR=$(OWN_DIR)/mutants_fault \
+	  > $(OWN_DIR)/mutants_fault.log 2>&1 || true
+	$(call expect_failure,$(OWN_DIR)/mutants_fault.log,OVERFLOW MUTANTS)
 
 # ------------------------------------------------------------------------------
 # Lane buffer occupancy budget
@@ -196,44 +198,18 @@ lane-budget-fault: lane-budget-inputs
 	done
 
 # ------------------------------------------------------------------------------
-# Own reports, checks and views on the ECO layout
-# ------------------------------------------------------------------------------
-
-# The released rules run with the ECO folder as their build folder, the
-# patched RTL and the ECO's design file. FLOW_STAGES=none keeps them from
-# rebuilding the layout that they read.
-ECO_OWN = $(MAKE) --no-print-directory FLOW_STAGES=none BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-          DESIGN_FILE=eco/design.json OWN_DIR=$(ECO_DIR)/own
-
-.PHONY: eco-own
-
-eco-own: eco-final
-	$(MAKE) eco-patch-check eco-patch-fault eco-overflow-netlist eco-overflow-netlist-fault
-	$(ECO_OWN) reports reports-fault hold-buffers lane-budget lane-budget-fault own-checks OWN_STAGE=6_final
-	$(ECO_OWN) views check-views check-views-fault
-	$(MAKE) eco-formal eco-lane-bench eco-lane-bench-fault eco-mutants eco-mutants-fault
-	$(ECO_OWN) report-documents handoff-figures report-documents-fault RUN=$(RUN) COMMIT=$(COMMIT) \
-	  SIGNOFF_REPORT=build/signoff-eco/report.json
-	$(ECO_OWN) pictures PICTURE_RUN=$(RUN) PICTURE_START=$(BUILD_DIR)/6_final.def
-
-# ------------------------------------------------------------------------------
 # Overflow runs on netlists
 # ------------------------------------------------------------------------------
 
-# The overflow runs of the ECO's design file on the final ECO netlist, with
-# the cell models and the patched bench, from every register at X. Each run
-# must end in BENCH PASS. The same first run on the released final netlist
-# must end in BENCH FAIL, which shows that the runs see the overflow in a
-# netlist; its log gives the count that release 1.0 reads.
-ECO_NETLIST_BENCH_DIR := $(ECO_DIR)/overflow_netlist
-ECO_OVERFLOW_RUNS     := $(shell python3 -c 'import json; runs = json.load(open("eco/design.json"))["bench"]["plusargs"]; \
-  print(" ".join(r.replace(" ", ",") for r in runs if "+test=overflow" in r))')
-ECO_BENCH_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+# The overflow runs of the design file on the final netlist, with the cell
+# models, from every register at X. Each run must end in BENCH PASS.
+OVERFLOW_NETLIST     ?= $(BUILD_DIR)/6_final.v
+OVERFLOW_NETLIST_DIR := $(OWN_DIR)/overflow_netlist
 
 # $(call overflow_netlist,DIR,NETLIST,RUNS): DIR/verdict.log with one line a
 # run, BENCH PASS, BENCH FAIL or NO VERDICT
 overflow_netlist = rm -rf $(1) && mkdir -p $(1) && \
-  printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(2) $(ECO_BENCH_FILES) > $(1)/files.f && \
+  printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(2) $(BENCH_FILES) > $(1)/files.f && \
   printf '%s\n' $(3) | xargs -P 4 -I{} sh -c 'name=$$(echo $$0 | tr -d + | tr ,= __); \
     timeout 1800 $(call SIMULATE_4STATE,$$1/files.f,lle_port_tb) $$(echo $$0 | tr , " ") $(BENCH_PERIOD) \
     > $$1/$$name.log 2>&1' {} $(1); \
@@ -243,23 +219,39 @@ overflow_netlist = rm -rf $(1) && mkdir -p $(1) && \
     echo "$$verdict: $$run on $(2)"; \
   done > $(1)/verdict.log; cat $(1)/verdict.log
 
-.PHONY: eco-overflow-netlist eco-overflow-netlist-fault
+.PHONY: overflow-netlist overflow-netlist-fault
 
-eco-overflow-netlist: eco-sources $(CELL_MODELS)
-	@test -f $(ECO_DIR)/6_final.v || { echo "FAIL no final ECO netlist in $(ECO_DIR)"; exit 1; }
-	@test -n "$(ECO_OVERFLOW_RUNS)" || { echo "FAIL eco/design.json names no overflow run"; exit 1; }
-	@$(call overflow_netlist,$(ECO_NETLIST_BENCH_DIR),$(ECO_DIR)/6_final.v,$(ECO_OVERFLOW_RUNS))
-	@for log in $(ECO_NETLIST_BENCH_DIR)/*.log; do grep -h '^OVERFLOW CASE' $$log || true; done
-	@if grep -qv '^BENCH PASS' $(ECO_NETLIST_BENCH_DIR)/verdict.log; then \
-	  echo "ECO OVERFLOW NETLIST FAIL"; exit 1; else echo "ECO OVERFLOW NETLIST PASS"; fi
+overflow-netlist: $(CELL_MODELS)
+	@test -f $(OVERFLOW_NETLIST) || { echo "FAIL no final netlist $(OVERFLOW_NETLIST)"; exit 1; }
+	@test -n "$(OVERFLOW_RUNS)" || { echo "FAIL $(DESIGN_FILE) names no overflow run"; exit 1; }
+	@$(call overflow_netlist,$(OVERFLOW_NETLIST_DIR),$(OVERFLOW_NETLIST),$(OVERFLOW_RUNS))
+	@for log in $(OVERFLOW_NETLIST_DIR)/*.log; do grep -h '^OVERFLOW CASE' $$log || true; done
+	@if grep -qv '^BENCH PASS' $(OVERFLOW_NETLIST_DIR)/verdict.log; then \
+	  echo "OVERFLOW NETLIST FAIL"; exit 1; else echo "OVERFLOW NETLIST PASS"; fi
 
-eco-overflow-netlist-fault: eco-sources $(CELL_MODELS)
-	@test -f $(BUILD_DIR)/6_final.v || { echo "FAIL no released final netlist in $(BUILD_DIR)"; exit 1; }
-	@$(call overflow_netlist,$(ECO_NETLIST_BENCH_DIR)_fault,$(BUILD_DIR)/6_final.v,$(firstword $(ECO_OVERFLOW_RUNS)))
-	@log=$$(ls $(ECO_NETLIST_BENCH_DIR)_fault/*.log | grep -v verdict.log); \
+# The netlist synthesized from the RTL with the overflow fix taken out must
+# fail the first overflow run, which shows that the runs see an overflow in
+# a netlist
+OVERFLOW_FAULT_DIR   := $(OWN_DIR)/overflow_fault
+OVERFLOW_FAULT_PATCH := tests/faults/overflow_without_fix.patch
+
+$(OVERFLOW_FAULT_DIR)/synth.v: $(RTL_FILES) $(OVERFLOW_FAULT_PATCH) $(SDC_FILES) tools/synth.tcl flow/settings.mk
+	rm -rf $(OVERFLOW_FAULT_DIR) && mkdir -p $(OVERFLOW_FAULT_DIR)
+	cp -r $(RTL_DIR) $(OVERFLOW_FAULT_DIR)/rtl
+	patch -s -p1 -F0 -N -d $(OVERFLOW_FAULT_DIR) -i $(CURDIR)/$(OVERFLOW_FAULT_PATCH)
+	RTL_FILES="$(addprefix $(OVERFLOW_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES)))" SYNTH_NETLIST=$@.new \
+	  SYNTH_STAGES=$(OVERFLOW_FAULT_DIR)/synth_stages SYNTH_REPORTS=$(OVERFLOW_FAULT_DIR)/reports \
+	  $(SYNTHESIS) > $(OVERFLOW_FAULT_DIR)/synth.log 2>&1 || (tail -20 $(OVERFLOW_FAULT_DIR)/synth.log; false)
+	@mv $@.new $@
+	@grep -E '^(cells|registers) ' $(OVERFLOW_FAULT_DIR)/synth.log
+
+overflow-netlist-fault: $(CELL_MODELS) $(OVERFLOW_FAULT_DIR)/synth.v
+	@test -n "$(OVERFLOW_RUNS)" || { echo "FAIL $(DESIGN_FILE) names no overflow run"; exit 1; }
+	@$(call overflow_netlist,$(OVERFLOW_NETLIST_DIR)_fault,$(OVERFLOW_FAULT_DIR)/synth.v,$(firstword $(OVERFLOW_RUNS)))
+	@log=$$(ls $(OVERFLOW_NETLIST_DIR)_fault/*.log | grep -v verdict.log); \
 	  grep -m 1 '^overflow: first wrong flit' $$log || true; grep -h '^OVERFLOW CASE' $$log || true; \
-	  if grep -q '^BENCH FAIL' $(ECO_NETLIST_BENCH_DIR)_fault/verdict.log; then \
-	    echo "PASS $$log: the overflow run failed on the released netlist"; \
-	  elif grep -q '^BENCH PASS' $(ECO_NETLIST_BENCH_DIR)_fault/verdict.log; then \
-	    echo "FAIL $$log: the overflow run passed on the released netlist"; exit 1; \
+	  if grep -q '^BENCH FAIL' $(OVERFLOW_NETLIST_DIR)_fault/verdict.log; then \
+	    echo "PASS $$log: the overflow run failed on the netlist without the fix"; \
+	  elif grep -q '^BENCH PASS' $(OVERFLOW_NETLIST_DIR)_fault/verdict.log; then \
+	    echo "FAIL $$log: the overflow run passed on the netlist without the fix"; exit 1; \
 	  else tail -5 $$log; echo "FAIL $$log: the run ended without a verdict"; exit 1; fi

@@ -351,21 +351,22 @@ pictures:
 signoff-partial: $(BUILD_DIR)/6_final.gds
 	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff-partial
 
-# From a clean checkout: the layout from synthesis to GDS, its sign-off,
-# then the project's own reports, checks and views on the layout, each with
-# its damaged inputs, the pictures, and the documents in runs/ and doc/.
-# For example make signoff RUN=r16 SIGNOFF_ARGS=--release
+# From a clean checkout: the layout from synthesis to GDS and the release
+# 1.1 start of the frozen check, the sign-off, then the project's own
+# reports, checks and views on the layout, each with its damaged inputs, the
+# pictures, and the documents in runs/ and doc/. For example
+# make signoff RUN=r16 SIGNOFF_ARGS=--release
 COMMIT ?= $(shell git rev-parse --short HEAD)
 
 signoff:
 	test -n "$(RUN)" || { echo "name the run, for example make signoff RUN=r09"; exit 1; }
 	rm -rf $(BUILD_DIR) $(OWN_DIR) $(FORMAL_DIR)
-	$(MAKE) final
+	$(MAKE) final release-start
 	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) check-floorplan check-floorplan-fault && \
 	  $(MAKE) reports reports-fault verdict-report hold-buffers own-checks OWN_STAGE=6_final && \
 	  $(MAKE) lane-budget lane-budget-fault overflow-netlist overflow-netlist-fault && \
-	  $(MAKE) views check-views check-views-fault && \
+	  $(MAKE) views check-views check-views-fault check-release-pins check-release-pins-fault && \
 	  $(MAKE) formal formal-fault overflow-formal && \
 	  $(MAKE) lane-bench lane-bench-fault overflow-mutants overflow-mutants-fault && \
 	  $(MAKE) pictures PICTURE_RUN=$(RUN) && \
@@ -400,6 +401,7 @@ include tests/tests.mk
 include tests/formal/formal.mk
 
 include tests/overflow.mk
+include tests/release.mk
 include eco/eco.mk
 
 # An ECO's configuration lists under its frozen exceptions the released

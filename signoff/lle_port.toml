@@ -37,6 +37,18 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
+# Released pins and outline
+# ----------------------------------------------------------------------------
+
+# The start is release 1.1's placed DEF, which make release-start rebuilds
+# from that release's commit. Its pins and die area are those of the 1.1
+# final layout.
+[frozen]
+start  = "build/release-1.1/build/lle_port/3_place.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the block replaces release 1.1 in a top level that is floorplanned around its ports, pins, pin order and outline"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 

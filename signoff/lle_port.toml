@@ -37,6 +37,18 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
+# Released pins and outline
+# ----------------------------------------------------------------------------
+
+# The start is release 1.1's placed DEF, which make release-start rebuilds
+# from that release's commit. Its pins and die area are those of the 1.1
+# final layout.
+[frozen]
+start  = "build/release-1.1/build/lle_port/3_place.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the block replaces release 1.1 in a top level that is floorplanned around its ports, pins, pin order and outline"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
@@ -46,6 +58,18 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # per flit, and the word left in the gap breaks the lanes, so the run fails.
 [[fault]]
 patch = "tests/faults/idle_cycle_per_flit.patch"
+fails = "bench:run/test=workload,seed=1"
+
+# The lane reader without the overflow fix must fail the overflow runs
+[[fault]]
+patch = "tests/faults/overflow_without_fix.patch"
+fails = "bench:run/test=overflow,ppm=600,seed=10"
+
+# A good flag from the header alone must fail the bench. With the overflow
+# fix no unsent flit reaches the capture stream in the overflow runs, so
+# the workload run's flag check catches it first.
+[[fault]]
+patch = "tests/faults/good_flag_header_only.patch"
 fails = "bench:run/test=workload,seed=1"
 
 # ----------------------------------------------------------------------------

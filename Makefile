@@ -379,16 +379,26 @@ signoff:
 verdict-report: $(BUILD_DIR)/3_place.def
 	REPORT_STAGE=3_place $(LAYOUT) $(FLOW_DIR)/report_verdict.tcl
 
+# The layout checks and the overflow checks run side by side, after the
+# cell models that both read
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) $(CELL_MODELS)
+	$(MAKE) -j2 --no-print-directory ci-layout ci-overflow
+
+.PHONY: ci-layout ci-overflow
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) own-checks
+
+ci-overflow:
 	$(MAKE) formal formal-fault overflow-formal
-	$(MAKE) lane-bench lane-bench-fault
+	$(MAKE) lane-bench lane-bench-fault overflow-mutants overflow-mutants-fault
 
 model:
 	$(MAKE) -C model

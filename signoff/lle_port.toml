@@ -49,6 +49,34 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the block replaces release 1.1 in a top level that is floorplanned around its ports, pins, pin order and outline"
 
 # ----------------------------------------------------------------------------
+# Release 1.2 against release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.1 (run r15) had 11,225.2 um2 of cells. The baseline of 1.2
+# (run r16, the 1.1 sources through the 1.0 flow) had 10,978.8 um2 with
+# 2,658 hold buffers on the PIPE inputs, about 190 um2 of them. The new
+# layout keeps below 1.1.
+[[goal]]
+figure = "cell_area_um2"
+max = 11225.0
+
+# The clock network took 7.001 mW of r15's 80.749 mW at TT on the workload
+# run, and 6.967 of 80.541 mW in r16. Both stay below r15's figures.
+[[goal]]
+figure = "clock_power_mw"
+max = 7.0
+
+[[goal]]
+figure = "power_mw"
+max = 80.749
+
+# Setup at SS fell from +61.4 ps in 1.0 to +12.6 ps with the overflow ECO,
+# and r16 reads +54.4 ps. The layout may lose no more than 1.1 did.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.012558
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 

@@ -51,6 +51,42 @@ with_mode_ports_free {
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Every switching port needs a buffer of its own at sign-off, and a
+# register's pin counts as logic there. The tree stage buffers the ports
+# that meet gates, and repairs put buffers on most of the rest, but a scan
+# input can still reach its chain head bare. Each such port gets a buffer
+# here, after the repairs, so that no port that already meets one gets two.
+proc meets_logic {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$facing && ![regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set bare_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  if {[meets_logic $bterm]} {
+    set net [get_nets [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]]
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $net -buffer_name port_buffer]
+    set_dont_touch [get_cells [get_full_name $buffer]]
+    lappend bare_ports [$bterm getName]
+  }
+}
+puts "route: [llength $bare_ports] port buffers after repair on $bare_ports"
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 check_overflow $reports/route_congestion_repair.rpt

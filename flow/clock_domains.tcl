@@ -4,7 +4,8 @@
 # ==============================================================================
 
 # The root net of each domain is the output of the test-clock mux that the
-# clock port feeds, or the pclk port net itself
+# clock port feeds, or the pclk port net itself. The tree builder may put
+# buffers between a far port and its mux, and these are passed.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -18,12 +19,28 @@ proc find_clock_roots {block} {
   set roots [dict create]
   dict set roots [[$block findBTerm pclk] getNet] pclk
   foreach port {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
-    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} {
-          dict set roots [$output getNet] $port
+    set nets [list [[$block findBTerm $port] getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+              lappend next [$output getNet]
+            } else {
+              dict set roots [$output getNet] $port
+            }
+          }
         }
       }
+      set nets $next
     }
   }
   return $roots

@@ -53,8 +53,11 @@ SIMULATE_4STATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --ti
 # Router options outside OpenROAD's own
 # ------------------------------------------------------------------------------
 
-# The tree builder spends skew on timing unless it is bounded
-CTS_SKEW_ARGS = -max_skew $(CLOCK_MAX_SKEW)
+# The tree builder spends skew on timing unless it is bounded. It also
+# copies gates on a clock path to share their load: it copied the core_clk
+# test-clock mux nine times while the mux's pclk input was off its net for
+# the build, and the copies never got that input back.
+CTS_SKEW_ARGS = -max_skew $(CLOCK_MAX_SKEW) -no_gate_clones
 export CTS_SKEW_ARGS
 
 # Estimates behind the tree follow the extraction rules

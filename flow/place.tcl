@@ -13,8 +13,11 @@ load_layers
 # Placement
 # ------------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/lane_clocks.tcl
+set lane_capture [fix_lane_capture]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -routability_target_rc_metric $::env(PLACE_ROUTING_TARGET)
+release_lane_capture $lane_capture
 estimate_parasitics -placement
 
 # Case analysis keeps the scan_en and test_mode nets out of repair, so it is

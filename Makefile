@@ -47,7 +47,7 @@ $(BUILD_DIR)/synth.sha: $(BUILD_DIR)/rtl.sha $(SDC_FILES) tools/synth.tcl flow/s
 $(BUILD_DIR)/%.sha: flow/%.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk $(SDC_FILES) FORCE
 	$(content_stamp)
 $(BUILD_DIR)/cts.sha $(BUILD_DIR)/route.sha $(BUILD_DIR)/eco.sha: $(BUILD_DIR)/%.sha: flow/%.tcl flow/late_setup.tcl \
-    flow/setup.tcl flow/clock_domains.tcl flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) FORCE
+    flow/lane_clocks.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) FORCE
 	$(content_stamp)
 $(BUILD_DIR)/place.sha: flow/lane_clocks.tcl
 $(BUILD_DIR)/finish.sha: flow/finish.tcl flow/stream.py flow/setup.tcl flow/settings.mk FORCE

@@ -114,6 +114,10 @@ foreach iterm $test_clock_pins {
   $iterm connect $test_clock_net
 }
 
+# The lanes get trees of their own
+source $::env(FLOW_DIR)/lane_clocks.tcl
+build_lane_trees
+
 # The tree is built on the clock wire values above, and every estimate
 # behind it follows extraction
 use_extraction_estimates
@@ -503,6 +507,7 @@ with_mode_ports_free {
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+join_lane_regions cts
 detailed_placement
 check_placement -verbose
 

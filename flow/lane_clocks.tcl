@@ -1,6 +1,6 @@
 # ==============================================================================
 # lane_clocks.tcl
-# Capture registers and clock muxes of the lanes
+# Lane clock trees and capture registers
 # ==============================================================================
 
 proc lane_um {value} {
@@ -127,3 +127,203 @@ proc release_lane_capture {fixed} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Lane trees
+# ------------------------------------------------------------------------------
+
+# Buffers and register clock pins below a root net
+proc lane_tree {root} {
+  set buffers {}
+  set sinks {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        stop_unless {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} \
+          "[$inst getName] on the tree of [$root getName] is no register"
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+# Sinks in equal shares, first into columns by x, then each column into rows
+# by y
+proc lane_clusters {sinks size} {
+  set points {}
+  foreach iterm $sinks {
+    lappend points [list $iterm {*}[lane_pin_center $iterm]]
+  }
+  set count [expr {int(ceil([llength $points] / double($size)))}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set columns [expr {max(1, round(sqrt($count * $width / double($height))))}]
+  set rows [expr {int(ceil($count / double($columns)))}]
+  set clusters {}
+  foreach column [lane_split [lsort -integer -index 1 $points] $columns] {
+    foreach cluster [lane_split [lsort -integer -index 2 $column] $rows] {
+      lappend clusters $cluster
+    }
+  }
+  return $clusters
+}
+
+proc lane_split {items parts} {
+  set result {}
+  set total [llength $items]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $total / $parts}]
+    set last [expr {($part + 1) * $total / $parts - 1}]
+    if {$last >= $first} {
+      lappend result [lrange $items $first $last]
+    }
+  }
+  return $result
+}
+
+proc lane_centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  return [list [lane_um [expr {$x / [llength $points]}]] [lane_um [expr {$y / [llength $points]}]]]
+}
+
+# The tree builder gives each lane three to five levels under its test-clock
+# mux, and every level adds to the hold need of the PIPE inputs. Its tree is
+# taken out and replaced by a root buffer beside the mux, at the clock pin,
+# that drives a leaf buffer for each cluster of sinks.
+proc build_lane_trees {} {
+  set block [ord::get_db_block]
+  foreach lane {0 1 2 3} {
+    set root [lane_root_net $lane]
+    lassign [lane_tree $root] buffers sinks
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    foreach inst $buffers {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+
+    set leaves {}
+    foreach cluster [lane_clusters $sinks $::env(LANE_CLUSTER_SIZE)] {
+      set location [lane_centroid $cluster]
+      set leaf [insert_buffer -buffer_cell $::env(LANE_LEAF_BUFFER) \
+        -load_pins [lmap point $cluster {lane_pin [lindex $point 0]}] -location $location \
+        -buffer_name lane${lane}_leaf -net_name lane${lane}_leaf]
+      set leaf [$block findInst [get_full_name $leaf]]
+      lappend leaves [lane_pin [$leaf findITerm A]]
+    }
+    insert_buffer -buffer_cell $::env(LANE_ROOT_BUFFER) -load_pins $leaves \
+      -location [lmap value [lane_pin_center [lane_mux_output $lane]] {lane_um $value}] \
+      -buffer_name lane${lane}_root -net_name lane${lane}_trunk
+    puts [format "cts: rx_clk%d tree of %d buffers replaced by a root and %d leaves over %d sinks" \
+      $lane [llength $buffers] [llength $leaves] [llength $sinks]]
+  }
+  report_lane_trees
+}
+
+# Mean, spread and latest arrival over each lane's sinks, and the capture
+# registers' distance from the mean
+proc report_lane_trees {} {
+  estimate_parasitics -placement
+  foreach lane {0 1 2 3} {
+    set clock rx_clk$lane
+    set captures [lmap bterm [lane_inputs $lane] {[lane_capture_register $bterm] getName}]
+    lassign [lane_tree [lane_root_net $lane]] buffers sinks
+    foreach scene $::corner_names {
+      set middles {}
+      set capture_middles {}
+      set latest 0.0
+      foreach iterm $sinks {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 3 [lane_pin $iterm]]
+        stop_unless {[regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} \
+          "no $clock arrival at [[$iterm getInst] getName]"
+        set middle [expr {($early + $late) / 2.0}]
+        lappend middles $middle
+        if {[[$iterm getInst] getName] in $captures} {
+          lappend capture_middles $middle
+        }
+        set latest [expr {max($latest, $late)}]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+      puts [format "cts: %-7s %-7s mean %6.1f ps, skew %5.1f ps, latest %6.1f ps, capture %+5.1f to %+5.1f ps" \
+        $clock $scene $mean [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}] $latest \
+        [expr {[tcl::mathfunc::min {*}$capture_middles] - $mean}] [expr {[tcl::mathfunc::max {*}$capture_middles] - $mean}]]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Lane region members
+# ------------------------------------------------------------------------------
+
+# Lane of a buffer through the buffers that it drives, or "" where its loads
+# leave one lane
+proc lane_of_loads {inst cache} {
+  upvar 1 $cache known
+  if {[dict exists $known $inst]} {
+    return [dict get $known $inst]
+  }
+  set group [$inst getGroup]
+  set lane ""
+  if {$group ne "NULL"} {
+    set lane [$group getName]
+  } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    dict set known $inst ""
+    set net [[$inst findITerm Y] getNet]
+    set lanes {}
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend lanes [lane_of_loads [$load getInst] known]
+        }
+      }
+    }
+    set lanes [lsort -unique $lanes]
+    if {[llength $lanes] == 1 && [string match lane* [lindex $lanes 0]]} {
+      set lane [lindex $lanes 0]
+    }
+  }
+  dict set known $inst $lane
+  return $lane
+}
+
+# Clock, repair and hold cells join no group and would be legalized outside
+# the exclusive lane regions, at their edges. A cell without a group whose
+# loads all lie in one lane joins that lane's group.
+proc join_lane_regions {stage} {
+  set block [ord::get_db_block]
+  set joined [dict create]
+  set known [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master getType] ne "CORE" || [$master isBlock]
+        || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set lane [lane_of_loads $inst known]
+    if {$lane ne "" && [$inst getGroup] eq "NULL"} {
+      [$block findGroup $lane] addInst $inst
+      dict incr joined $lane
+    }
+  }
+  puts "$stage: cells joined to lane regions [lsort -stride 2 -index 0 $joined]"
+}

@@ -132,6 +132,16 @@ TEST_CLOCK_PORT_BUFFER := BUFx16f_ASAP7_75t_L
 SRAM_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
+# Lane clocks
+# ------------------------------------------------------------------------------
+
+# Each lane's tree is a root buffer beside its test-clock mux and a leaf
+# buffer for every cluster of about 30 sinks, both in the fastest flavour
+LANE_ROOT_BUFFER  := BUFx16f_ASAP7_75t_SL
+LANE_LEAF_BUFFER  := BUFx6f_ASAP7_75t_SL
+LANE_CLUSTER_SIZE := 30
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
@@ -182,4 +192,5 @@ export LIB_FILES_FAST LIB_FILES_TYPICAL CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_MAX
 export PORT_BUFFER TEST_CLOCK_BUFFERS TEST_CLOCK_PORT_BUFFER SRAM_CLOCK_BUFFER ROUTE_THREADS CLOCK_MIN_LAYER
 export ROUTE_LAYER_ADJUST ANTENNA_ITERATIONS ROUTE_UPPER_LAYER ROUTE_UPPER_LAYER_ADJUST
 export ANTENNA_RATIO_MARGIN FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY PICTURE_WIDTH
+export LANE_ROOT_BUFFER LANE_LEAF_BUFFER LANE_CLUSTER_SIZE
 export INSERTION_LIMIT SKEW_LIMIT SLVT_SHARE_LIMIT GRAY_DELAY_LIMIT GRAY_SPREAD_LIMIT PYTHON_EXE

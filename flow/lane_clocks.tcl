@@ -1,6 +1,6 @@
 # ==============================================================================
 # lane_clocks.tcl
-# Lane clock trees and capture registers
+# Lane clock trees, capture registers and delay cells
 # ==============================================================================
 
 proc lane_um {value} {
@@ -269,6 +269,163 @@ proc report_lane_trees {} {
         [expr {[tcl::mathfunc::min {*}$capture_middles] - $mean}] [expr {[tcl::mathfunc::max {*}$capture_middles] - $mean}]]
     }
   }
+}
+
+# ------------------------------------------------------------------------------
+# Capture delay cells
+# ------------------------------------------------------------------------------
+
+# Worst hold slack at the capture register of each PIPE input, by scene
+proc lane_hold_slacks {registers scene} {
+  set pins [lmap inst $registers {get_pins "[$inst getName]/D"}]
+  set slacks [dict create]
+  foreach path [find_timing_paths -to $pins -path_delay min -scene $scene -group_path_count [llength $pins] \
+      -endpoint_path_count 1] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return [lmap pin $pins {dict get $slacks [get_full_name $pin]}]
+}
+
+# Delay that each register still needs for the target slack, as one value
+# per scene
+proc lane_needs {registers target} {
+  set by_scene [lmap scene $::corner_names {
+    lmap slack [lane_hold_slacks $registers $scene] {expr {$target - $slack}}
+  }]
+  set needs {}
+  for {set index 0} {$index < [llength $registers]} {incr index} {
+    lappend needs [lmap scene_needs $by_scene {lindex $scene_needs $index}]
+  }
+  return $needs
+}
+
+proc lane_add_delay {inst cell} {
+  set iterm [$inst findITerm D]
+  lassign [lane_pin_center $iterm] x y
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [lane_pin $iterm] \
+    -location [list [lane_um $x] [lane_um $y]] -buffer_name hold]
+  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+
+proc lane_swap {inst cell} {
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+}
+
+proc lane_covers {delays needs} {
+  foreach delay $delays need $needs {
+    if {$delay < $need} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The PIPE inputs are timed at the clock pin with no minimum delay, so each
+# capture register needs about the lane's insertion delay in its data path.
+# Delay cells go in front of its D pin: as many of the largest as the need
+# at both corners asks, then each sized down while the need stays covered,
+# and up again where the timed chain falls short. The need counts from the
+# hold margin plus a reserve for the clock wires that routing adds.
+proc insert_lane_delay_cells {} {
+  set cells $::env(HOLD_DELAY_CELLS)
+  set largest [lindex $cells end]
+  unset_dont_use $cells
+  set target [expr {$::env(HOLD_MARGIN) + $::env(LANE_HOLD_RESERVE)}]
+  set registers {}
+  foreach lane {0 1 2 3} {
+    lappend registers {*}[lmap bterm [lane_inputs $lane] {lane_capture_register $bterm}]
+  }
+  set needs [lane_needs $registers $target]
+
+  # Delay of the largest cell alone before a register, and of each cell
+  # behind it in a chain, at each corner
+  set first [lindex $registers 0]
+  set alone [lane_add_delay $first $largest]
+  set with_one [lindex [lane_needs [list $first] $target] 0]
+  set first_delay [lmap need [lindex $needs 0] after $with_one {expr {$need - $after}}]
+  set probe [lane_add_delay $first $largest]
+  set delays [dict create]
+  foreach cell $cells {
+    lane_swap $probe $cell
+    dict set delays $cell [lmap need $with_one after [lindex [lane_needs [list $first] $target] 0] {expr {$need - $after}}]
+  }
+  lane_swap $probe $largest
+  puts [format "cts: first delay cell %.1f/%.1f ps, in a chain %s (slow/fast)" {*}$first_delay \
+    [join [dict values [dict map {cell delay} $delays {format "%s %.1f/%.1f ps" [lindex [split $cell _] 0] {*}$delay}]] {, }]]
+
+  # As many of the largest cell as the need asks
+  set chains [dict create]
+  foreach inst $registers need $needs {
+    set total [lmap delay $first_delay {expr {0.0}}]
+    set count 0
+    while {![lane_covers $total $need] && $count < 8} {
+      set step [if {$count == 0} {set first_delay} else {dict get $delays $largest}]
+      set total [lmap sum $total delay $step {expr {$sum + $delay}}]
+      incr count
+    }
+    set chain {}
+    if {$inst eq $first} {
+      set chain [list $alone $probe]
+    }
+    while {[llength $chain] < $count} {
+      lappend chain [lane_add_delay $inst $largest]
+    }
+    dict set chains $inst $chain
+  }
+
+  # Each cell sized down by what the timed chain has to spare
+  set spares [lmap slacks [lane_needs $registers $target] {lmap need $slacks {expr {-$need}}}]
+  foreach inst $registers spare $spares {
+    foreach cell [dict get $chains $inst] {
+      foreach smaller [lreverse [lrange $cells 0 end-1]] {
+        set saved [lmap large [dict get $delays $largest] small [dict get $delays $smaller] {expr {$large - $small}}]
+        if {[lane_covers $spare $saved]} {
+          set best $smaller
+          set best_saved $saved
+        }
+      }
+      if {[info exists best]} {
+        lane_swap $cell $best
+        set spare [lmap left $spare saved $best_saved {expr {$left - $saved}}]
+        unset best
+      }
+    }
+  }
+
+  # Chains that fall short get their smallest cell one size up
+  for {set round 0} {$round < 4} {incr round} {
+    set short 0
+    foreach inst $registers need [lane_needs $registers $target] {
+      if {[tcl::mathfunc::max {*}$need] <= 0} {
+        continue
+      }
+      incr short
+      set chain [dict get $chains $inst]
+      set sizes [lmap cell $chain {lsearch $cells [[$cell getMaster] getName]}]
+      set index [lsearch -exact -integer $sizes [tcl::mathfunc::min {*}$sizes]]
+      if {[lindex $sizes $index] < [llength $cells] - 1} {
+        lane_swap [lindex $chain $index] [lindex $cells [expr {[lindex $sizes $index] + 1}]]
+      } else {
+        dict lappend chains $inst [lane_add_delay $inst [lindex $cells 0]]
+      }
+    }
+    if {$short == 0} {
+      break
+    }
+  }
+  set_dont_use $cells
+
+  set counts [dict create]
+  dict for {inst chain} $chains {
+    foreach cell $chain {
+      dict incr counts [[$cell getMaster] getName]
+    }
+  }
+  set pins [lmap inst $registers {get_pins "[$inst getName]/D"}]
+  set setup [get_property [lindex [find_timing_paths -to $pins -path_delay max -scene [lindex $::corner_names 0]] 0] slack]
+  set short [tcl::mathfunc::max {*}[concat {*}[lane_needs $registers $::env(HOLD_MARGIN)]]]
+  puts [format "cts: %d delay cells on %d PIPE inputs (%s), hold margin short by %.1f ps at most, setup slack %.1f ps" \
+    [tcl::mathop::+ {*}[dict values $counts]] [llength $registers] [lsort -stride 2 -index 0 $counts] $short $setup]
 }
 
 # ------------------------------------------------------------------------------

@@ -37,6 +37,46 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
+# Released pins and outline
+# ----------------------------------------------------------------------------
+
+# The start is release 1.1's placed DEF, which make release-start rebuilds
+# from that release's commit. Its pins and die area are those of the 1.1
+# final layout.
+[frozen]
+start  = "build/release-1.1/build/lle_port/3_place.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the block replaces release 1.1 in a top level that is floorplanned around its ports, pins, pin order and outline"
+
+# ----------------------------------------------------------------------------
+# Release 1.2 against release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.1 (run r15) had 11,225.2 um2 of cells. The baseline of 1.2
+# (run r16, the 1.1 sources through the 1.0 flow) had 10,978.8 um2 with
+# 2,658 hold buffers on the PIPE inputs, about 190 um2 of them. The new
+# layout keeps below 1.1.
+[[goal]]
+figure = "cell_area_um2"
+max = 11225.0
+
+# The clock network took 7.001 mW of r15's 80.749 mW at TT on the workload
+# run, and 6.967 of 80.541 mW in r16. Both stay below r15's figures.
+[[goal]]
+figure = "clock_power_mw"
+max = 7.0
+
+[[goal]]
+figure = "power_mw"
+max = 80.749
+
+# Setup at SS fell from +61.4 ps in 1.0 to +12.6 ps with the overflow ECO,
+# and r16 reads +54.4 ps. The layout may lose no more than 1.1 did.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.012558
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
@@ -46,6 +86,18 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # per flit, and the word left in the gap breaks the lanes, so the run fails.
 [[fault]]
 patch = "tests/faults/idle_cycle_per_flit.patch"
+fails = "bench:run/test=workload,seed=1"
+
+# The lane reader without the overflow fix must fail the overflow runs
+[[fault]]
+patch = "tests/faults/overflow_without_fix.patch"
+fails = "bench:run/test=overflow,ppm=600,seed=10"
+
+# A good flag from the header alone must fail the bench. With the overflow
+# fix no unsent flit reaches the capture stream in the overflow runs, so
+# the workload run's flag check catches it first.
+[[fault]]
+patch = "tests/faults/good_flag_header_only.patch"
 fails = "bench:run/test=workload,seed=1"
 
 # ----------------------------------------------------------------------------

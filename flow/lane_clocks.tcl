@@ -205,8 +205,10 @@ proc lane_centroid {points} {
 
 # The tree builder gives each lane three to five levels under its test-clock
 # mux, and every level adds to the hold need of the PIPE inputs. Its tree is
-# taken out and replaced by a root buffer beside the mux, at the clock pin,
-# that drives a leaf buffer for each cluster of sinks.
+# taken out and replaced by a root buffer amid the leaves, which drives a
+# leaf buffer for each cluster of sinks. A root beside the mux would clock
+# the capture registers some 5 ps earlier, but it doubles the lane's skew
+# and with it the hold buffers on the lane's own scan paths.
 proc build_lane_trees {} {
   set block [ord::get_db_block]
   foreach lane {0 1 2 3} {
@@ -223,6 +225,7 @@ proc build_lane_trees {} {
     }
 
     set leaves {}
+    set centers {}
     foreach cluster [lane_clusters $sinks $::env(LANE_CLUSTER_SIZE)] {
       set location [lane_centroid $cluster]
       set leaf [insert_buffer -buffer_cell $::env(LANE_LEAF_BUFFER) \
@@ -230,9 +233,9 @@ proc build_lane_trees {} {
         -buffer_name lane${lane}_leaf -net_name lane${lane}_leaf]
       set leaf [$block findInst [get_full_name $leaf]]
       lappend leaves [lane_pin [$leaf findITerm A]]
+      lappend centers [list $leaf {*}[lane_pin_center [$leaf findITerm A]]]
     }
-    insert_buffer -buffer_cell $::env(LANE_ROOT_BUFFER) -load_pins $leaves \
-      -location [lmap value [lane_pin_center [lane_mux_output $lane]] {lane_um $value}] \
+    insert_buffer -buffer_cell $::env(LANE_ROOT_BUFFER) -load_pins $leaves -location [lane_centroid $centers] \
       -buffer_name lane${lane}_root -net_name lane${lane}_trunk
     puts [format "cts: rx_clk%d tree of %d buffers replaced by a root and %d leaves over %d sinks" \
       $lane [llength $buffers] [llength $leaves] [llength $sinks]]

@@ -507,7 +507,7 @@ with_mode_ports_free {
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 insert_lane_delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 join_lane_regions cts
 detailed_placement
 check_placement -verbose

@@ -56,7 +56,7 @@ with_mode_ports_free {
   repair_design
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental
 filler_placement $::env(FILL_CELLS)

@@ -79,6 +79,15 @@ proc with_mode_ports_free {body} {
   return -code $code $result
 }
 
+# The hold repair may use the HB delay cells, the largest of which gives
+# over twice the delay of a buffer of its size. Every other step keeps them
+# barred.
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
+
 proc report_scenes {stage} {
   foreach scene $::scene_names {
     puts [format "%s: %-10s setup WNS %8.1f ps, TNS %10.1f ps, hold WNS %8.1f ps, TNS %10.1f ps" $stage $scene \

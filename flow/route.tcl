@@ -50,7 +50,7 @@ with_mode_ports_free {
   repair_design
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 
 # Every switching port needs a buffer of its own at sign-off, and a
 # register's pin counts as logic there. The tree stage buffers the ports

@@ -146,8 +146,8 @@ LANE_ROOT_BUFFER  := BUFx16f_ASAP7_75t_SL
 LANE_LEAF_BUFFER  := BUFx6f_ASAP7_75t_SL
 LANE_CLUSTER_SIZE := 30
 
-# Delay cells for the PIPE inputs' hold, smallest first, and the reserve
-# over the hold margin that is left for the clock wires of routing (ps)
+# Delay cells for hold repair, smallest first, and the reserve over the hold
+# margin that the PIPE inputs keep for the clock wires of routing (ps)
 HOLD_DELAY_CELLS  := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 LANE_HOLD_RESERVE := 5
 

@@ -100,6 +100,8 @@ stop_unless {[llength $test_clock_pins] == 5} "[llength $test_clock_pins] test-c
 # Clock trees
 # ------------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/clock_gates.tcl
+
 # Each tree starts at the net behind its test-clock mux, or at the pclk
 # port. Gated bank registers in flit_rx are balanced with the free ones.
 # The skew bound is an option of the router's own, so its words come from

@@ -1,6 +1,6 @@
 # ==============================================================================
 # report_clocks.tcl
-# Insertion delay and skew of each clock domain
+# Insertion delay, skew and gated branches of the clocks
 # ==============================================================================
 
 set ::corner_names {slow typical fast}
@@ -65,6 +65,127 @@ foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 pclk} {
     result "skew $clock $corner" [expr {$skew <= $::env(SKEW_LIMIT)}] \
       [format "%.1f ps, limit %s ps" $skew $::env(SKEW_LIMIT)]
   }
+}
+
+# ------------------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------------------
+
+# Clock gates are found by their library cell. A gate and its copies share
+# the enable and test enable nets, and are counted as one gate. Its branch
+# is the gate's output net with every net below it through buffers and
+# inverters, and the branch's length is the routed wire of those nets. The
+# reach is the farthest sink from the output pin of the gate or copy that
+# drives it. A branch net without wire, or a gate that reaches no sink,
+# fails.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc gated_branch {output} {
+  set wire 0
+  set buffers 0
+  set sinks {}
+  set unrouted {}
+  set open [list [get_nets -of_objects $output]]
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    set routed [[sta::sta_to_db_net $net] getWire]
+    if {$routed eq "NULL"} {
+      lappend unrouted [get_full_name $net]
+    } else {
+      incr wire [$routed getLength]
+    }
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        incr buffers
+        lappend open [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return [list [expr {$wire / double($::dbu)}] $buffers $sinks $unrouted]
+}
+
+set gate_clock $::env(CLOCK_GATE_CLOCK)
+set gates [dict create]
+foreach cell [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+  if {[llength $clock_pin] != 1 || $gate_clock ni [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+    continue
+  }
+  set enables {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {$pin ne $clock_pin} {
+      lappend enables [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  dict lappend gates [lsort $enables] $cell
+}
+
+set rows {}
+set cells 0
+set total_sinks 0
+set total_wire 0.0
+set longest_reach 0.0
+set unrouted {}
+set empty {}
+dict for {enables copies} $gates {
+  set names [lsort [lmap cell $copies {get_full_name $cell}]]
+  set wire 0.0
+  set buffers 0
+  set sink_count 0
+  set reach 0.0
+  foreach cell $copies {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    lassign [gated_branch $output] copy_wire copy_buffers sinks copy_unrouted
+    lassign [pin_location $output] x y
+    foreach sink $sinks {
+      lassign [pin_location $sink] sink_x sink_y
+      set reach [expr {max($reach, abs($sink_x - $x) + abs($sink_y - $y))}]
+    }
+    set wire [expr {$wire + $copy_wire}]
+    incr buffers $copy_buffers
+    incr sink_count [llength $sinks]
+    lappend unrouted {*}$copy_unrouted
+  }
+  if {$sink_count == 0} {
+    lappend empty [lindex $names 0]
+  }
+  lappend rows [format "%-56s %6d %6d %8d %9.1f %9.1f" [lindex $names 0] [llength $copies] $sink_count $buffers $wire $reach]
+  incr cells [llength $copies]
+  incr total_sinks $sink_count
+  set total_wire [expr {$total_wire + $wire}]
+  set longest_reach [expr {max($longest_reach, $reach)}]
+}
+
+set table [list "Gated branches of $gate_clock" \
+  [format "%-56s %6s %6s %8s %9s %9s" gate cells sinks buffers "wire um" "reach um"] {*}[lsort $rows]]
+foreach line $table {
+  lappend ::report_lines $line
+  puts $line
+}
+if {[dict size $gates] == 0} {
+  result "gated branches $gate_clock" 0 "no clock gate found"
+} elseif {[llength $unrouted] || [llength $empty]} {
+  set faults {}
+  if {[llength $unrouted]} {
+    lappend faults "[llength $unrouted] branch nets without wire, first [lindex $unrouted 0]"
+  }
+  if {[llength $empty]} {
+    lappend faults "[llength $empty] gates without sinks, first [lindex $empty 0]"
+  }
+  result "gated branches $gate_clock" 0 [join $faults ", "]
+} else {
+  result "gated branches $gate_clock" 1 [format "%d gates in %d cells, %d sinks, %.1f um of wire, reach %.1f um at most" \
+    [dict size $gates] $cells $total_sinks $total_wire $longest_reach]
 }
 
 verdict [file rootname [file tail [info script]]]

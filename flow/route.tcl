@@ -17,7 +17,8 @@ set_thread_count $::env(ROUTE_THREADS)
 
 # The router writes its congestion report only when gcell edges are left
 # over capacity, so an old report is removed first and any report found
-# afterwards stops the stage
+# afterwards stops the stage. A measurement run may let a stated number of
+# edges through to detailed routing, which must then clear them.
 proc check_overflow {report} {
   stop_unless {[grt::have_routes]} "global route left no routes"
   set edges 0
@@ -28,7 +29,7 @@ proc check_overflow {report} {
     stop_unless {$edges > 0} "unreadable congestion report $report"
   }
   puts "route: $edges overflowed gcells in [file tail $report]"
-  stop_unless {$edges == 0} "global route overflow, see $report"
+  stop_unless {$edges <= $::env(ROUTE_OVERFLOW_LIMIT)} "global route overflow, see $report"
 }
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUST)

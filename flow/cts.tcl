@@ -301,6 +301,13 @@ set test_clock_net [[[$block findInst [get_full_name $port_buffer]] findITerm Y]
 # no common clock path offsets between domains, add about 5% of the
 # arrival to every crossing. So the delay of each domain is chosen for the
 # hold paths that cross into and out of it, at both corners.
+#
+# No functional limit asks for pclk's own balance, but two shift-mode hold
+# checks at the fast corner do: the paths from the pclk registers into
+# core_clk registers, and the outputs, whose shift-mode delays count from
+# the mean arrival over every register. A tree trial on the 1.2 sources
+# without it took 1,354 hold buffers at 141 core_clk register inputs and
+# 281 at 34 outputs, 3,755 in all against 2,504 with it.
 proc shift_arrival {pins scene} {
   set total 0.0
   foreach pin $pins {

@@ -72,7 +72,9 @@ foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 pclk} {
 # ------------------------------------------------------------------------------
 
 # Clock gates are found by their library cell. A gate and its copies share
-# the enable and test enable nets, and are counted as one gate. Its branch
+# the sources of their enable and test enable, and are counted as one gate.
+# A source is found through the buffers and inverters that repair may have
+# put on the enable nets since the copies were made. Its branch
 # is the gate's output net with every net below it through buffers and
 # inverters, and the branch's length is the routed wire of those nets. The
 # reach is the farthest sink from the output pin of the gate or copy that
@@ -84,6 +86,29 @@ set dbu [$block getDbUnitsPerMicron]
 proc pin_location {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc signal_source {pin} {
+  set inverted 0
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $ports]} {
+      return [list [get_full_name $ports] $inverted]
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return [list [get_full_name $net] $inverted]
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell is_inverter]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![get_property $cell is_buffer]} {
+      return [list [get_full_name $driver] $inverted]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return [list [get_full_name $net] $inverted]
 }
 
 proc gated_branch {output} {
@@ -124,7 +149,7 @@ foreach cell [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
   set enables {}
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {$pin ne $clock_pin} {
-      lappend enables [get_full_name [get_nets -of_objects $pin]]
+      lappend enables [signal_source $pin]
     }
   }
   dict lappend gates [lsort $enables] $cell

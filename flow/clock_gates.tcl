@@ -111,7 +111,15 @@ stop_unless {[llength $clock_gates] > 0} "no $gate_clock clock gates found"
 # ------------------------------------------------------------------------------
 
 # A copy takes every input and supply net of its gate, the enable and test
-# enable among them, and drives the registers of its own group
+# enable among them, and drives the registers of its own group. The gate
+# that the RTL names is the weakest size. Behind it the tree builder put a
+# buffer ahead of the group's leaf buffers, and fed the gate early through
+# branches of its own, so every gate and copy is given a stronger size.
+set gate_cell ""
+if {$::env(CLOCK_GATE_CELL) ne ""} {
+  set gate_cell [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  stop_unless {$gate_cell ne "NULL"} "no cell $::env(CLOCK_GATE_CELL)"
+}
 set gate_copies 0
 foreach gate $clock_gates {
   set outputs {}
@@ -157,6 +165,9 @@ foreach gate $clock_gates {
         $load connect $net
       }
       incr gate_copies
+    }
+    if {$gate_cell ne ""} {
+      $inst swapMaster $gate_cell
     }
     lassign [group_centre $group] x y
     set master [$inst getMaster]

@@ -117,10 +117,12 @@ PLACE_ROUTING_TARGET := 0.9
 # A gate's registers are split in two while the medians of the two parts
 # lie more than the distance apart (um, along x and y), and each part gets
 # a copy of the gate. On the flit receive beats this splits the upper
-# block from the bottom bar and nothing more.
+# block from the bottom bar and nothing more. Gates and copies take the
+# cell given, or keep their own where it is empty.
 CLOCK_GATE_CLOCK       := core_clk
 CLOCK_GATE_APART       := 60
 CLOCK_GATE_LEAST_SINKS := 16
+CLOCK_GATE_CELL        := ICGx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -196,4 +198,4 @@ export PORT_BUFFER TEST_CLOCK_BUFFERS TEST_CLOCK_PORT_BUFFER SRAM_CLOCK_BUFFER R
 export ROUTE_LAYER_ADJUST ROUTE_OVERFLOW_LIMIT ANTENNA_ITERATIONS ROUTE_UPPER_LAYER ROUTE_UPPER_LAYER_ADJUST
 export ANTENNA_RATIO_MARGIN FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY PICTURE_WIDTH
 export INSERTION_LIMIT SKEW_LIMIT SLVT_SHARE_LIMIT GRAY_DELAY_LIMIT GRAY_SPREAD_LIMIT PYTHON_EXE
-export CLOCK_GATE_CLOCK CLOCK_GATE_APART CLOCK_GATE_LEAST_SINKS
+export CLOCK_GATE_CLOCK CLOCK_GATE_APART CLOCK_GATE_LEAST_SINKS CLOCK_GATE_CELL

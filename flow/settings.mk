@@ -116,6 +116,20 @@ LEFT_CHANNEL_DENSITY := 45
 LEFT_CHANNEL_REACH   := 4.6
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# A gate's registers are split in two while the medians of the two parts
+# lie more than the distance apart (um, along x and y), and each part gets
+# a copy of the gate. On the flit receive beats this splits the upper
+# block from the bottom bar and nothing more. Gates and copies take the
+# cell given, or keep their own where it is empty.
+CLOCK_GATE_CLOCK       := core_clk
+CLOCK_GATE_APART       := 60
+CLOCK_GATE_LEAST_SINKS := 16
+CLOCK_GATE_CELL        := ICGx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
@@ -215,3 +229,4 @@ export ANTENNA_RATIO_MARGIN FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY PI
 export LANE_ROOT_BUFFER LANE_LEAF_BUFFER LANE_CLUSTER_SIZE HOLD_DELAY_CELLS LANE_HOLD_RESERVE
 export INSERTION_LIMIT SKEW_LIMIT SLVT_SHARE_LIMIT GRAY_DELAY_LIMIT GRAY_SPREAD_LIMIT PYTHON_EXE
 export HOLD_REFERENCE HOLD_PIPE_LIMIT PLACED_CELLS_LIMIT
+export CLOCK_GATE_CLOCK CLOCK_GATE_APART CLOCK_GATE_LEAST_SINKS CLOCK_GATE_CELL

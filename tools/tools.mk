@@ -60,6 +60,13 @@ SIMULATE_4STATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --ti
 CTS_SKEW_ARGS = -max_skew $(CLOCK_MAX_SKEW) -no_gate_clones
 export CTS_SKEW_ARGS
 
+# By default laypnr's hold repair also pads ends that already meet the hold
+# margin. On the route stage's global routes that added an HB1 delay cell
+# to every PIPE input at +18 to +30 ps, 320 cells in all, and 631 cells for
+# 21 ends that missed. Only the ends that miss are repaired.
+HOLD_REPAIR_ARGS = -hold_missed_only
+export HOLD_REPAIR_ARGS
+
 # Estimates behind the tree follow the extraction rules
 ESTIMATE_HOOK := tools/estimates.tcl
 export ESTIMATE_HOOK

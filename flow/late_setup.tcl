@@ -81,10 +81,10 @@ proc with_mode_ports_free {body} {
 
 # The hold repair may use the HB delay cells, the largest of which gives
 # over twice the delay of a buffer of its size. Every other step keeps them
-# barred.
+# barred. The router's own options for the repair come from the tool layer.
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_DELAY_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
   set_dont_use $::env(HOLD_DELAY_CELLS)
 }
 

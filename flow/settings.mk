@@ -170,15 +170,18 @@ LANE_HOLD_RESERVE := 5
 # ------------------------------------------------------------------------------
 
 # Fillers, decap cells among them, go in ahead of detailed routing.
-# Global routing keeps a quarter of the tracks in reserve on M2 and M3,
-# which carry the cell pins, and 15% from M4 up, where the reserve serves
-# only vias and detours.
+# Global routing keeps a fifth of the tracks in reserve on M2 and M3,
+# which carry the cell pins, and a tenth from M4 up, where the reserve
+# serves only vias and detours. With a quarter and 15%, a few horizontal
+# edges near the notch floor and the left SRAMs were left one or two
+# tracks short, and detailed routing cleared eight such edges with no
+# violation (run record r16).
 ROUTE_THREADS            := 8
 ROUTE_OVERFLOW_LIMIT     ?= 0
 CLOCK_MIN_LAYER          := M4
-ROUTE_LAYER_ADJUST       := 0.25
+ROUTE_LAYER_ADJUST       := 0.2
 ROUTE_UPPER_LAYER        := M4
-ROUTE_UPPER_LAYER_ADJUST := 0.15
+ROUTE_UPPER_LAYER_ADJUST := 0.1
 ANTENNA_ITERATIONS       := 5
 ANTENNA_RATIO_MARGIN     := 30
 FILL_CELLS               := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \

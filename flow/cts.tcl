@@ -100,6 +100,8 @@ stop_unless {[llength $test_clock_pins] == 5} "[llength $test_clock_pins] test-c
 # Clock trees
 # ------------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/clock_gates.tcl
+
 # Each tree starts at the net behind its test-clock mux, or at the pclk
 # port. Gated bank registers in flit_rx are balanced with the free ones.
 # The skew bound is an option of the router's own, so its words come from
@@ -113,6 +115,10 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -apply_ndr none {*}$::env(C
 foreach iterm $test_clock_pins {
   $iterm connect $test_clock_net
 }
+
+# The lanes get trees of their own
+source $::env(FLOW_DIR)/lane_clocks.tcl
+build_lane_trees
 
 # The tree is built on the clock wire values above, and every estimate
 # behind it follows extraction
@@ -299,6 +305,13 @@ set test_clock_net [[[$block findInst [get_full_name $port_buffer]] findITerm Y]
 # no common clock path offsets between domains, add about 5% of the
 # arrival to every crossing. So the delay of each domain is chosen for the
 # hold paths that cross into and out of it, at both corners.
+#
+# No functional limit asks for pclk's own balance, but two shift-mode hold
+# checks at the fast corner do: the paths from the pclk registers into
+# core_clk registers, and the outputs, whose shift-mode delays count from
+# the mean arrival over every register. A tree trial on the 1.2 sources
+# without it took 1,354 hold buffers at 141 core_clk register inputs and
+# 281 at 34 outputs, 3,755 in all against 2,504 with it.
 proc shift_arrival {pins scene} {
   set total 0.0
   foreach pin $pins {
@@ -502,7 +515,9 @@ with_mode_ports_free {
   repair_design
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+insert_lane_delay_cells
+repair_hold
+join_lane_regions cts
 detailed_placement
 check_placement -verbose
 

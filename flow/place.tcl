@@ -52,9 +52,12 @@ set channel_blockage [create_blockage -region $channel_box -max_density $::env(L
 puts [format "place: channel between the left SRAM pairs held to %d%% from (%.2f, %.2f) to (%.2f, %.2f) um" \
   $::env(LEFT_CHANNEL_DENSITY) {*}$channel_box]
 
+source $::env(FLOW_DIR)/lane_clocks.tcl
+set lane_capture [fix_lane_capture]
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -routability_target_rc_metric $::env(PLACE_ROUTING_TARGET)
 odb::dbBlockage_destroy $channel_blockage
+release_lane_capture $lane_capture
 estimate_parasitics -placement
 
 # Case analysis keeps the scan_en and test_mode nets out of repair, so it is

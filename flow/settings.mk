@@ -116,6 +116,20 @@ LEFT_CHANNEL_DENSITY := 45
 LEFT_CHANNEL_REACH   := 4.6
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# A gate's registers are split in two while the medians of the two parts
+# lie more than the distance apart (um, along x and y), and each part gets
+# a copy of the gate. On the flit receive beats this splits the upper
+# block from the bottom bar and nothing more. Gates and copies take the
+# cell given, or keep their own where it is empty.
+CLOCK_GATE_CLOCK       := core_clk
+CLOCK_GATE_APART       := 60
+CLOCK_GATE_LEAST_SINKS := 16
+CLOCK_GATE_CELL        := ICGx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
@@ -137,19 +151,37 @@ TEST_CLOCK_PORT_BUFFER := BUFx16f_ASAP7_75t_L
 SRAM_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
+# Lane clocks
+# ------------------------------------------------------------------------------
+
+# Each lane's tree is a root buffer beside its test-clock mux and a leaf
+# buffer for every cluster of about 30 sinks, both in the fastest flavour
+LANE_ROOT_BUFFER  := BUFx16f_ASAP7_75t_SL
+LANE_LEAF_BUFFER  := BUFx6f_ASAP7_75t_SL
+LANE_CLUSTER_SIZE := 30
+
+# Delay cells for hold repair, smallest first, and the reserve over the hold
+# margin that the PIPE inputs keep for the clock wires of routing (ps)
+HOLD_DELAY_CELLS  := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+LANE_HOLD_RESERVE := 5
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 # Fillers, decap cells among them, go in ahead of detailed routing.
-# Global routing keeps a quarter of the tracks in reserve on M2 and M3,
-# which carry the cell pins, and 15% from M4 up, where the reserve serves
-# only vias and detours.
+# Global routing keeps a fifth of the tracks in reserve on M2 and M3,
+# which carry the cell pins, and a tenth from M4 up, where the reserve
+# serves only vias and detours. With a quarter and 15%, a few horizontal
+# edges near the notch floor and the left SRAMs were left one or two
+# tracks short, and detailed routing cleared eight such edges with no
+# violation (run record r16).
 ROUTE_THREADS            := 8
 ROUTE_OVERFLOW_LIMIT     ?= 0
 CLOCK_MIN_LAYER          := M4
-ROUTE_LAYER_ADJUST       := 0.25
+ROUTE_LAYER_ADJUST       := 0.2
 ROUTE_UPPER_LAYER        := M4
-ROUTE_UPPER_LAYER_ADJUST := 0.15
+ROUTE_UPPER_LAYER_ADJUST := 0.1
 ANTENNA_ITERATIONS       := 5
 ANTENNA_RATIO_MARGIN     := 30
 FILL_CELLS               := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -197,5 +229,7 @@ export LIB_FILES_FAST LIB_FILES_TYPICAL CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_MAX
 export PORT_BUFFER TEST_CLOCK_BUFFERS TEST_CLOCK_PORT_BUFFER SRAM_CLOCK_BUFFER ROUTE_THREADS CLOCK_MIN_LAYER
 export ROUTE_LAYER_ADJUST ROUTE_OVERFLOW_LIMIT ANTENNA_ITERATIONS ROUTE_UPPER_LAYER ROUTE_UPPER_LAYER_ADJUST
 export ANTENNA_RATIO_MARGIN FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY PICTURE_WIDTH
+export LANE_ROOT_BUFFER LANE_LEAF_BUFFER LANE_CLUSTER_SIZE HOLD_DELAY_CELLS LANE_HOLD_RESERVE
 export INSERTION_LIMIT SKEW_LIMIT SLVT_SHARE_LIMIT GRAY_DELAY_LIMIT GRAY_SPREAD_LIMIT PYTHON_EXE
 export HOLD_REFERENCE HOLD_PIPE_LIMIT PLACED_CELLS_LIMIT
+export CLOCK_GATE_CLOCK CLOCK_GATE_APART CLOCK_GATE_LEAST_SINKS CLOCK_GATE_CELL

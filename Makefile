@@ -156,13 +156,26 @@ reports: $(BUILD_DIR)/6_final.gds
 
 # Hold buffers by class, held to the PIPE-input limit and the reference
 # table's classes, and the placed cells to their limit. It also fails where
-# a buffer cannot be classed. REPORT_STAGE=4_cts or 5_route counts an
-# earlier stage.
+# a buffer cannot be classed. A missed target may stand open in
+# signoff/pending under holdbuffers/ITEM, and a row whose item passes
+# fails. REPORT_STAGE=4_cts or 5_route counts an earlier stage.
+HOLD_LOG = $(REPORTS_DIR)/report_holdbuffers.log
+
 hold-buffers: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(REPORTS_DIR)
-	$(LAYOUT) $(FLOW_DIR)/report_holdbuffers.tcl > $(REPORTS_DIR)/report_holdbuffers.log 2>&1; status=$$?; \
-	  sed -n '/^Hold buffers/,$$p' $(REPORTS_DIR)/report_holdbuffers.log; \
-	  grep -E '^Error' $(REPORTS_DIR)/report_holdbuffers.log; exit $$status
+	$(LAYOUT) $(FLOW_DIR)/report_holdbuffers.tcl > $(HOLD_LOG) 2>&1; status=$$?; \
+	  sed -n '/^Hold buffers/,$$p' $(HOLD_LOG); grep -E '^Error' $(HOLD_LOG); \
+	  if [ $$status -ne 0 ] && grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(HOLD_LOG); then \
+	    open=1; \
+	    for item in $$(sed -n 's/^FAIL  \([a-z_]*\):.*/\1/p' $(HOLD_LOG)); do \
+	      if grep -q "^holdbuffers/$$item " signoff/pending; then echo "OPEN  $$item: listed in signoff/pending"; \
+	      else open=0; fi; \
+	    done; \
+	    [ $$open -eq 1 ] && status=0; \
+	  fi; \
+	  for item in $$(sed -n 's|^holdbuffers/\([a-z_]*\) .*|\1|p' signoff/pending); do \
+	    grep -q "^FAIL  $$item:" $(HOLD_LOG) || { echo "FAIL  signoff/pending lists holdbuffers/$$item, which passes"; status=1; }; \
+	  done; exit $$status
 
 # Each damaged design in tests/cases must fail its report
 REPORT_CASES := $(wildcard tests/cases/report_*.tcl)

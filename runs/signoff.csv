@@ -14,18 +14,3 @@ lle_port,setup_slack_ns,0.058137
 lle_port,synth_cells,60638
 lle_port,timed_endpoints,55550
 lle_port,wire_length_um,614226
-lle_port_eco,bench_rx_cycles_per_flit,8
-lle_port_eco,bench_tx_cycles_per_flit,8
-lle_port_eco,cell_area_um2,11225.2
-lle_port_eco,core_area_um2,32202.3
-lle_port_eco,die_area_um2,33004.2
-lle_port_eco,excepted_endpoints,1640
-lle_port_eco,exceptions,22
-lle_port_eco,hold_slack_ns,0.011383
-lle_port_eco,max_delays_ns,12.5994
-lle_port_eco,period_ns,1
-lle_port_eco,power_mw,80.7493
-lle_port_eco,setup_slack_ns,0.012558
-lle_port_eco,synth_cells,60638
-lle_port_eco,timed_endpoints,55518
-lle_port_eco,wire_length_um,625304

@@ -337,8 +337,23 @@ set left_pins {}
 foreach expression {pclk presetn core_rst_n apb_[a-z]+ trigger_[a-z]+ test_mode scan_[a-z]+} {
   lappend left_pins {*}[port_bits $expression]
 }
-set_io_pin_constraint -pin_names $left_pins -region left:*
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -min_distance 0.384
+
+# The pin placer put these where release 1.1's netlist pulled them, and the
+# block keeps 1.1's pins, so each takes its released shape from the table
+set channel [open $::env(LEFT_PIN_TABLE)]
+set placed_left {}
+while {[gets $channel line] >= 0} {
+  if {[string match #* $line] || [string match name,* $line]} {
+    continue
+  }
+  lassign [split $line ,] name layer x y width height
+  stop_unless {$name in $left_pins} "left pin table names $name, which is no left-edge port"
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed_left $name
+}
+close $channel
+stop_unless {[llength $placed_left] == [llength $left_pins]} \
+  "left pin table places [llength $placed_left] of [llength $left_pins] left-edge ports"
 
 # ------------------------------------------------------------------------------
 # Lane regions

@@ -94,3 +94,10 @@ check-release-pins-fault: $(RELEASE_LEF) $(RELEASE_PIN_ORDER)
 	    tail -5 $$log; echo "FAIL $$case: the check did not run"; exit 1; \
 	  fi; \
 	done
+
+# The left-edge pin table that the floorplan places release 1.1's pins from,
+# written again from release 1.1's placed DEF. Commit it after a change.
+.PHONY: left-pins
+
+left-pins: $(RELEASE_START)
+	python3 $(FLOW_DIR)/release_pins.py $(RELEASE_START) $(LEFT_PIN_TABLE)

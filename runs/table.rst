@@ -186,3 +186,23 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,438 (71,932 cells, ECO)
      - r15_release_1_1
+   * - r16
+     - 08a170a to 12fcbb3
+     - GDS with 9 overflowed edges let through, partial sign-off, FAIL on port buffers
+     - +54.4
+     - 0
+     - +9.3 (func, FF)
+     - 8 edges, routed clean with the limit opened
+     - 0 (534 notch pin markers apart)
+     - 15,192 (70,357 cells)
+     - r16_baseline
+   * - r17
+     - 35be156
+     - GDS, partial sign-off with --record, own reports and checks
+     - +58.1
+     - 0
+     - +2.8 (shift, SS)
+     - 0 (6 edges at the old reserves)
+     - 0 (534 notch pin markers apart)
+     - 14,922 (68,175 cells)
+     - r17_integration

@@ -206,3 +206,23 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 14,922 (68,175 cells)
      - r17_integration
+   * - r18
+     - 6f15702
+     - GDS, whole sign-off with the release bars, clean checkout, SIGNOFF FAIL on frozen pins
+     - +58.1
+     - 0
+     - +2.8 (shift, SS)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 14,922 (68,175 cells)
+     - r18_release_trial
+   * - r19
+     - 9c64630, own checks from the lane budget at be7568d
+     - GDS, whole sign-off with the release bars, clean checkout, SIGNOFF PASS
+     - +56.2
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 14,936 (67,930 cells)
+     - r19_release_1_2

@@ -79,10 +79,83 @@ proc with_mode_ports_free {body} {
   return -code $code $result
 }
 
+# A scan link from one register's output straight into the next register's
+# scan input has no gate that sizing could slow. Where such a link misses the
+# hold margin, the launching register takes the regular threshold flavour,
+# about 7 ps slower at the fast corner. It keeps that only if the link then
+# meets the margin without a delay cell, its own paths keep the setup margin
+# and its own inputs keep the hold margin they had.
+proc scene_slack {pins delay} {
+  set worst ""
+  foreach scene $::scene_names {
+    foreach path_end [find_timing_paths {*}$pins -path_delay $delay -scene $scene] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc slow_scan_launches {} {
+  set block [ord::get_db_block]
+  set tried [dict create]
+  set links 0
+  set kept 0
+  foreach scene $::scene_names {
+    foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN)] {
+      set end [get_property $path_end endpoint]
+      set start [get_property $path_end startpoint]
+      if {[get_property $end is_port] || [get_property $start is_port] || [get_property $end lib_pin_name] ne "SI"} {
+        continue
+      }
+      set launch [get_full_name [get_cells -of_objects $start]]
+      set capture [get_full_name [get_cells -of_objects $end]]
+      if {[dict exists $tried $launch]} {
+        continue
+      }
+      dict set tried $launch 1
+      set bare 1
+      foreach point [get_property $path_end points] {
+        if {[get_full_name [get_cells -of_objects [get_property $point pin]]] ni [list $launch $capture]} {
+          set bare 0
+        }
+      }
+      set inst [$block findInst $launch]
+      set master [$inst getMaster]
+      if {!$bare || [$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} [$master getName] -> base]} {
+        continue
+      }
+      set slower [[ord::get_db] findMaster ${base}R]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      incr links
+
+      set inputs [get_pins -of_objects [get_cells $launch] -filter "direction == input"]
+      set input_hold [scene_slack [list -to $inputs] min]
+      $inst swapMaster $slower
+      set link_hold [scene_slack [list -to $end] min]
+      set setup [scene_slack [list -from [get_pins $launch/CLK]] max]
+      set input_hold_after [scene_slack [list -to $inputs] min]
+      if {$link_hold >= $::env(HOLD_MARGIN) && ($setup eq "" || $setup >= $::env(SETUP_MARGIN))
+          && ($input_hold eq "" || $input_hold_after >= min($input_hold, $::env(HOLD_MARGIN)))} {
+        incr kept
+      } else {
+        $inst swapMaster $master
+      }
+    }
+  }
+  puts "hold: $kept of $links scan links short of the margin met it with a regular-threshold launch"
+}
+
 # The hold repair may use the HB delay cells, the largest of which gives
 # over twice the delay of a buffer of its size. Every other step keeps them
 # barred. The router's own options for the repair come from the tool layer.
 proc repair_hold {} {
+  slow_scan_launches
   unset_dont_use $::env(HOLD_DELAY_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
   set_dont_use $::env(HOLD_DELAY_CELLS)

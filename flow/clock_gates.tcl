@@ -128,14 +128,15 @@ foreach gate $clock_gates {
       lappend outputs $iterm
     }
   }
-  stop_unless {[llength $outputs] == 1} "[$gate getName] has [llength $outputs] outputs"
   set output [lindex $outputs 0]
+  set fault [expr {[llength $outputs] == 1 ? "an unconnected output" : "[llength $outputs] outputs"}]
+  stop_unless {[llength $outputs] == 1 && [$output getNet] ne "NULL"} "[$gate getName] has $fault"
   set gated_net [$output getNet]
   set points {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      stop_unless {$found} "no place for [[$iterm getInst] getName]"
+      stop_unless {$found && [[$iterm getInst] isPlaced]} "no place for [[$iterm getInst] getName]"
       lappend points [list {*}[microns $x $y] $iterm]
     }
   }

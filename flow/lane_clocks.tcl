@@ -25,11 +25,11 @@ proc lane_clock_mux {lane} {
 
 proc lane_mux_output {lane} {
   foreach iterm [[lane_clock_mux $lane] getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       return $iterm
     }
   }
-  error "no output on the test-clock mux of rx_clk$lane"
+  error "no connected output on the test-clock mux of rx_clk$lane"
 }
 
 proc lane_root_net {lane} {

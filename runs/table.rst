@@ -226,3 +226,13 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 14,936 (67,930 cells)
      - r19_release_1_2
+   * - r20
+     - 711a0c2 with the stage check changes
+     - clock tree, 13 damaged runs stopped by their stage checks
+     - +25.0 (flow, undamaged)
+     - 0
+     - +10.0 (flow, FF)
+     - not routed
+     - not routed
+     - not read
+     - r20_stage_guards

@@ -236,3 +236,13 @@ run is named in the last column.
      - not routed
      - not read
      - r20_stage_guards
+   * - r21
+     - 1e767df
+     - GDS, hold-buffer count, partial sign-off with --record
+     - +58.2
+     - 0
+     - +6.4 (shift, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 14,936 (67,926 cells)
+     - r21_scan_link_launch

@@ -246,3 +246,13 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 14,936 (67,926 cells)
      - r21_scan_link_launch
+   * - r22
+     - e604b8e
+     - GDS, whole sign-off with the release bars, clean checkout, SIGNOFF PASS, every own check
+     - +58.2
+     - 0
+     - +6.4 (shift, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 14,936 (67,926 cells)
+     - r22_release_1_2

@@ -14,11 +14,11 @@ the frozen check, ran the whole sign-off with the release bars, and then
 the whole chain of own reports, checks and views, each with its damaged
 inputs, the pictures and the report documents, in 31 minutes, without a
 stop. The layout is that of run r21, on which runs/signoff.csv was
-renewed, and the record check found every recorded figure again. The
-commit differs from release 1.2's first candidate, commit be7568d of run
-r19, in the regular-threshold launches on short scan links (run record
-r21) and in the stage checks of run r20, which leave the layout as it
-was.
+renewed, and the record check found every recorded figure again. Apart
+from the run records and the recorded figures, the commit differs from
+release 1.2's first candidate, commit be7568d of run r19, in the
+regular-threshold launches on short scan links (run record r21) and in
+the stage checks of run r20, which leave the layout as it was.
 
 1 Sign-off
 ==========

@@ -370,7 +370,7 @@ signoff-partial: $(BUILD_DIR)/6_final.gds
 	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff-partial
 
 # From a clean checkout: the layout from synthesis to GDS and the release
-# 1.1 start of the frozen check, the sign-off, then the project's own
+# 1.2 start of the frozen check, the sign-off, then the project's own
 # reports, checks and views on the layout, each with its damaged inputs, the
 # pictures, and the documents in runs/ and doc/. For example
 # make signoff RUN=r16 SIGNOFF_ARGS=--release

@@ -40,13 +40,13 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Released pins and outline
 # ----------------------------------------------------------------------------
 
-# The start is release 1.1's placed DEF, which make release-start rebuilds
-# from that release's commit. Its pins and die area are those of the 1.1
-# final layout.
+# The start is release 1.2's placed DEF, which make release-start rebuilds
+# from that release's commit. Its pins and die area are those of the 1.2
+# final layout, and 1.2 kept those of 1.1.
 [frozen]
-start  = "build/release-1.1/build/lle_port/3_place.def"
+start  = "build/release-1.2/build/lle_port/3_place.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the block replaces release 1.1 in a top level that is floorplanned around its ports, pins, pin order and outline"
+reason = "the block replaces release 1.2 in a top level that is floorplanned around its ports, pins, pin order and outline"
 
 # ----------------------------------------------------------------------------
 # Release 1.2 against release 1.1

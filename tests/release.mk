@@ -3,8 +3,8 @@
 # Released pins, pin order and outline
 # ==============================================================================
 
-RELEASE_NAME   := 1.1
-RELEASE_COMMIT := 05cd0c9
+RELEASE_NAME   := 1.2
+RELEASE_COMMIT := e604b8e
 RELEASE_DIR    := build/release-$(RELEASE_NAME)
 RELEASE_BUILD  := $(RELEASE_DIR)/build/$(DESIGN_TOP)
 RELEASE_START  := $(RELEASE_BUILD)/3_place.def
@@ -13,9 +13,9 @@ RELEASE_START  := $(RELEASE_BUILD)/3_place.def
 # Start of the frozen check
 # ------------------------------------------------------------------------------
 
-# Release 1.1 is an ECO on the 1.0 database, which kept the placed design's
-# pins and outline, so the placed DEF of its commit stands for the released
-# layout. That commit's own flow builds it in a worktree, up to placement.
+# Release 1.2 placed its pins and outline at the floorplan and kept them to
+# the end, so the placed DEF of its commit stands for the released layout.
+# That commit's own flow builds it in a worktree, up to placement.
 # The worktree's make must see none of this make's variables, since those
 # given on the command line would override its settings.
 RELEASE_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL -u RTL_FILES \
@@ -95,8 +95,9 @@ check-release-pins-fault: $(RELEASE_LEF) $(RELEASE_PIN_ORDER)
 	  fi; \
 	done
 
-# The left-edge pin table that the floorplan places release 1.1's pins from,
-# written again from release 1.1's placed DEF. Commit it after a change.
+# The left-edge pin table that the floorplan places the released pins from,
+# written again from the release's placed DEF. Release 1.2 kept 1.1's pins,
+# so the table is unchanged. Commit it after a change.
 .PHONY: left-pins
 
 left-pins: $(RELEASE_START)

@@ -49,13 +49,14 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the block replaces release 1.2 in a top level that is floorplanned around its ports, pins, pin order and outline"
 
 # ----------------------------------------------------------------------------
-# Release 1.2 against release 1.1
+# Layout against release 1.1
 # ----------------------------------------------------------------------------
 
 # Release 1.1 (run r15) had 11,225.2 um2 of cells. The baseline of 1.2
 # (run r16, the 1.1 sources through the 1.0 flow) had 10,978.8 um2 with
-# 2,658 hold buffers on the PIPE inputs, about 190 um2 of them. The new
-# layout keeps below 1.1.
+# 2,658 hold buffers on the PIPE inputs, about 190 um2 of them. Release 1.2
+# (run r22) had 10,722.5 um2. Every later layout keeps below 1.1, its spare
+# cells counted.
 [[goal]]
 figure = "cell_area_um2"
 max = 11225.0

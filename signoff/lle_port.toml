@@ -100,6 +100,13 @@ fails = "bench:run/test=overflow,ppm=600,seed=10"
 patch = "tests/faults/good_flag_header_only.patch"
 fails = "bench:run/test=workload,seed=1"
 
+# A flit with a corrected and an uncorrectable interleave flagged corrected
+# as well must fail the bench. Only the FEC run sends such flits, and there
+# the flags and FEC_CORRECTED read against the model catch it.
+[[fault]]
+patch = "tests/faults/corrected_with_uncorrectable.patch"
+fails = "bench:run/test=fec,seed=4"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

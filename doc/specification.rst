@@ -431,22 +431,33 @@ shows that every overwrite of an unread entry is preceded by an overflow.
 ------------------------------------
 
 While not aligned, rx_merge discards the head of every lane whose head is
-not marked and holds marked heads. A lane whose marked head waits longer
-than its buffer can hold, because another lane is down or locked one SKP
-ordered set later, overflows. The overflow is counted, the lane's read
-side empties, and deskew is found again at a later SKP ordered set once
-the lanes' skew is within the tolerated skew again. A lane that overflows
-while the lanes are aligned ends the alignment in that cycle. The merge
-takes no set, counts a deskew loss and starts the search, so no beat with
-a gap in one lane's words reaches flit receive. A lane going down while
-the lanes are aligned is a deskew loss too. In the cycle in which the
-merge drops alignment it reads no lane, so an early lane one word short of
-the threshold can overflow then with no entry overwritten, and is counted.
-Once all four heads are marked the lanes are deskewed. It then reads all
-four lanes together in every cycle in which all four hold a word, and
-inserts a gap otherwise. A set with marks on some lanes and not on others is a deskew loss. It is
+not marked and holds marked heads. Once all four heads are marked the
+lanes are deskewed. The merge then reads all four lanes together in every
+cycle in which all four hold a word, and inserts a gap otherwise.
+
+A set with marks on some lanes and not on others is a deskew loss. It is
 counted, the unmarked lanes are popped, the marked heads are held, and the
-search starts again.
+search starts again. A lane going down while the lanes are aligned is a
+deskew loss too. A lane whose marked head waits longer than its buffer can
+hold, because another lane is down or locked one SKP ordered set later,
+overflows. The overflow is counted, the lane's read side empties, and
+deskew is found again at a later SKP ordered set once the lanes' skew is
+within the tolerated skew again. A lane that overflows while the lanes are
+aligned ends the alignment in that cycle. The merge takes no set, counts a
+deskew loss and starts the search, so no beat with a gap in one lane's
+words reaches flit receive.
+
+In the cycle in which the merge drops alignment it reads no lane, so an
+early lane one word short of the threshold (DEPTH - 2 words waiting) can
+overflow then with no entry overwritten. That overflow is counted, one for
+each such lane, and the count is intended. An overflow is the read side's
+declaration at DEPTH - 1 words waiting, after which the lane's read side
+empties, holding word included. The lane's words are discarded and
+alignment is lost as after an overwrite, and the read side, which sees
+only the synchronized pointer, cannot tell the two cases apart. Section
+6.3 shows in the same way that a lane can overflow with its entries
+intact. LANE_OVERFLOWS therefore counts the lanes that discarded their
+words, and these include every lane whose unread entry was overwritten.
 
 flit_rx counts beats from each marked beat, which is beat 0. A marked beat
 anywhere else restarts the count and drops the partial flit. Gaps may fall
@@ -516,7 +527,9 @@ gaps, and a flit leaves once complete, even when no further beat arrives.
 
 Each interleave is corrected on its own, so a flit with one uncorrectable
 interleave still leaves with its other interleaves corrected, and is
-flagged uncorrectable and not corrected.
+flagged uncorrectable and not corrected. The corrected flag and
+FEC_CORRECTED therefore take a flit only when it has a corrected
+interleave and no uncorrectable one.
 
 The CRC is checked without recomputing it over the corrected bytes. The CRC
 is linear, so each corrected byte contributes a fixed term that depends

@@ -98,7 +98,7 @@ beats, are given in the following table.
 Bit    Name             Meaning
 ====== ================ ==================================================
 0      good             FEC clean or corrected, CRC matches, legal header
-1      corrected        at least one interleave corrected
+1      corrected        an interleave corrected, none uncorrectable
 2      uncorrectable    at least one interleave uncorrectable
 3      accepted         good, sequenced and in order
 4      duplicate        good, sequenced, already received
@@ -161,7 +161,7 @@ Address   Name                Type  Content
 0x024     TX_REPLAYED         RO    flits sent by replay
 0x028     RX_ACCEPTED         RO    flits accepted in order
 0x02C     RX_BAD              RO    flits failing FEC, CRC or header checks
-0x030     FEC_CORRECTED       RO    flits with a corrected interleave
+0x030     FEC_CORRECTED       RO    flits flagged corrected
 0x034     FEC_UNCORRECTABLE   RO    flits with an uncorrectable interleave
 0x038     RX_NAKS             RO    good flits carrying a Nak
 0x03C     TX_NAKS             RO    flits sent carrying a Nak

@@ -716,6 +716,135 @@ mesh straps are 1.6 um wide at a 16 um pitch on both layers.
 Static drop is at most 3% per rail at the typical corner, with 4 mW for
 each SRAM.
 
+8.6 Spare cells
+---------------
+
+From release 1.3 the block carries groups of spare cells, so that a late
+fix can be made in metal alone. Release 1.1's overflow fix was
+synthesized anew and took 442 new cells and new base layers. Each group
+holds gates of the common kinds, one flip-flop and two tie cells of its
+own, and is fixed on legal sites among the registers of the units it
+serves. Every input of a group is tied through its own tie cells and
+every output is open, so the spares take no part in the function, the
+clock trees or the scan chains.
+
+The cells of one group are given in the following table. The kit has no
+mux cell, so an AOI22 with one of the group's inverters on the select
+serves as an inverting mux. A two-input gate can also be taken from an
+AOI21 or OAI21 by tying one input.
+
+==================== ============================ ===== =========
+Kind                 Cell                         Count Width, um
+==================== ============================ ===== =========
+inverter             INVx2_ASAP7_75t_R            2     0.216
+buffer               BUFx2_ASAP7_75t_R            1     0.270
+NAND2                NAND2x1_ASAP7_75t_R          3     0.324
+NOR2                 NOR2x1_ASAP7_75t_R           2     0.324
+AOI21                AOI21x1_ASAP7_75t_R          1     0.432
+OAI21                OAI21x1_ASAP7_75t_R          1     0.432
+XOR2                 XOR2x2_ASAP7_75t_R           2     0.594
+mux (AOI22)          AOI22x1_ASAP7_75t_R          1     0.540
+flip-flop with reset DFFASRHQNx1_ASAP7_75t_R      1     1.404
+tie high, tie low    TIEHIx1, TIELOx1_ASAP7_75t_L 1, 1  0.162
+==================== ============================ ===== =========
+
+A group is 16 cells, 6.642 um of row and 1.79 um2. Every register of the
+block is rising-edge, and DFFASRHQNx1 is the kit's only flip-flop with a
+reset, so one flop serves each clock (core_clk, each rx_clk and pclk). It
+takes a synchronous reset through a spare gate, as the scan flops do, or
+its own asynchronous reset, as the synchronizers do. The gates and the
+flop are of the regular threshold, which most cells of the block use
+(57,461 of 67,926 in run r22), and the ties are the design's own
+low-threshold ones. Drives are x1 or x2, so that a spare can drive the
+wire of its own reach.
+
+The fixes that set the kinds are given in the following table, each
+counted as a hand-mapped metal change. The counts are estimates, since
+no such change has been made. The first three rows are release 1.1's
+fix, which a metal change would have done with about 48 gates and 3
+flops. The last two rows are the open items of sections 6.2 and 6.4.
+
+=============================================== ========== === ===== ==== ======= ==== ====
+Change                                          Unit       INV NAND2 NOR2 AOI/OAI XOR2 Flop
+=============================================== ========== === ===== ==== ======= ==== ====
+threshold DEPTH - 1 and read_valid gated        each lane  1   1     1    1       0    0
+overflowing lanes end the alignment             rx_merge   1   1     3    0       0    0
+sum of the four overflow pulses, registered     apb_regs   1   4     4    0       4    3
+counter incremented by the sum                  apb_regs   2   6     1    2       3    0
+early lane's overflow not counted at the drop   rx_merge   2   0     0    4       0    0
+corrected only when none is uncorrectable       flit_rx    2   0     2    0       0    0
+=============================================== ========== === ===== ==== ======= ==== ====
+
+The reach of a group is 20 um, measured along x and y together from the
+centre of a register to the centre of the group's box. The endpoints of
+the cones that these fixes touch had at least 80.5 ps of setup slack at
+SS in run r22 (the lane reader's read index), and 104.7 ps at the
+overflow counter. Less the repair's setup margin of 10 ps and about
+40 ps for two spare gates in series, about 30 ps is left for the detour.
+A spare at a distance d from the point of change adds d of wire to the
+net into it and d to the net out of it. At the platform's 0.173 fF and
+32 ohm per um of signal wire and 3.2 ps/fF for an x2 driver at SS, that
+is 24 ps at 20 um and 31 ps at 25 um (estimate).
+
+The number of groups follows from the reach. The four lane regions, the
+capture region and the rest of the core are each cut into tiles no wider
+and no taller than the reach, so every point of a tile lies within the
+reach of its centre. The tiles are 19.0 x 17.7 um in the core, 18.9 to
+19.3 x 18.0 to 18.4 um in the lane regions and 17.3 x 15.1 um in the
+capture region. A tile gets a group where the legalized global placement
+puts a register of any unit, at the free sites nearest the tile's centre,
+and inside a region only as a member of that region's group. Legalization
+and the later repairs still move registers a little, so a register left
+farther than 19 um from every group (the reach less a margin of 1 um)
+gets a group at the free sites nearest to it. The current placement gives
+81 groups, 59 in the core, 4 in each lane region and 6 in the capture
+region, of 1,296 cells and 145.3 um2, with no group added for the margin.
+That is 1.9% of the 67,926 placed cells of run r22, set by the reach and
+not by a share chosen in advance. The number follows the placement, and
+the spare stage gives it for each layout.
+
+The content follows from the largest fix at one place. A register has
+two groups within the reach at the median and one at the least. The
+counter change of release 1.1 needs 14 gates at the counter, which two
+groups carry with every NAND2 and OAI21 of both. The sum of the overflow
+pulses can sit anywhere between the lanes and the counter, at a place
+where three groups give its three flops. Every other change fits in one
+group.
+
+The groups are placed by a stage of their own between global placement
+and the repair stage. Global placement, with the lane capture registers
+fixed at their pins, ends with a legalization, the spare stage fixes the
+groups, and the repair stage's legalization moves only the cells under
+them. The registers are then found where the final layout has them, to
+within legalization. Two trials that fixed the groups after the scan
+stage, ahead of global placement, were rejected. The scan stage's quick
+placement put registers where the final placement did not, and one flit_tx
+register ended 20.0 um from its nearest group. In the other trial global
+routing overflowed on one or two gcell edges below the notch corner, where
+the logic drawn round the fixed groups filled a 35 x 40 um box to 58.0%
+of its area after the clock tree, against 56.1% in run r22's final
+layout.
+
+Gates and ties, and the tie nets, are kept from repair with dont_touch.
+The flops are left free, because a dont_touch flop stops the tree
+builder. No repair sizes or removes them, since their clock and data are
+constant and their output is open. Each flop's clock, data and reset are
+tied low and its set high, so it is held in reset with a defined state.
+The flow's timing checks drop a spare flop's clock pin from the
+unclocked register pins only while a tie cell drives it. Every spare is
+named spare_<group>_<kind>, with an index where the group holds more
+than one of the kind, and the group is named by its domain and number
+(for example spare_lane2_03_nand2_1).
+
+The spare report fails where a group lacks a cell or holds another, where
+a spare is not fixed, where a spare input is not driven by its own
+group's tie, where a spare output meets any other pin, where a spare pin
+shares a net with a scan pin or port or is reached by a clock, and where
+any register of a unit lies farther than the reach from the centre of
+every complete group. It gives the groups, their positions and cells, the
+spares' area and their leakage at the typical corner from the layout
+tool's power report.
+
 9 Protocol model results
 ========================
 

@@ -20,7 +20,7 @@ export SYNTH_REPORTS := $(REPORTS_DIR)
 
 
 .PHONY: eco-except
-.PHONY: all synth floorplan pdn scan place cts route eco final equiv early check-floorplan \
+.PHONY: all synth floorplan pdn scan global-place spares place cts route eco final equiv early check-floorplan \
         check-floorplan-fault reports reports-fault hold-buffers signoff-partial signoff verdict-report ci model \
         versions clean
 .DELETE_ON_ERROR:
@@ -48,7 +48,8 @@ $(BUILD_DIR)/%.sha: flow/%.tcl flow/setup.tcl flow/clock_domains.tcl flow/settin
 $(BUILD_DIR)/cts.sha $(BUILD_DIR)/route.sha $(BUILD_DIR)/eco.sha: $(BUILD_DIR)/%.sha: flow/%.tcl flow/late_setup.tcl \
     flow/lane_clocks.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) FORCE
 	$(content_stamp)
-$(BUILD_DIR)/place.sha: flow/lane_clocks.tcl
+$(BUILD_DIR)/global_place.sha $(BUILD_DIR)/place.sha: flow/lane_clocks.tcl
+$(BUILD_DIR)/spares.sha: flow/units.tcl
 $(BUILD_DIR)/cts.sha: flow/clock_gates.tcl
 $(BUILD_DIR)/floorplan.sha: $(LEFT_PIN_TABLE)
 $(BUILD_DIR)/finish.sha: flow/finish.tcl flow/stream.py flow/setup.tcl flow/settings.mk FORCE
@@ -70,6 +71,8 @@ synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 scan: $(BUILD_DIR)/2_scan.odb
+global-place: $(BUILD_DIR)/3_global_place.odb
+spares: $(BUILD_DIR)/3_spares.odb
 place: $(BUILD_DIR)/3_place.def
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha
@@ -87,7 +90,15 @@ $(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/2_pdn.odb $(BUILD_DIR)/scan.sha
 	$(LAYOUT) $(FLOW_DIR)/scan.tcl > $(BUILD_DIR)/scan.log 2>&1 || (tail -20 $(BUILD_DIR)/scan.log; false)
 	@grep '^scan:' $(BUILD_DIR)/scan.log
 
-$(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.v &: $(BUILD_DIR)/2_scan.odb $(BUILD_DIR)/place.sha
+$(BUILD_DIR)/3_global_place.odb: $(BUILD_DIR)/2_scan.odb $(BUILD_DIR)/global_place.sha
+	$(LAYOUT) $(FLOW_DIR)/global_place.tcl > $(BUILD_DIR)/global_place.log 2>&1 || (tail -20 $(BUILD_DIR)/global_place.log; false)
+	@grep '^place:' $(BUILD_DIR)/global_place.log
+
+$(BUILD_DIR)/3_spares.odb: $(BUILD_DIR)/3_global_place.odb $(BUILD_DIR)/spares.sha
+	$(LAYOUT) $(FLOW_DIR)/spares.tcl > $(BUILD_DIR)/spares.log 2>&1 || (tail -20 $(BUILD_DIR)/spares.log; false)
+	@grep '^spares:' $(BUILD_DIR)/spares.log
+
+$(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.v &: $(BUILD_DIR)/3_spares.odb $(BUILD_DIR)/place.sha
 	$(LAYOUT) $(FLOW_DIR)/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; false)
 	@grep '^place:' $(BUILD_DIR)/place.log
 

@@ -180,7 +180,7 @@ proc check_timing_behind_tree {stage} {
   set report $::reports/${stage}_check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
   set channel [open $report]
-  set lines [split [string trim [read $channel]] "\n"]
+  set lines [without_spare_clocks [split [string trim [read $channel]] "\n"]]
   close $channel
   set findings {}
   set dangling {}

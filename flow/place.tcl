@@ -1,62 +1,28 @@
 # ==============================================================================
 # place.tcl
-# Global and detailed placement with electrical repair
+# Electrical repair and detailed placement
 # ==============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $results/2_scan.odb
+read_db $results/3_spares.odb
 load_constraints
 load_layers
 
 # ------------------------------------------------------------------------------
-# Placement
+# Repair and legalization
 # ------------------------------------------------------------------------------
 
-# The flit transmit CRC and FEC cones crowd into the channel between the
-# script SRAM pair and the replay pair above it, where global routes ran out
-# of horizontal tracks (run record r16). A partial blockage holds the density
-# there for global placement, from the script pair's top to the replay
-# pair's bottom, from a reach left of the script pair's right edge to the
-# replay pair's right edge. Fixed taps lie under it, so it is removed again
-# before legalization.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set script_boxes {}
-set replay_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-    if {[string match *$::env(SCRIPT_SRAM_KEY)* [$inst getName]]} {
-      lappend script_boxes $corners
-    } elseif {[string match *$::env(REPLAY_SRAM_KEY)* [$inst getName]]} {
-      lappend replay_boxes $corners
-    }
-  }
-}
-set script_right [tcl::mathfunc::max {*}[lmap box $script_boxes {lindex $box 2}]]
-set script_top [tcl::mathfunc::max {*}[lmap box $script_boxes {lindex $box 3}]]
-set script_left [tcl::mathfunc::min {*}[lmap box $script_boxes {lindex $box 0}]]
-set above {}
-foreach box $replay_boxes {
-  if {[lindex $box 0] < $script_right && [lindex $box 2] > $script_left} {
-    lappend above $box
-  }
-}
-stop_unless {[llength $above] > 0} "no replay SRAM above the script pair"
-set channel_box [list [expr {$script_right - $::env(LEFT_CHANNEL_REACH)}] $script_top \
-  [expr {[tcl::mathfunc::max {*}[lmap box $above {lindex $box 2}]] + 0.5}] \
-  [tcl::mathfunc::min {*}[lmap box $above {lindex $box 1}]]]
-set channel_blockage [create_blockage -region $channel_box -max_density $::env(LEFT_CHANNEL_DENSITY)]
-puts [format "place: channel between the left SRAM pairs held to %d%% from (%.2f, %.2f) to (%.2f, %.2f) um" \
-  $::env(LEFT_CHANNEL_DENSITY) {*}$channel_box]
-
+# The lane capture registers and clock muxes were held fixed through global
+# placement and the spares, and are free again for legalization
 source $::env(FLOW_DIR)/lane_clocks.tcl
-set lane_capture [fix_lane_capture]
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -routability_target_rc_metric $::env(PLACE_ROUTING_TARGET)
-odb::dbBlockage_destroy $channel_blockage
+set lane_capture {}
+foreach lane {0 1 2 3} {
+  foreach bterm [lane_inputs $lane] {
+    lappend lane_capture [lane_capture_register $bterm]
+  }
+  lappend lane_capture [lane_clock_mux $lane]
+}
 release_lane_capture $lane_capture
 estimate_parasitics -placement
 

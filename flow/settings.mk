@@ -101,6 +101,28 @@ SCAN_EXCLUDE    := .u_stage
 CHAIN_BALANCE   := 10
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Spare groups for metal-only changes, one a tile of at most the reach (um)
+# on a side wherever a unit has registers. Legalization and the later
+# repairs move registers a little from their global placement, so the
+# spare stage holds them within the reach less the margin. Each gate kind
+# is name:cell:count. Units are found by their instance prefixes, with
+# LANE for the lane number.
+SPARE_PREFIX    := spare_
+SPARE_REACH     := 20
+SPARE_MARGIN    := 1
+SPARE_GATES     := inv:INVx2_ASAP7_75t_R:2 buf:BUFx2_ASAP7_75t_R:1 nand2:NAND2x1_ASAP7_75t_R:3 \
+                   nor2:NOR2x1_ASAP7_75t_R:2 aoi21:AOI21x1_ASAP7_75t_R:1 oai21:OAI21x1_ASAP7_75t_R:1 \
+                   xor2:XOR2x2_ASAP7_75t_R:2 aoi22:AOI22x1_ASAP7_75t_R:1
+SPARE_FLOP      := DFFASRHQNx1_ASAP7_75t_R
+SPARE_TIE_HIGH  := TIEHIx1_ASAP7_75t_L
+SPARE_TIE_LOW   := TIELOx1_ASAP7_75t_L
+SPARE_UNITS     := lane_rx:g_lane_rx[LANE]. rx_merge:u_rx_merge. flit_rx:u_flit_rx. link_ctrl:u_link_ctrl. \
+                   script_seq:u_script_seq. flit_tx:u_flit_tx. lane_tx:g_lane_tx[LANE]. apb_regs:u_apb_regs.
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
@@ -233,4 +255,5 @@ export ANTENNA_RATIO_MARGIN FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY PI
 export LANE_ROOT_BUFFER LANE_LEAF_BUFFER LANE_CLUSTER_SIZE HOLD_DELAY_CELLS LANE_HOLD_RESERVE
 export INSERTION_LIMIT SKEW_LIMIT SLVT_SHARE_LIMIT GRAY_DELAY_LIMIT GRAY_SPREAD_LIMIT PYTHON_EXE
 export HOLD_REFERENCE HOLD_PIPE_LIMIT PLACED_CELLS_LIMIT
+export SPARE_PREFIX SPARE_REACH SPARE_MARGIN SPARE_GATES SPARE_FLOP SPARE_TIE_HIGH SPARE_TIE_LOW SPARE_UNITS
 export CLOCK_GATE_CLOCK CLOCK_GATE_APART CLOCK_GATE_LEAST_SINKS CLOCK_GATE_CELL

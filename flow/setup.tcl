@@ -35,9 +35,56 @@ proc stop_unless {condition message} {
 proc check_timing_setup {stage} {
   set report $::reports/${stage}_check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
-  set text [string trim [read [set channel [open $report]]]]
+  set channel [open $report]
+  set text [string trim [join [without_spare_clocks [split [read $channel] "\n"]] "\n"]]
   close $channel
   stop_unless {$text eq ""} "check_setup at $stage, see $report"
+}
+
+# A spare flop's clock pin is tied low, so check_setup lists it as an
+# unclocked register pin. Such a pin is dropped from the findings only
+# while a tie cell drives it, and the heading goes with it when no other
+# pin stays under it.
+proc without_spare_clocks {lines} {
+  set block [ord::get_db_block]
+  set kept {}
+  set heading ""
+  set unclocked 0
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      lappend kept $line
+      continue
+    }
+    if {[string match "Warning: There are * unclocked register/latch pins." [string trim $line]]} {
+      set heading $line
+      set unclocked 1
+      continue
+    }
+    if {[string match Warning:* [string trim $line]]} {
+      set unclocked 0
+    }
+    if {$unclocked && [regexp "^\\s*($::env(SPARE_PREFIX)\\S+)/CLK\\s*\$" $line -> name]} {
+      set inst [$block findInst $name]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {$tied} {
+        continue
+      }
+    }
+    if {$unclocked && $heading ne ""} {
+      lappend kept $heading
+      set heading ""
+    }
+    lappend kept $line
+  }
+  return $kept
 }
 
 proc check_supplies {} {

@@ -156,7 +156,7 @@ check-floorplan-fault: $(BUILD_DIR)/3_place.def
 # Own reports on the final layout
 # ------------------------------------------------------------------------------
 
-REPORTS := clocks utilization vt gray scan
+REPORTS := clocks utilization vt gray scan spares
 
 reports: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(REPORTS_DIR)

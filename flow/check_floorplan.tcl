@@ -123,15 +123,20 @@ while {[gets $synth_netlist line] >= 0} {
 }
 close $synth_netlist
 set placed_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
+  if {[string first $::env(SPARE_PREFIX) [$inst getName]] == 0} {
+    set spare_area [expr {$spare_area + [area_of [$inst getMaster]]}]
+  }
 }
 set start_utilization [expr {100.0 * $start_area / $core_l_area}]
 set placed_utilization [expr {100.0 * $placed_area / $core_l_area}]
 result start_utilization [expr {abs($start_utilization - $::env(CORE_UTILIZATION)) <= 1.0}] \
   [format "%.1f%% at the floorplan, target %s%%" $start_utilization $::env(CORE_UTILIZATION)]
 result placed_utilization [expr {$placed_utilization <= $::env(CORE_UTILIZATION_LIMIT)}] \
-  [format "%.1f%% after placement, limit %s%%" $placed_utilization $::env(CORE_UTILIZATION_LIMIT)]
+  [format "%.1f%% after placement with %.1f um2 of spares, limit %s%%" $placed_utilization $spare_area \
+    $::env(CORE_UTILIZATION_LIMIT)]
 
 # ------------------------------------------------------------------------------
 # Keep-outs
@@ -626,19 +631,25 @@ set longest [tcl::mathfunc::max {*}$core_sizes]
 result chain_balance [expr {$shortest > 0 && $longest <= $shortest * (1.0 + $::env(CHAIN_BALANCE) / 100.0)}] \
   "core chains hold $shortest to $longest flops"
 
+# Spare flops have no scan pins and stay outside the chains by design
 set unchained {}
 set stages {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master] && ![dict exists $chained $inst]} {
     lappend unchained [$inst getName]
+  }
+  if {[string first $::env(SPARE_PREFIX) [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+    incr spare_flops
   }
   if {[string first $::env(SCAN_EXCLUDE) [$inst getName]] >= 0 && [dict exists $chained $inst]} {
     lappend stages [$inst getName]
   }
 }
 result chain_coverage [expr {[llength $unchained] == 0}] \
-  "[dict size $chained] flops in chains, [llength $unchained] scan flops outside [lrange $unchained 0 2]"
+  "[dict size $chained] flops in chains, [llength $unchained] scan flops outside [lrange $unchained 0 2],\
+  $spare_flops spare flops outside by design"
 result chain_exclusions [expr {[llength $stages] == 0}] "[llength $stages] synchronizer stages in chains"
 
 # ------------------------------------------------------------------------------

@@ -289,15 +289,21 @@ dict for {key count} $class_totals {
 result other_classes [expr {[llength $grown] == 0}] [expr {[llength $grown] ? \
   "[llength $grown] classes above the reference: [join $grown {; }]" : "no class above the reference"}]
 
-# Placed cells as sign-off counts them: no filler, decap, tap or macro
+# Placed cells as sign-off counts them: no filler, decap, tap or macro.
+# The spares count towards the limit.
 set placed 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
     incr placed
+    if {[string first $::env(SPARE_PREFIX) [$inst getName]] == 0} {
+      incr spares
+    }
   }
 }
-result placed_cells [expr {$placed <= $::env(PLACED_CELLS_LIMIT)}] "$placed placed cells, limit $::env(PLACED_CELLS_LIMIT)"
+result placed_cells [expr {$placed <= $::env(PLACED_CELLS_LIMIT)}] \
+  "$placed placed cells with $spares spares, limit $::env(PLACED_CELLS_LIMIT)"
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -94,13 +94,20 @@ set longest [tcl::mathfunc::max {*}$core_sizes]
 result chain_balance [expr {$shortest > 0 && $longest <= $shortest * (1.0 + $::env(CHAIN_BALANCE) / 100.0)}] \
   "core chains hold $shortest to $longest flops, limit $::env(CHAIN_BALANCE)%"
 
+# Spare flops have no scan pins and stay outside the chains by design, so
+# they are counted apart
 set outside {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
     lappend outside [$inst getName]
   }
+  if {[string first $::env(SPARE_PREFIX) [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+    incr spare_flops
+  }
 }
 result chain_coverage [expr {[llength $outside] == 0}] \
-  "[dict size $chained] flops in chains, [llength $outside] scan flops outside [lrange $outside 0 2]"
+  "[dict size $chained] flops in chains, [llength $outside] scan flops outside [lrange $outside 0 2],\
+  $spare_flops spare flops outside by design"
 
 verdict [file rootname [file tail [info script]]]

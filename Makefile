@@ -50,7 +50,7 @@ $(BUILD_DIR)/cts.sha $(BUILD_DIR)/route.sha $(BUILD_DIR)/eco.sha: $(BUILD_DIR)/%
 	$(content_stamp)
 $(BUILD_DIR)/global_place.sha $(BUILD_DIR)/place.sha: flow/lane_clocks.tcl
 $(BUILD_DIR)/spares.sha: flow/units.tcl
-$(BUILD_DIR)/cts.sha: flow/clock_gates.tcl
+$(BUILD_DIR)/cts.sha: flow/clock_gates.tcl $(HOLD_REFERENCE)
 $(BUILD_DIR)/floorplan.sha: $(LEFT_PIN_TABLE)
 $(BUILD_DIR)/finish.sha: flow/finish.tcl flow/stream.py flow/setup.tcl flow/settings.mk FORCE
 	$(content_stamp)

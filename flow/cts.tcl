@@ -294,6 +294,19 @@ set_dont_touch $port_buffer
 set test_clock_net [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getNet]
 
 # ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+
+# The repair buffers long input nets, such as a scan input's from the left
+# edge to a lane, and shortens their delay at the fast corner. It runs ahead
+# of the test clock balance so that the balance reads those inputs' hold
+# slack as the later stages will see it.
+with_mode_ports_free {
+  repair_design
+}
+reload_shift_mode
+
+# ------------------------------------------------------------------------------
 # Test clock balance
 # ------------------------------------------------------------------------------
 
@@ -390,15 +403,47 @@ proc functional_need {endpoint units} {
   return [dict get $::functional_need $endpoint]
 }
 
+# Endpoint kind as the hold buffer report names it
+set crossing_kinds [dict create]
+proc crossing_kind {endpoint} {
+  if {![dict exists $::crossing_kinds $endpoint]} {
+    set pin [dict get $::endpoint_pins $endpoint]
+    if {[get_property $pin is_port]} {
+      set kind "output port"
+    } elseif {[[[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+      set kind "SRAM input"
+    } else {
+      set kind [get_property $pin lib_pin_name]
+      if {$kind in {RESETN SETN}} {
+        set kind "async reset"
+      }
+    }
+    dict set ::crossing_kinds $endpoint $kind
+  }
+  return [dict get $::crossing_kinds $endpoint]
+}
+
 # Hold buffers that a domain's crossings add to the functional ones, when its
 # registers are moved later by the given delays. A later launch adds to the
 # slack, a later capture takes from it, and an endpoint takes buffers for
-# the scene that needs the most.
+# the scene that needs the most. The repair mends a crossing endpoint with
+# one delay cell of up to about 40 ps at the fast corner, so an endpoint
+# that falls short counts once, whatever its need, unless the functional
+# mode buffers it anyway. Its need in buffer delays only breaks ties. The
+# endpoints are also kept by the launch and capture domains of the path
+# that needs the most and by their kind, in ::shortfall_classes. A class
+# that the reference table has at none also takes the endpoints within a
+# guard above the margin, because the repair after global routing pads
+# endpoints that the tree stage's estimate left just above it.
 proc shortfall {paths domain shifts units} {
-  set total 0.0
+  set short 0
+  set delays 0.0
+  set ::shortfall_classes [dict create]
   dict for {endpoint endpoint_paths} $paths {
-    set need -1.0
+    set need -inf
+    set guarded -inf
     set moved 0
+    set class {}
     foreach path $endpoint_paths {
       lassign $path scene launch capture slack
       if {$launch eq $domain} {
@@ -408,13 +453,72 @@ proc shortfall {paths domain shifts units} {
         set slack [expr {$slack - [dict get $shifts $scene]}]
         set moved 1
       }
-      set need [expr {max($need, ($::env(HOLD_MARGIN) - $slack) / [dict get $units $scene])}]
+      set path_need [expr {($::env(HOLD_MARGIN) - $slack) / [dict get $units $scene]}]
+      set guarded [expr {max($guarded, $path_need + $::env(HOLD_BALANCE_GUARD) / [dict get $units $scene])}]
+      if {$path_need > $need} {
+        set need $path_need
+        set class [list $launch $capture [crossing_kind $endpoint]]
+      }
     }
-    if {$moved && $need > 0} {
-      set total [expr {$total + max(0.0, $need - max(0.0, [functional_need $endpoint $units]))}]
+    if {!$moved} {
+      continue
+    }
+    set functional [expr {max(0.0, [functional_need $endpoint $units])}]
+    if {$need > 0} {
+      set delays [expr {$delays + max(0.0, $need - $functional)}]
+      if {$functional == 0.0} {
+        incr short
+        dict incr ::shortfall_classes $class
+      }
+    } elseif {$guarded > 0 && $functional == 0.0 && ![dict exists $::class_budget $class]} {
+      dict incr ::shortfall_classes $class
     }
   }
-  return $total
+  return [expr {$short + $delays / 1000.0}]
+}
+
+# The hold buffer targets hold each class of launch and capture domain and
+# endpoint kind to its count in the reference table, so the least total is
+# not enough. A mix that leaves one class above its share of the reference
+# loses to any that keeps every class within it. The share leaves room for
+# the repair after global routing and for the difference between this
+# estimate and the repair. The PIPE inputs are held to their own limit, a
+# quarter for each lane.
+set class_budget [dict create]
+set channel [open $::env(HOLD_REFERENCE)]
+while {[gets $channel line] >= 0} {
+  if {[string match #* $line] || [string match launch,* $line]} {
+    continue
+  }
+  lassign [split $line ,] launch capture kind buffers
+  if {$launch eq "input port"} {
+    set launch port
+  }
+  if {$capture eq "rx_clk0-3"} {
+    foreach lane {0 1 2 3} {
+      dict set class_budget [list $launch rx_clk$lane $kind] [expr {$::env(HOLD_PIPE_LIMIT) / 4}]
+    }
+  } else {
+    dict set class_budget [list $launch $capture $kind] $buffers
+  }
+}
+close $channel
+
+proc budget_excess {} {
+  set excess 0.0
+  dict for {class buffers} $::shortfall_classes {
+    set budget [expr {[dict exists $::class_budget $class] ? [dict get $::class_budget $class] : 0}]
+    set excess [expr {$excess + max(0.0, $buffers - $::env(HOLD_BUDGET_SHARE) / 100.0 * $budget)}]
+  }
+  return $excess
+}
+
+proc class_text {} {
+  set text {}
+  foreach class [lsort [dict keys $::shortfall_classes]] {
+    lappend text [format "%s>%s %s %d" {*}$class [dict get $::shortfall_classes $class]]
+  }
+  return [join $text ", "]
 }
 
 proc add_balance_buffer {cell} {
@@ -436,10 +540,10 @@ foreach iterm $test_clock_pins {
 
 # The test clock buffers differ in threshold, so their delays scale
 # differently between the corners. Each one's delay at the entry is
-# measured, and the mix of the two that leaves the least hold shortfall is
-# put in. The regular one stands for the repair's hold buffers when the
-# shortfall is counted. Buffers sit at the entry, so the long wire from the
-# port keeps its strong driver.
+# measured, and the mix of the two that keeps every class within its
+# budget and leaves the fewest endpoints short is put in. The regular one
+# is the unit of a need when ties are broken. Buffers sit at the entry, so
+# the long wire from the port keeps its strong driver.
 lassign $::env(TEST_CLOCK_BUFFERS) first_cell second_cell
 set balance_buffers {}
 foreach domain {pclk rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
@@ -464,7 +568,9 @@ foreach domain {pclk rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
 
     set paths [crossing_paths]
     set before [shortfall $paths $domain {shift_slow 0.0 shift_fast 0.0} $units]
-    set best [list 0 0 $before]
+    set before_excess [budget_excess]
+    set before_classes [class_text]
+    set best [list 0 0 $before $before_excess $before_classes]
     for {set first 0} {$first <= 30} {incr first} {
       for {set second 0} {$first + $second <= 30} {incr second} {
         set shifts [dict create shift_slow [expr {$first * $first_slow + $second * $second_slow}] \
@@ -473,12 +579,14 @@ foreach domain {pclk rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
           continue
         }
         set left [shortfall $paths $domain $shifts $units]
-        if {$left < [lindex $best 2] - 0.5} {
-          set best [list $first $second $left]
+        set excess [budget_excess]
+        lassign $best - - best_left best_excess
+        if {$excess < $best_excess - 0.5 || ($excess < $best_excess + 0.5 && $left < $best_left - 0.5)} {
+          set best [list $first $second $left $excess [class_text]]
         }
       }
     }
-    lassign $best first second left
+    lassign $best first second left excess classes
     for {set count 0} {$count < $second} {incr count} {
       lappend balance_buffers [add_balance_buffer $second_cell]
     }
@@ -486,8 +594,10 @@ foreach domain {pclk rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
       lappend balance_buffers [add_balance_buffer $first_cell]
     }
     puts [format "cts: %-8s %2d + %2d balance buffers from %6.1f ps slow, %6.1f ps fast,\
-      hold shortfall %.0f to %.0f buffers at %d crossing endpoints" $domain $first $second $slow $fast \
+      %.0f to %.0f of %d crossing endpoints short" $domain $first $second $slow $fast \
       $before $left [dict size $paths]]
+    puts [format "cts: %-8s %.0f to %.0f endpoints over the class budgets, short by class: %s" $domain \
+      $before_excess $excess $classes]
     if {$first + $second == 0} {
       break
     }
@@ -511,9 +621,6 @@ report_scenes cts
 # Timing repair
 # ------------------------------------------------------------------------------
 
-with_mode_ports_free {
-  repair_design
-}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 insert_lane_delay_cells
 repair_hold

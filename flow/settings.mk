@@ -173,6 +173,13 @@ TEST_CLOCK_BUFFERS := BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 TEST_CLOCK_PORT_BUFFER := BUFx16f_ASAP7_75t_L
 SRAM_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_L
 
+# The test clock balance keeps each class of crossing hold buffers that it
+# estimates to this share (%) of the class's count in the hold reference
+# table, ahead of the least total, and a class with none in the table a
+# guard (ps) above the hold margin
+HOLD_BUDGET_SHARE  := 85
+HOLD_BALANCE_GUARD := 10
+
 # ------------------------------------------------------------------------------
 # Lane clocks
 # ------------------------------------------------------------------------------
@@ -254,6 +261,6 @@ export ROUTE_LAYER_ADJUST ROUTE_OVERFLOW_LIMIT ANTENNA_ITERATIONS ROUTE_UPPER_LA
 export ANTENNA_RATIO_MARGIN FILL_CELLS KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY PICTURE_WIDTH
 export LANE_ROOT_BUFFER LANE_LEAF_BUFFER LANE_CLUSTER_SIZE HOLD_DELAY_CELLS LANE_HOLD_RESERVE
 export INSERTION_LIMIT SKEW_LIMIT SLVT_SHARE_LIMIT GRAY_DELAY_LIMIT GRAY_SPREAD_LIMIT PYTHON_EXE
-export HOLD_REFERENCE HOLD_PIPE_LIMIT PLACED_CELLS_LIMIT
+export HOLD_REFERENCE HOLD_PIPE_LIMIT PLACED_CELLS_LIMIT HOLD_BUDGET_SHARE HOLD_BALANCE_GUARD
 export SPARE_PREFIX SPARE_REACH SPARE_MARGIN SPARE_GATES SPARE_FLOP SPARE_TIE_HIGH SPARE_TIE_LOW SPARE_UNITS
 export CLOCK_GATE_CLOCK CLOCK_GATE_APART CLOCK_GATE_LEAST_SINKS CLOCK_GATE_CELL

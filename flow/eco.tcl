@@ -18,11 +18,15 @@ set_thread_count $::env(ROUTE_THREADS)
 # Remaining misses
 # ------------------------------------------------------------------------------
 
+# The route stage repairs hold on global-route estimates, and the detailed
+# routes can take several ps from an end, so an end within the hold margin
+# on the routed wires counts as a miss too. A scan input read +5.3 ps here
+# and -1.6 ps at sign-off (run record r29).
 proc report_stage {stage} {
   report_scenes "eco: $stage"
   set misses 0
   foreach scene $::scene_names {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $::env(HOLD_MARGIN)} {
       incr misses
     }
   }

@@ -1,16 +1,16 @@
 name,figure,value
 lle_port,bench_rx_cycles_per_flit,8
 lle_port,bench_tx_cycles_per_flit,8
-lle_port,cell_area_um2,10722.5
+lle_port,cell_area_um2,10863.6
 lle_port,core_area_um2,32202.3
 lle_port,die_area_um2,33004.2
 lle_port,excepted_endpoints,1640
 lle_port,exceptions,22
-lle_port,hold_slack_ns,0.006421
+lle_port,hold_slack_ns,0.006335
 lle_port,max_delays_ns,12.5994
 lle_port,period_ns,1
-lle_port,power_mw,77.6146
-lle_port,setup_slack_ns,0.058155
+lle_port,power_mw,77.6428
+lle_port,setup_slack_ns,0.066579
 lle_port,synth_cells,60638
 lle_port,timed_endpoints,55550
-lle_port,wire_length_um,609505
+lle_port,wire_length_um,609784

@@ -256,3 +256,73 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 14,936 (67,926 cells)
      - r22_release_1_2
+   * - r23
+     - 4883c32
+     - GDS, own reports, eight sign-off checks
+     - +60.6
+     - 0
+     - +6.2 (shift, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,078 (69,172 cells)
+     - r23_spare_cells
+   * - r24
+     - 445a679 with trial balance settings
+     - GDS, hold-buffer count
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (534 notch pin markers apart)
+     - not read (69,063 cells)
+     - r24_test_clock_balance
+   * - r25
+     - 445a679 with trial balance settings
+     - GDS, hold-buffer count
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (534 notch pin markers apart)
+     - not read (69,054 cells)
+     - r24_test_clock_balance
+   * - r26
+     - 445a679 with trial balance settings
+     - GDS, hold-buffer count
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (534 notch pin markers apart)
+     - not read (69,306 cells)
+     - r24_test_clock_balance
+   * - r27
+     - 445a679
+     - GDS, hold-buffer count, partial sign-off with --record
+     - +66.6
+     - 0
+     - -1.6 (shift, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,076 (69,086 cells)
+     - r24_test_clock_balance, r29_record
+   * - r28
+     - 445a679 with trial removal of hold buffers
+     - GDS, hold-buffer count
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (534 notch pin markers apart)
+     - not read (69,089 cells)
+     - r24_test_clock_balance
+   * - r29
+     - 585add5
+     - GDS, hold-buffer count, partial sign-off with --record
+     - +66.6
+     - 0
+     - +6.3 (shift, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,077 (69,096 cells)
+     - r29_record

@@ -45,6 +45,7 @@ UNITS += [
     ("apb_regs",                     0x7a4a1e, ["u_apb_regs."]),
     ("resets, clock muxes",          0x303030, ["u_core_reset_sync.", "u_pclk_reset_sync.",
                                                 "u_core_active_sync.", "u_core_clk_mux."]),
+    ("spare cell groups",            0x00e0e0, [os.environ["SPARE_PREFIX"]]),
 ]
 UNIT_COLOURS = {unit: colour for unit, colour, prefixes in UNITS}
 BUFFERS = "clock, hold, repair buffers"

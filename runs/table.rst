@@ -326,3 +326,13 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,077 (69,096 cells)
      - r29_record
+   * - r30
+     - 95a798a
+     - GDS, whole sign-off with the release bars, clean checkout, SIGNOFF PASS, every own check but the hold class target
+     - +66.6
+     - 0
+     - +6.3 (shift, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,077 (69,096 cells)
+     - r30_release_1_3

@@ -809,7 +809,7 @@ puts a register of any unit, at the free sites nearest the tile's centre,
 and inside a region only as a member of that region's group. Legalization
 and the later repairs still move registers a little, so a register left
 farther than 19 um from every group (the reach less a margin of 1 um)
-gets a group at the free sites nearest to it. The current placement gives
+gets a group at the free sites nearest to it. The layout of run r30 gives
 81 groups, 59 in the core, 4 in each lane region and 6 in the capture
 region, of 1,296 cells and 145.3 um2, with no group added for the margin.
 That is 1.9% of the 67,926 placed cells of run r22, set by the reach and

@@ -31,7 +31,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
 
 # ------------------------------------------------------------------------------

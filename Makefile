@@ -11,17 +11,18 @@ include tools/tools.mk
 FLOW_DIR    := flow
 RESULTS_DIR := $(BUILD_DIR)
 REPORTS_DIR := $(BUILD_DIR)/reports
-SIGNOFF     := signoff run signoff/lle_port.toml
+SIGNOFF     := signoff run signoff/$(DESIGN_TOP).toml
+SIGNOFF_DIR := build/signoff$(LEVEL_TAG)
 
-export FLOW_DIR RESULTS_DIR REPORTS_DIR THREADS
+export FLOW_DIR RESULTS_DIR REPORTS_DIR THREADS LEVEL
 export SYNTH_NETLIST := $(BUILD_DIR)/synth.v
 export SYNTH_STAGES  := $(BUILD_DIR)/synth_stages
 export SYNTH_REPORTS := $(REPORTS_DIR)
 
 
 .PHONY: eco-except
-.PHONY: all synth floorplan pdn scan global-place spares place cts route eco final equiv early check-floorplan \
-        check-floorplan-fault reports reports-fault hold-buffers signoff-partial signoff verdict-report ci model \
+.PHONY: all synth floorplan pdn scan global-place spares place cts route eco final equiv equiv-release early check-floorplan \
+        check-floorplan-fault reports reports-fault hold-buffers signoff-partial signoff verdict-report ci ci-level model \
         versions clean
 .DELETE_ON_ERROR:
 
@@ -51,7 +52,8 @@ $(BUILD_DIR)/cts.sha $(BUILD_DIR)/route.sha $(BUILD_DIR)/eco.sha: $(BUILD_DIR)/%
 $(BUILD_DIR)/global_place.sha $(BUILD_DIR)/place.sha: flow/lane_clocks.tcl
 $(BUILD_DIR)/spares.sha: flow/units.tcl
 $(BUILD_DIR)/cts.sha: flow/clock_gates.tcl $(HOLD_REFERENCE)
-$(BUILD_DIR)/floorplan.sha: $(LEFT_PIN_TABLE)
+$(BUILD_DIR)/floorplan.sha: $(LEFT_PIN_TABLE) flow/levels/$(LEVEL).mk
+$(BUILD_DIR)/synth.sha: $(DESIGN_FILE)
 $(BUILD_DIR)/finish.sha: flow/finish.tcl flow/stream.py flow/setup.tcl flow/settings.mk FORCE
 	$(content_stamp)
 
@@ -131,12 +133,36 @@ endif
 # ------------------------------------------------------------------------------
 
 equiv: $(EQUIV_DIR)/pass
+equiv-release: $(RELEASE_EQUIV_DIR)/pass
 
 early: $(BUILD_DIR)/3_place.def
-	$(SIGNOFF) --early $(BUILD_DIR)/3_place.def --out build/signoff-early
+	$(SIGNOFF) --early $(BUILD_DIR)/3_place.def --out build/signoff-early$(LEVEL_TAG)
 
 check-floorplan: $(BUILD_DIR)/3_place.def
 	$(LAYOUT) $(FLOW_DIR)/check_floorplan.tcl
+
+# The floorplan stage itself must stop on a die 2.7 um wider at a pitch of
+# 0.336 um, the largest that fits there, which moves the outer lanes past
+# the core and into the script pair's pin channel. Each case in tests/cases
+# gives the settings that it changes.
+FLOORPLAN_STAGE_CASES := $(wildcard tests/cases/floorplan_stage_*.env)
+FLOORPLAN_STAGE_DIR   := $(BUILD_DIR)/floorplan_cases
+
+.PHONY: floorplan-fault
+
+floorplan-fault: $(BUILD_DIR)/synth.v
+	@test -n "$(FLOORPLAN_STAGE_CASES)" || { echo "FAIL no floorplan stage case in tests/cases"; exit 1; }
+	@for case in $(FLOORPLAN_STAGE_CASES); do \
+	  dir=$(FLOORPLAN_STAGE_DIR)/$$(basename $$case .env); rm -rf $$dir && mkdir -p $$dir; \
+	  if env $$(grep -v '^#' $$case) RESULTS_DIR=$$dir REPORTS_DIR=$$dir $(LAYOUT) $(FLOW_DIR)/floorplan.tcl \
+	      > $$dir/floorplan.log 2>&1; then \
+	    echo "FAIL $$case: the floorplan stage went on"; exit 1; \
+	  elif grep -E 'stage check failed: lane [0-3] region .* (leaves the core|meets the pin channel)' $$dir/floorplan.log; then \
+	    echo "PASS $$case: the floorplan stage stopped"; \
+	  else \
+	    tail -5 $$dir/floorplan.log; echo "FAIL $$case: the stage stopped for another reason"; exit 1; \
+	  fi; \
+	done
 
 # Each damaged floorplan in tests/cases must fail the check
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
@@ -378,7 +404,7 @@ pictures:
 
 # Sign-off checks that run in minutes, between layouts
 signoff-partial: $(BUILD_DIR)/6_final.gds
-	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff-partial
+	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff-partial$(LEVEL_TAG)
 
 # From a clean checkout: the layout from synthesis to GDS and the release
 # 1.2 start of the frozen check, the sign-off, then the project's own
@@ -387,15 +413,27 @@ signoff-partial: $(BUILD_DIR)/6_final.gds
 # make signoff RUN=r16 SIGNOFF_ARGS=--release
 COMMIT ?= $(shell git rev-parse --short HEAD)
 
+LEVELS := lle_port lle_port_d8
+
 signoff:
 	test -n "$(RUN)" || { echo "name the run, for example make signoff RUN=r09"; exit 1; }
+	status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level RUN=$(RUN) COMMIT=$(COMMIT) || status=1; \
+	done; exit $$status
+
+# lle_port alone has a released start to hold its pins and outline to
+RELEASE_CHECKS := $(if $(LEVEL_TAG),,check-release-pins check-release-pins-fault)
+
+.PHONY: signoff-level
+
+signoff-level:
 	rm -rf $(BUILD_DIR) $(OWN_DIR) $(FORMAL_DIR)
-	$(MAKE) final release-start
-	$(SIGNOFF) --out build/signoff $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) check-floorplan check-floorplan-fault && \
+	$(MAKE) final $(if $(LEVEL_TAG),,release-start)
+	$(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) floorplan-fault check-floorplan check-floorplan-fault && \
 	  $(MAKE) reports reports-fault verdict-report hold-buffers own-checks OWN_STAGE=6_final && \
 	  $(MAKE) lane-budget lane-budget-fault overflow-netlist overflow-netlist-fault && \
-	  $(MAKE) views check-views check-views-fault check-release-pins check-release-pins-fault && \
+	  $(MAKE) views check-views check-views-fault $(RELEASE_CHECKS) && \
 	  $(MAKE) formal formal-fault overflow-formal && \
 	  $(MAKE) lane-bench lane-bench-fault overflow-mutants overflow-mutants-fault && \
 	  $(MAKE) pictures PICTURE_RUN=$(RUN) && \
@@ -406,19 +444,28 @@ signoff:
 verdict-report: $(BUILD_DIR)/3_place.def
 	REPORT_STAGE=3_place $(LAYOUT) $(FLOW_DIR)/report_verdict.tcl
 
-# The layout checks and the overflow checks run side by side, after the
-# cell models that both read
+# Both levels side by side. Within a level the layout checks and the
+# overflow checks run side by side, after the cell models that both read.
+# While lle_port's RTL differs from release 1.3, its synthesis is proved
+# equal to that release's RTL as well.
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) -j2 --no-print-directory $(addprefix ci-level-,$(LEVELS))
+
+.PHONY: ci-layout ci-overflow $(addprefix ci-level-,$(LEVELS))
+
+$(addprefix ci-level-,$(LEVELS)): ci-level-%:
+	$(MAKE) --no-print-directory ci-level LEVEL=$*
+
+ci-level:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci$(LEVEL_TAG)
 	$(MAKE) $(CELL_MODELS)
 	$(MAKE) -j2 --no-print-directory ci-layout ci-overflow
 
-.PHONY: ci-layout ci-overflow
-
 ci-layout:
 	$(MAKE) place
-	$(MAKE) equiv
+	$(MAKE) equiv $(if $(LEVEL_TAG),,equiv-release)
 	$(MAKE) early
+	$(MAKE) floorplan-fault
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) own-checks

@@ -305,9 +305,8 @@ if {$script_location eq "bottom"} {
   set bottom_start [expr {$script_x + $pair_width + $channel_min}]
 }
 set bottom_span [expr {$core_right - $bottom_start}]
-set pin_pitch [expr {min($pin_pitch, floor($bottom_span / ([llength $bottom_order] + 1) / 0.048) * 0.048)}]
-stop_unless {$pin_pitch >= 0.096} "bottom pins do not fit the bottom edge"
 set needed [expr {([llength $bottom_order] - 1) * $pin_pitch}]
+stop_unless {$needed < $bottom_span} [format "bottom pins at %.3f um do not fit the bottom edge" $pin_pitch]
 set x [expr {[snap [expr {$bottom_start + ($bottom_span - $needed) / 2.0}] 0.048] + 0.012}]
 set lane_spans {}
 set index 0
@@ -339,7 +338,14 @@ foreach expression {pclk presetn core_rst_n apb_[a-z]+ trigger_[a-z]+ test_mode 
 }
 
 # The pin placer put these where release 1.1's netlist pulled them, and the
-# block keeps 1.1's pins, so each takes its released shape from the table
+# block keeps 1.1's pins, so each takes its released shape from the table.
+# On a taller die the heights scale with the edge and snap to the pin
+# layer's tracks, which keeps the order.
+set left_scale [expr {$die_height / $::env(LEFT_PIN_HEIGHT)}]
+set left_grid [$block findTrackGrid [$tech findLayer $horizontal_layer]]
+lassign [$left_grid getGridPatternY 0] left_track_origin left_track_count left_track_step
+set left_track_origin [expr {$left_track_origin / double($dbu)}]
+set left_track_step [expr {$left_track_step / double($dbu)}]
 set channel [open $::env(LEFT_PIN_TABLE)]
 set placed_left {}
 while {[gets $channel line] >= 0} {
@@ -348,6 +354,10 @@ while {[gets $channel line] >= 0} {
   }
   lassign [split $line ,] name layer x y width height
   stop_unless {$name in $left_pins} "left pin table names $name, which is no left-edge port"
+  if {$left_scale != 1.0} {
+    stop_unless {$layer eq $horizontal_layer} "left pin $name is not on $horizontal_layer"
+    set y [expr {$left_track_origin + round(($y * $left_scale - $left_track_origin) / $left_track_step) * $left_track_step}]
+  }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
   lappend placed_left $name
 }
@@ -446,6 +456,24 @@ foreach lane {0 1 2 3} {
 for {set lane 1} {$lane < 4} {incr lane} {
   stop_unless {[lindex $lane_edges [expr {$lane - 1}] 1] <= [lindex $lane_edges $lane 0]} \
     "lane regions [expr {$lane - 1}] and $lane overlap"
+}
+
+# A wider bottom pitch would push the outer lanes past the core or into
+# the script pair's pin channel, and the pins would no longer meet the
+# SerDes, so the stage stops on either
+foreach lane {0 1 2 3} {
+  lassign [lindex $lane_edges $lane] x0 x1
+  stop_unless {$x0 >= $core_left - 0.001 && $x1 <= $core_right + 0.001} \
+    [format "lane %d region %.3f to %.3f um leaves the core" $lane $x0 $x1]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] || [$box yMin] / double($dbu) > $core_notch_y} {
+      continue
+    }
+    stop_unless {$x1 <= [$box xMin] / double($dbu) + 0.001 || $x0 >= [$box xMax] / double($dbu) - 0.001} \
+      [format "lane %d region %.3f to %.3f um meets the pin channel blockage from %.3f to %.3f um" \
+        $lane $x0 $x1 [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
 }
 
 set region_utilization [expr {$::env(REGION_UTILIZATION) / 100.0}]

@@ -3,8 +3,14 @@
 # Kit views and flow settings by stage
 # ==============================================================================
 
-DESIGN_TOP   := lle_port
+# LEVEL picks the block: lle_port, or the derivative lle_port_d8 with eight
+# entries in each lane buffer. Both are built by the same scripts from the
+# same RTL, and a level's own figures stand in flow/levels.
+LEVEL        ?= lle_port
+DESIGN_TOP   := $(LEVEL)
 BUILD_DIR    := build/$(DESIGN_TOP)
+LEVEL_TAG    := $(patsubst lle_port%,%,$(LEVEL))
+DESIGN_FILE  := $(if $(LEVEL_TAG),designs/$(LEVEL).json,design.json)
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
@@ -14,10 +20,13 @@ LEF_DIR      := $(PLATFORM_DIR)/lef
 # Sources
 # ------------------------------------------------------------------------------
 
-# The file list comes from design.json, with the package first
+# The file list and the macros that name the level come from its design
+# file, with the package first
 ifndef RTL_FILES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 endif
+RTL_DEFINES := $(shell python3 -c 'import json; defines = json.load(open("$(DESIGN_FILE)")).get("defines") or {}; \
+  print(" ".join(f"{name}={value}" for name, value in defines.items()))')
 SDC_FUNC  := constraints/lle_port_func.sdc
 SDC_SHIFT := constraints/lle_port_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -57,13 +66,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline was frozen at RTL freeze. The synthesized netlist must fill
-# 53% of the L within a point at the start. Scan, taps and repair may raise
-# that to the limit, which the floorplan check holds the placed design to.
-DIE_WIDTH              := 229.77
-DIE_HEIGHT             := 143.64
-NOTCH_X                := 137.862
-NOTCH_Y                := 71.82
+# The outline and the pins' pitch are the level's, in flow/levels
+include flow/levels/$(LEVEL).mk
+
 PLACE_SITE             := asap7sc7p5t
 CORE_UTILIZATION       := 53
 CORE_UTILIZATION_RANGE := 1
@@ -77,8 +82,6 @@ TAP_CELL               := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE           := 25
 PIN_LAYER_VERTICAL     := M5
 PIN_LAYER_HORIZONTAL   := M4
-PIN_PITCH              := 0.384
-LEFT_PIN_TABLE         := flow/left_pins_release_1_1.csv
 REGION_UTILIZATION     := 60
 LANE_INSTANCE_PREFIXES := g_lane_rx[LANE]. g_lane_tx[LANE]. g_lane_reset[LANE]. g_rx_clk_mux[LANE].
 LANE_GATE_PASSES       := 3
@@ -239,15 +242,13 @@ SLVT_SHARE_LIMIT  := 28
 GRAY_DELAY_LIMIT  := 600
 GRAY_SPREAD_LIMIT := 100
 
-# Hold buffers and placed cells against release 1.1 (run r15): the PIPE
-# inputs keep a third of r15's 2,547 buffers, no other class grows past its
-# r15 count in the reference table, and the placed cells fall by the 1,697
-# buffers that this removes from r15's 71,932
+# Hold buffers against release 1.1 (run r15): the PIPE inputs keep a third
+# of r15's 2,547 buffers, and no other class grows past its r15 count in
+# the reference table. The placed cells' limit is the level's.
 HOLD_REFERENCE     := runs/hold_classes_r15.csv
 HOLD_PIPE_LIMIT    := 850
-PLACED_CELLS_LIMIT := 70300
 
-export DESIGN_TOP RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR LIB_FILES_SLOW TECH_LEF SC_LEFS MACRO_LEF
+export DESIGN_TOP RTL_FILES RTL_DEFINES LEFT_PIN_HEIGHT SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR LIB_FILES_SLOW TECH_LEF SC_LEFS MACRO_LEF
 export MAKE_TRACKS DONT_USE_CELLS PLATFORM_DIR PLACE_SITE CORE_UTILIZATION CORE_UTILIZATION_LIMIT CORE_MARGIN
 export DIE_WIDTH DIE_HEIGHT NOTCH_X NOTCH_Y CORE_UTILIZATION_RANGE CAPTURE_CHANNEL_REACH CAPTURE_CHANNEL_HEIGHT
 export CAPTURE_CORNER_KEEPOUT

@@ -1,0 +1,23 @@
+# ==============================================================================
+# lle_port.mk
+# Outline and pin figures of lle_port
+# ==============================================================================
+
+# The outline was frozen at RTL freeze. The synthesized netlist must fill
+# 53% of the L within a point at the start. Scan, taps and repair may raise
+# that to the limit, which the floorplan check holds the placed design to.
+DIE_WIDTH  := 229.77
+DIE_HEIGHT := 143.64
+NOTCH_X    := 137.862
+NOTCH_Y    := 71.82
+
+# The PIPE pins keep the pitch of release 1.0, the largest track multiple
+# that fitted the bottom edge. The left pins keep release 1.1's shapes, for
+# a die of the table's height.
+PIN_PITCH       := 0.288
+LEFT_PIN_TABLE  := flow/left_pins_release_1_1.csv
+LEFT_PIN_HEIGHT := 143.64
+
+# The placed cells fall by the 1,697 hold buffers that the PIPE-input limit
+# removes from release 1.1's 71,932 (run r15)
+PLACED_CELLS_LIMIT := 70300

@@ -1,0 +1,21 @@
+# ==============================================================================
+# lle_port_d8.mk
+# Outline and pin figures of lle_port_d8
+# ==============================================================================
+
+# Sized by the floorplan rule from the derivative's first synthesis at 53%
+# starting utilization (run r31)
+DIE_WIDTH  := 231.66
+DIE_HEIGHT := 144.72
+NOTCH_X    := 138.996
+NOTCH_Y    := 72.36
+
+# The PIPE pins keep lle_port's 0.288 um pitch and order. The left pins take
+# lle_port's table, their heights scaled to this die.
+PIN_PITCH       := 0.288
+LEFT_PIN_TABLE  := flow/left_pins_release_1_1.csv
+LEFT_PIN_HEIGHT := 143.64
+
+# lle_port's limit and the 3,296 cells that the two added entries of each
+# lane add in synthesis (run r31)
+PLACED_CELLS_LIMIT := 73596

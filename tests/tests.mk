@@ -3,7 +3,7 @@
 # Own checks: Nak latency, reset X, scan shift, aligner reset, skew
 # ==============================================================================
 
-OWN_DIR      := build/own
+OWN_DIR      := build/own$(LEVEL_TAG)
 # The placed netlist by default; make signoff passes OWN_STAGE=6_final
 OWN_STAGE    ?= 3_place
 OWN_NETLIST  := $(OWN_DIR)/netlist/$(OWN_STAGE).v
@@ -11,7 +11,6 @@ OWN_SCAN_LOG := $(OWN_DIR)/netlist/scan.log
 CELL_MODELS  := $(OWN_DIR)/cells/cells.v
 RAM_MODEL    := tests/cases/fakeram_256x64.v
 CELL_LIBS    := $(filter-out %fakeram_256x64.lib,$(LIB_FILES_SLOW))
-DESIGN_FILE  ?= design.json
 # The faults are planted in a copy of the RTL folder that RTL_FILES names
 RTL_DIR      := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')

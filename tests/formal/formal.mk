@@ -3,7 +3,7 @@
 # Pending-write mutant proofs at the lane writer and reader
 # ==============================================================================
 
-FORMAL_DIR     := build/formal
+FORMAL_DIR     := build/formal$(LEVEL_TAG)
 FORMAL_SBY     := tests/formal/lane_writer_pending.sby
 FORMAL_WRAPPER := tests/formal/lane_writer_pending.sv
 FORMAL_WRITER  := rtl/lane_writer.sv

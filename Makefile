@@ -310,7 +310,7 @@ check-views-fault: $(VIEW_FILES)
 # read as they stand in the build folder and nothing is rebuilt.
 DOCUMENT_DIR     ?= runs
 HANDOFF_DIR      ?= doc
-SIGNOFF_REPORT   ?= build/signoff/report.json
+SIGNOFF_REPORT   ?= $(SIGNOFF_DIR)/report.json
 CLOCK_REPORT     ?= $(REPORTS_DIR)/report_clocks.log
 GRAY_BITS        ?= $(REPORTS_DIR)/report_gray_bits.rpt
 GRAY_VERDICTS    ?= $(REPORTS_DIR)/report_gray.rpt
@@ -319,7 +319,7 @@ NAK_NETLIST_LOGS ?= $(NAK_NETLIST_DIR)
 NAK_FIXED_LIMIT  := 16
 SIZE_NETLIST     ?= $(BUILD_DIR)/synth.v
 SIZE_LOG         ?= $(BUILD_DIR)/synth.log
-DOCUMENT_RUN     = --run "$(RUN)" --commit "$(COMMIT)"
+DOCUMENT_RUN     = --design $(DESIGN_TOP) --run "$(RUN)" --commit "$(COMMIT)"
 
 .PHONY: report-documents handoff-figures size-report document-gray document-nak document-handoff \
         document-size report-documents-fault
@@ -330,19 +330,19 @@ size-report: document-size
 
 document-gray:
 	python3 flow/write_reports.py $(DOCUMENT_RUN) gray --bits $(GRAY_BITS) --verdicts $(GRAY_VERDICTS) \
-	  --delay-limit $(GRAY_DELAY_LIMIT) --spread-limit $(GRAY_SPREAD_LIMIT) --output $(DOCUMENT_DIR)/gray_buses.rst
+	  --delay-limit $(GRAY_DELAY_LIMIT) --spread-limit $(GRAY_SPREAD_LIMIT) --output $(DOCUMENT_DIR)/gray_buses$(LEVEL_TAG).rst
 
 document-nak:
 	python3 flow/write_reports.py $(DOCUMENT_RUN) nak --rtl-dir $(NAK_RTL_LOGS) --netlist-dir $(NAK_NETLIST_LOGS) \
-	  --runs "$(NAK_RUNS)" --limit $(NAK_FIXED_LIMIT) --output $(DOCUMENT_DIR)/nak_latency.rst
+	  --runs "$(NAK_RUNS)" --limit $(NAK_FIXED_LIMIT) --output $(DOCUMENT_DIR)/nak_latency$(LEVEL_TAG).rst
 
 document-handoff:
 	python3 flow/write_handoff.py $(DOCUMENT_RUN) --clocks $(CLOCK_REPORT) --signoff $(SIGNOFF_REPORT) \
-	  --limits signoff/lle_port.limits.toml --output $(HANDOFF_DIR)/handoff_figures.rst
+	  --limits signoff/$(DESIGN_TOP).limits.toml --output $(HANDOFF_DIR)/handoff_figures$(LEVEL_TAG).rst
 
 document-size:
 	python3 flow/report_size.py $(DOCUMENT_RUN) --netlist $(SIZE_NETLIST) --log $(SIZE_LOG) \
-	  --specification doc/specification.rst --output $(HANDOFF_DIR)/unit_sizes.rst $(LIB_FILES_SLOW)
+	  --specification doc/specification.rst --output $(HANDOFF_DIR)/unit_sizes$(LEVEL_TAG).rst $(LIB_FILES_SLOW)
 
 # Each case in tests/cases damages one input of one document. Its input line
 # names the document, the make variable of the input and, for a folder, the

@@ -357,7 +357,7 @@ def draw_srams(canvas, named):
 def legend(canvas, subject, entries):
     labels = canvas.style(TEXT, width=0)
     x = notch.left + 2.0
-    canvas.text(labels, f"lle_port {subject}", x, notch.top - canvas.px(10))
+    canvas.text(labels, f"{os.environ['DESIGN_TOP']} {subject}", x, notch.top - canvas.px(10))
     canvas.text(labels, f"{run_name}, drawn by flow/picture.py", x, notch.top - canvas.px(24))
     swatches = {}
     for row, (colours, label) in enumerate(entries):

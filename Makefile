@@ -195,9 +195,10 @@ reports: $(BUILD_DIR)/6_final.gds
 # Hold buffers by class, held to the PIPE-input limit and the reference
 # table's classes, and the placed cells to their limit. It also fails where
 # a buffer cannot be classed. A missed target may stand open in
-# signoff/pending under holdbuffers/ITEM, and a row whose item passes
-# fails. REPORT_STAGE=4_cts or 5_route counts an earlier stage.
-HOLD_LOG = $(REPORTS_DIR)/report_holdbuffers.log
+# signoff/pending under holdbuffers/ITEM (holdbuffers_d8/ITEM for the
+# derivative), and a row whose item passes fails. REPORT_STAGE=4_cts or 5_route counts an earlier stage.
+HOLD_LOG     = $(REPORTS_DIR)/report_holdbuffers.log
+HOLD_PENDING = holdbuffers$(LEVEL_TAG)
 
 hold-buffers: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(REPORTS_DIR)
@@ -206,13 +207,13 @@ hold-buffers: $(BUILD_DIR)/6_final.gds
 	  if [ $$status -ne 0 ] && grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(HOLD_LOG); then \
 	    open=1; \
 	    for item in $$(sed -n 's/^FAIL  \([a-z_]*\):.*/\1/p' $(HOLD_LOG)); do \
-	      if grep -q "^holdbuffers/$$item " signoff/pending; then echo "OPEN  $$item: listed in signoff/pending"; \
+	      if grep -q "^$(HOLD_PENDING)/$$item " signoff/pending; then echo "OPEN  $$item: listed in signoff/pending"; \
 	      else open=0; fi; \
 	    done; \
 	    [ $$open -eq 1 ] && status=0; \
 	  fi; \
-	  for item in $$(sed -n 's|^holdbuffers/\([a-z_]*\) .*|\1|p' signoff/pending); do \
-	    grep -q "^FAIL  $$item:" $(HOLD_LOG) || { echo "FAIL  signoff/pending lists holdbuffers/$$item, which passes"; status=1; }; \
+	  for item in $$(sed -n 's|^$(HOLD_PENDING)/\([a-z_]*\) .*|\1|p' signoff/pending); do \
+	    grep -q "^FAIL  $$item:" $(HOLD_LOG) || { echo "FAIL  signoff/pending lists $(HOLD_PENDING)/$$item, which passes"; status=1; }; \
 	  done; exit $$status
 
 # Each damaged design in tests/cases must fail its report

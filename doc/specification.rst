@@ -172,7 +172,7 @@ bits [7:0], the transmitter's LFSR state for the next data word in bits
 A SKP ordered set is sent only between flits. The first data word after it
 on every lane is beat 0 of a flit. The transmitter sends one SKP ordered
 set before its first flit after a core reset, and then one after every 64
-flit times (512 data words). The receiver supports intervals of up to 520
+flit times (512 data words). The receiver supports intervals of up to 515
 data words between SKP ordered sets at the tolerated skew (section 6.3).
 
 3 Link protocol
@@ -491,23 +491,37 @@ pointer and entry registers and the core clock skew c between the lanes'
 first synchronizer stages, which is 0.24 ns at 80 ps for each skew.
 
 The same pointer can be seen at T when the overwrite follows up to 1 ns
-later, so a lane can overflow with its entries intact. This happens when
-s >= D - 2 - B - c - 2r - w, where r counts twice because it can publish
-the early lane's pointer early and the late lane's pointer late, and w is
-the first stage's capture window (25 ps at the slow corner). At the
-tolerated skew of D - 3 ns the margin is m = 1 - B - c - 2r - w.
+later, so a lane can overflow with its entries intact. With an rx period of
+exactly 1 ns this happens when s >= D - 2 - B - c - 2r - w, where r counts
+twice because it can publish the early lane's pointer early and the late
+lane's pointer late, and w is the first stage's capture window (25 ps at
+the slow corner). The early lane publishes the pointer that shows D - 1
+words waiting D - 1 rx cycles after the pointer of its marked word. When
+the rx clocks run 600 ppm fast, each of these cycles is 0.6 ps short, so
+that pointer comes (D - 1) x 0.6 ps sooner, 3.0 ps at depth 6. At the
+tolerated skew of D - 3 ns the margin is therefore
 
-When the rx clocks run 600 ppm fast, the writers outrun the core by 0.0006
-words per word between SKP ordered sets, which the gap of a SKP ordered set
-then drains. An interval of N data words takes 0.0006 N ns of m, so the
-longest interval at the tolerated skew is m / 0.0006 words. At the bounds
-of the crossings (B = 0.6 ns, c = r = 80 ps) m is 0.135 ns and allows only
-225 words. The layout is therefore held to B + c + 2r <= 0.663 ns, which
-gives the 520 data words of section 2.6 and covers the transmitter's own
-512 with 5 ps to spare. The lane budget report checks this sum on the
-final layout, with B from the slowest pointer bit at the slow corner and c
-and r from the propagated clocks at both corners. When the rx clocks run
+   m = 1 - B - c - 2r - w - 0.0006 (D - 1)  ns.
+
+The fast writers also outrun the core by 0.0006 words per word between
+SKP ordered sets, which the gap of a SKP ordered set then drains. An
+interval of N data words takes 0.0006 N ns of m, so the longest interval
+at the tolerated skew is N = m / 0.0006 words. At the bounds of the
+crossings (B = 0.6 ns, c = r = 80 ps) m is 0.132 ns at depth 6 and allows
+only 220 words. The layout is therefore held to B + c + 2r <= 0.663 ns,
+which gives m = 0.309 ns and the 515 data words of section 2.6, and covers
+the transmitter's own 512 with 1.8 ps to spare. The lane budget report
+checks this sum on the final layout, with B from the slowest pointer bit
+at the slow corner and c and r from the propagated clocks at both corners,
+and gives N with the term of the level's depth. When the rx clocks run
 slow, the buffers run dry and the merge inserts gaps instead.
+
+The bound serves a limited range of depths, because the term grows with
+D. For 512 words a depth D needs B + c + 2r below 668.4 - 0.6 D ps. The
+663 ps bound meets that at depths 6 to 8, leaves nothing to spare at 9,
+and misses it at 10 and 12, where N falls to 511 and 509 words. The
+skew of D - 3 ns is therefore tolerated at depths 6 to 8 (section 10.3
+gives depth 8), and a deeper buffer needs a lower bound.
 
 Release 1.0 declared the overflow only above D words and took intervals up
 to 1024, but between a skew of about D - 1 - B and the point at which it

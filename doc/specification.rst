@@ -706,13 +706,19 @@ track and the block pins keep their tracks.
 
 The PIPE lanes 0 to 3 leave on the bottom edge, left to right, with
 core_clk between lanes 1 and 2. The 525 bottom pins are centred on the
-174.1 um of edge to the right of the script pair and its channel. The pin
-pitch of 0.384 um does not fit there, so the pitch is the largest multiple
-of the 0.048 um track step that does, 0.288 um. The 267 pins of the
-capture stream are spread over the notch floor at 0.336 um in the same
-way. APB, trigger, scan, test_mode and the core and APB resets are on the
-left edge, where the pin placer sets them mostly 0.384 um apart. Signals
-use M1 to M7.
+174.1 um of edge to the right of the script pair and its channel, at a
+pitch of exactly 0.288 um. Release 1.0 chose that pitch as the largest
+multiple of the 0.048 um track step that fitted there, since 0.384 um did
+not, and the pins have kept it since because the SerDes abuts them. Every
+level keeps this pitch and release 1.3's order, even where a wider edge
+would take a larger multiple (design review row DR-13). The floorplan
+stage stops when the pins do not fit the edge at this pitch, when a lane
+region would leave the core and when a lane region meets the soft blockage
+of a pin channel. The 267 pins of the capture stream start on an M5 track about 1 um right
+of the notch wall, at the largest multiple of the track step at which 267
+pitches fit the notch floor less 2 um, 0.336 um. APB, trigger, scan,
+test_mode and the core and APB resets are on the left edge, where the pin
+placer sets them mostly 0.384 um apart. Signals use M1 to M7.
 
 Above each lane's pins sit its lane_rx and lane_tx in an exclusive
 placement region of their own, so every Gray bus stays inside one region.

@@ -411,7 +411,8 @@ its descrambler. Lane reset is the only way down.
 The lane buffer is an elastic and deskew buffer of LANE_BUFFER_DEPTH
 entries, each 64 data bits and the mark. The depth is 6, the nearest to the
 size estimate within the accepted 6 to 12 (run record r01), so the
-tolerated lane-to-lane skew is 3 ns. The
+tolerated lane-to-lane skew is 3 ns. The derivative lle_port_d8 takes a
+depth of 8 (section 10). The
 write side publishes its Gray-coded write pointer one rx cycle ahead of the
 entry write, and the entry's path to the core side is bounded so that the
 entry is stable before the core can see the pointer (section 8.3). The
@@ -1081,3 +1082,267 @@ no Nak and is recovered only by the partner's replay timer. This follows
 section 3.1, and a testbench test covers it: the partner sends a corrupted
 idle flit and then skips one sequence number. The port must send exactly
 one Nak, for the idle flit, and accept the partner's timer replay.
+
+10 Derivative lle_port_d8
+=========================
+
+10.1 Level
+----------
+
+lle_port_d8 is lle_port with LANE_BUFFER_DEPTH = 8, built from the same
+RTL and flow scripts as a level of its own. Its top module, macro,
+hand-off views and build folder carry its name. Its clocks, modes, ports,
+port budgets, throughput (8.0 core cycles per flit each way), sign-off
+corners and limits are those of lle_port, except the outline (section
+10.5), the placed-cell limit and the goals of section 10.7. The parameter
+alone changes the design: each lane buffer gains two entries of 65 bits
+and its read multiplexer two inputs. The derivative keeps every layout
+feature of
+release 1.3: lane regions with clock trees of their own, PIPE capture
+registers above their pins with delay cells sized to their hold need,
+clock gates at their loads, the test-clock balance, the capture region
+under the notch floor and spare groups by the rule of section 8.6.
+
+The level is built with LEVEL=lle_port_d8 on the make command line. Its
+design file sets the top module and the depth, and its level file holds
+the outline, the pin figures and the placed-cell limit.
+
+10.2 Lane buffer
+----------------
+
+The lane buffer works as section 6.1 describes, with eight entries. The
+write pointer stays a 5-bit Gray count modulo 32 with its two-stage
+synchronizers, and the entry index is kept beside it modulo DEPTH, as at
+depth 6. The read side takes the words waiting as the synchronized write
+count less its read count, modulo 32. Before an overflow it has seen at
+most D - 2 = 6 words, and between two core edges the synchronized count
+gains at most three, two written within one core cycle by an rx clock
+600 ppm fast and one that the earlier sample missed while its bit
+changed. The difference is therefore at most 9 and never wraps, and an
+overflow sets the read count to the write count. The binary-reflected Gray
+code changes one bit at every step, the wrap included, only with a
+power-of-two modulus, and 32 serves both depths. The index is kept apart
+because 6 does not divide 32. At depth 8 it wraps from 7 to 0 together
+with the count's low three bits. With 5 bits at both depths the Gray
+buses, their bounds and the Gray-bus report are the same at both levels.
+
+The pointer is published one rx cycle ahead of its entry, and its
+latency does not depend on the depth. The read side sees a word at most
+2 ns plus B after its entry is written (section 6.3). A tree of
+two-input selections is three levels deep for eight entries as for six,
+so the read path of the lane reader needs no further level.
+
+10.3 Occupancy budget
+---------------------
+
+The rules of sections 6.1 to 6.3 give the figures that verification of
+the derivative needs, in the following table. A figure at the crossing
+bounds takes B = 0.6 ns and c = r = 80 ps, and every margin takes
+w = 25 ps.
+
+================================== =================================== ==========
+Figure                             Rule                                Depth 8
+================================== =================================== ==========
+tolerated lane-to-lane skew s      D - 3                               5 ns
+entry survives while               s < D - 1 - B                       6.4 ns
+overflow threshold, words waiting  D - 1                               7
+drop-cycle overflow, words waiting D - 2                               6
+time to spare at the threshold     0.998 - B - c - r                   0.238 ns
+early pointer lead at 600 ppm      (D - 1) x 0.6 ps                    4.2 ps
+margin at the crossing bounds      m of section 6.3                    0.1308 ns
+bound on B + c + 2r                section 6.3                         663 ps
+margin at that bound               m of section 6.3                    0.3078 ns
+longest SKP interval N             m / 0.0006 at that bound            513 words
+================================== =================================== ==========
+
+At the crossing bounds the margin allows only 218 words, so the
+derivative is held to the same 663 ps as lle_port. The margin at that
+bound covers the transmitter's interval of 512 data words with 0.6 ps to
+spare, and N is the longest interval between SKP ordered sets that the
+derivative supports at 5 ns of skew. The fast rx clocks also bring the
+overwrite of section 6.3's first condition (D + 2) x 0.6 = 6.0 ps closer,
+against the 1.4 ns left between 5 ns and 6.4 ns.
+
+10.4 Size
+---------
+
+The synthesis of run r31 gave 63,940 cells, 13,913 registers and
+13,713.5 um2, against 60,644 cells, 13,393 registers and 13,242.1 um2 for
+lle_port from the same RTL, whose netlist is that of release 1.3 (runs
+r22 and r30). Both areas hold the six SRAMs at their Liberty area of
+4,127.8 um2. The standard cells of each unit of lle_port (run r30) and
+lle_port_d8 (run r31) are compared in the following table, split by the
+rule of section 8.1, with each cell's Liberty area for the difference in
+area.
+
+====================== ========= ========= ======== ======== ====== ========
+Unit                   Registers Registers Cells    Cells    Cells  Area, um2
+                       r30       r31       r30      r31      added  added
+====================== ========= ========= ======== ======== ====== ========
+lane_rx (x4)           3,940     4,460     18,653   20,396   1,743  263.4
+rx_merge               260       260       1,041    1,037    -4     -0.9
+flit_rx                5,384     5,384     23,910   24,851   941    125.2
+link_ctrl              81        81        429      440      11     0.5
+script_seq             129       129       461      473      12     0.1
+flit_tx                2,458     2,458     10,241   10,882   641    85.5
+lane_tx (x4)           348       348       2,384    2,353    -31    -2.3
+apb_regs               771       771       3,330    3,294    -36    -1.4
+clock muxes and resets 22        22        39       39       0      0.0
+between units          0         0         150      169      19     1.4
+total                  13,393    13,913    60,638   63,934   3,296  471.4
+====================== ========= ========= ======== ======== ====== ========
+
+lane_rx takes 1,743 cells and 263.4 um2 of the difference: the 520 entry
+flops (151.5 um2) and 1,223 gates of write enables and read multiplexers.
+flit_rx and flit_tx, whose RTL is the same at both depths, came out 1,582
+cells and 210.6 um2 larger. Synthesis fits the logic to its own estimate
+of the layout's timing, and its latest path moved into flit_rx, from the
+error location to the CRC check remainder, at -91.9 ps against -67.5 ps at
+depth 6. The whole difference is counted for the derivative in section
+10.7, since its layout is built from this netlist.
+
+10.5 Floorplan
+--------------
+
+The outline follows the rule of section 8.4 from the synthesized area of
+run r31. The core is 13,713.5 / 0.53 = 25,874.6 um2, and H = 144.38 um
+solves (1.6 H - 2.16) (H - 2.16) - 0.32 H^2 = 25,874.6, which rounds up to
+144.72 um (536 rows). W = 1.6 x 144.72 = 231.552 um rounds up to five
+sites, 231.66 um, and the notch runs from (0.6 W, 0.5 H) = (138.996,
+72.36) um to the upper right corner. The L-shaped core is 26,012.4 um2.
+The floorplan counts the SRAMs at their outline of 4,213.4 um2, 85.6 um2
+more than synthesis, and starts at 9,585.7 um2 of standard cells and
+53.0% utilization. Counted that way from the start, the rule would give
+H = 145.26 um and W = 232.47 um, the width of design review row DR-13,
+and W taken from the unrounded H, as run r08 took lle_port's, would be
+231.12 um. The outline of 231.66 x 144.72 um is kept, since it starts
+within the floorplan stage's point of 53%.
+
+The floorplan of run r31 is compared with lle_port's of run r30 in the
+following table.
+
+======================== ============================ ============================
+Figure                   lle_port (r30)               lle_port_d8 (r31)
+======================== ============================ ============================
+die                      229.77 x 143.64 um           231.66 x 144.72 um
+notch from               (137.862, 71.82) um          (138.996, 72.36) um
+core L                   25,601.4 um2                 26,012.4 um2
+standard cells           9,114.3 um2                  9,585.7 um2
+start utilization        52.1%                        53.0%
+replay pairs             (24.084, 100.560) and        (24.462, 101.616) and
+                         (80.460, 100.560) um         (81.216, 101.616) um
+script pair              (11.124, 28.704) um          (11.124, 29.280) um
+SRAM channel             22.896 um                    23.274 um
+lane regions             37.9 to 38.6 x               37.9 to 38.6 x
+                         35.9 to 36.7 um              39.2 to 40.0 um
+cells in a lane region   5,341 to 5,368               5,777 to 5,819
+capture region           103.9 x 15.1 um, 534 cells   104.7 x 15.1 um, 534 cells
+======================== ============================ ============================
+
+The SRAM pairs are placed by the rule of section 8.4. Three pairs along
+the top would leave (136.836 - 3 x 33.44) / 4 = 9.13 um channels, under
+the 10 um minimum, so the replay pairs share the top with 23.274 um
+channels and the script pair sits at the left end of the bottom bar,
+top-aligned with it. The replay pairs are moved 0.024 um down onto the M4
+pin tracks, and the script pair needs no move.
+
+The pins are given in the following table. Their layers and shapes are
+those of lle_port in the lle_port Interface, section 4.3.
+
+================ ===== ========= =====================================================
+Edge             Pins  Pitch, um Position
+================ ===== ========= =====================================================
+bottom, y = 0    525   0.288     x = 67.116 to 218.028 um, core_clk at x = 142.572 um
+notch floor      267   0.336     x = 140.028 to 229.404 um, top at y = 72.36 um
+left, x = 0      132   0.384 min y = 0.732 to 143.868 um
+================ ===== ========= =====================================================
+
+The PIPE pins keep release 1.3's pitch and order with core_clk between
+lanes 1 and 2 (section 8.4). Centred on the 176.016 um of edge right of
+the script pair's channel, from 54.564 to 230.58 um, they sit 0.912 um
+right of lle_port's. A pitch of 0.336 um would need 176.064 um, so even
+the former rule would give 0.288 um at this width. The capture pitch
+follows from the rule of section 8.4: the notch floor is 92.664 um wide,
+90.664 um less 1 um at each end, and 90.664 / 267 = 0.3396 um, whose
+largest track multiple is 0.336 um. The left pins take lle_port's release
+1.1 shapes with their heights scaled by 144.72 / 143.64 = 1.00752 and
+snapped to the M4 tracks (0.048 um from y = 0.012 um). They rise by 0 to
+1.056 um, keep their order and stay at least 0.384 um apart.
+
+The lane regions follow section 8.4. They span 66.096 to 219.024 um, with
+the boundaries at 104.706, 142.560 and 180.468 um, so lane 0 starts
+11.53 um right of the script pair's pin channel and lane 3 ends 11.56 um
+inside the core. They are 3.0 to 3.5 um taller than lle_port's, because
+each holds the 130 added entry flops and their gates at 60% utilization
+of the scan cells, about 907 um2 against 830 um2.
+
+10.6 Spare cells
+----------------
+
+The spare groups follow the rule of section 8.6 with its reach of 20 um,
+its margin of 1 um and the group of 16 cells. The domains cut into tiles
+as follows: the core into 12 x 8 tiles of 19.1 x 17.8 um, each lane
+region into 2 x 2 tiles of 18.9 to 19.3 x 19.6 to 20.0 um, and the capture
+region into 6 tiles of 17.4 x 15.1 um. A tile's corners lie (w + h) / 2
+from its centre, 18.5 um in the core and 16.3 um in the capture region,
+but 19.4 to 19.5 um in the taller lane regions, against 18.6 to 18.7 um
+in lle_port's. Registers at the corners of a lane tile can therefore lie
+beyond the 19 um that the spare stage holds, and draw a group of their
+own. The number of groups follows the placement and is given by the
+spare report of the derivative's layout.
+
+The derivative's layout of run [run] gives [groups] groups, [core] in the
+core, [lanes] in the lane regions and [capture] in the capture region, of
+[cells] cells and [area] um2, with [added] added for the margin
+(to be filled from run).
+
+10.7 Cost against lle_port's goals
+----------------------------------
+
+The derivative's sign-off goals are those of lle_port, except where the
+cost of the added entries does not fit one. The goal is then release
+1.3's figure of run r30 plus that cost.
+
+The cell area of the added entries after scan insertion is the
+synthesized difference of 471.4 um2, plus 37.9 um2 for the scan twins of
+the 520 flops. They are DFFHQNx1 of the regular and low threshold (512
+and 8), whose 0.2916 um2 becomes the 0.3645 um2 of SDFHx1, 0.0729 um2
+each. Each lane
+tree also gains five leaf buffers, since release 1.3 has 30 leaves over
+899 sinks (run r30) and the derivative 1,029 sinks at about 30 a leaf.
+The 20 BUFx6f buffers of 0.1458 um2 add 2.9 um2. The cost is 512.2 um2,
+and 10,863.6 + 512.2 = 11,375.8 um2 is above lle_port's goal of
+11,225 um2, so the derivative's goal is 11,375.8 um2. No hold buffer is
+expected for the entries. Their data and scan inputs come from registers
+of the same lane tree, classes with no hold buffer in run r30, and their
+path to the core has no hold check (section 8.3).
+
+Power is estimated at TT from the Liberty views and the workload figures
+of run r30. Each added flop is clocked in every rx cycle, since its enable
+is a multiplexer ahead of it. SDFHx1 takes 1.21 fJ a clock cycle with its
+data held, counting the tables of both supply pins, and a load, one in
+eight words with half the bits changing, adds about 0.1 fJ a cycle. The
+520 flops therefore take about 0.68 mW, close to r30's sequential power
+of 16.416 mW over 13,393 registers, 1.23 uW each. Their clock pins (0.48 fF) and
+about 2 um of leaf wire each (0.35 fF) take 0.21 mW at 0.7 V and 1 GHz,
+and the 20 leaf buffers about 0.11 mW with their inputs and trunk wire,
+so the clock network gains about 0.32 mW. The 2,776 added gates take
+about 0.77 mW at r30's average of 0.28 uW for each placed cell that is
+neither a register nor a spare (15.018 mW over 54,407 cells). That
+overstates the entry and multiplexer logic, whose inputs change on one
+word in eight. Leakage of the 3,296 cells is about 0.04 mW at r30's
+average. Power therefore rises by about 1.8 mW to about 79.5 mW, under
+80.749 mW, and the clock network to about 5.55 mW, under 7.00 mW, so
+both goals stand.
+
+The derivative's goals are given in the following table.
+
+======================== ============== ============== ==================================
+Goal                     lle_port       lle_port_d8    Derivation
+======================== ============== ============== ==================================
+cell area                11,225 um2     11,375.8 um2   10,863.6 (r30) + 512.2
+power, TT                80.749 mW      80.749 mW      77.643 (r30) + about 1.8 fits
+clock network power, TT  7.00 mW        7.00 mW        5.235 (r30) + about 0.32 fits
+setup slack, func SS     +12.6 ps       +12.6 ps       unchanged
+placed cells             70,300         73,596         70,300 + 3,296 synthesized cells
+======================== ============== ============== ==================================

@@ -18,8 +18,11 @@ specification and the test or run that covers it. Rows R1 to R10 come from
 the first review of the plan, and rows R11 to R14 from a second one. Rows
 R15 to R18 come from the review of the lane buffer overflow change of
 release 1.1, worked on its specification and first patch and again on the
-revised patch. Row R13's SKP interval of 1024 data words is replaced by
-the 520 of row R15.
+revised patch. Rows DR-11 to DR-15 come from the review of the
+specification, the interface document and the floorplan stage for the
+eight-entry derivative lle_port_d8. Row DR-11 applies to both levels. Row
+R13's SKP interval of 1024 data words is replaced by the 520 of row R15,
+and that by the 515 of row DR-11.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +199,76 @@ the 520 of row R15.
        to the read enables.
      - none beyond the bench's overflow counts, whose model allows the
        extra count
+   * - DR-11
+     - +600 ppm at depth 8, 5 ns of skew and B + c + 2r = 663 ps. Section
+       6.3 found the margin with an rx period of exactly 1 ns, but the
+       early lane publishes its pointer of D - 1 words waiting D - 1 fast
+       rx cycles after that of its marked word, 4.2 ps sooner (3.0 ps at
+       depth 6). The margin is 0.308 ns and N is 513 words, 0.6 ps over the
+       transmitter's 512 where 5 ps was claimed, and at depths 10 and 12 N
+       falls to 511 and 509, although D - 3 ns was claimed at every
+       accepted depth.
+     - medium
+     - The term 0.0006 (D - 1) ns joins the margin. N is 515 words at depth
+       6 and 513 at depth 8, and D - 3 ns is claimed only at the depths
+       that the 663 ps bound covers, 6 to 8 (specification sections 2.6,
+       6.3 and 10.3).
+     - lane budget report of each level with the corrected N (make
+       lane-budget) and its damaged cases (make lane-budget-fault)
+   * - DR-12
+     - A new pointer code is expected at eight entries, where a count
+       modulo 16 would do, and an edit of the common RTL to make one could
+       change lle_port or split the Gray buses and their report between
+       the levels.
+     - low
+     - None. The pointer is a 5-bit Gray count modulo 32 at both depths,
+       with the entry index modulo DEPTH, and the derivative changes the
+       parameter alone (specification section 10.2).
+     - equivalence of lle_port's synthesis with release 1.3's RTL after any
+       change of the common RTL (make equiv-release), and the derivative's
+       Gray-bus report
+   * - DR-13
+     - A wider bottom edge changes the PIPE pin pitch. Once cells and SRAMs
+       pass 13,780 um2, about 9,567 um2 of cells beside the SRAMs'
+       4,213.4 um2, the rule of section 8.4 gives W = 232.47 um, where the
+       largest track multiple that fits is 0.336 um. The 525 pins then span
+       176.06 um, lane 3's region ends 0.65 um past the core, lane 0's
+       enters the script pair's pin-channel blockage, and every PIPE pin
+       moves against the abutting SerDes. The derivative's synthesis lies
+       19.1 um2 above that point as the floorplan counts it (specification
+       section 10.5).
+     - low
+     - The derivative keeps 0.288 um and release 1.3's order, and the
+       floorplan stage stops when the pins do not fit, when a lane region
+       leaves the core and when one meets a pin-channel blockage
+       (specification sections 8.4 and 10.5).
+     - the derivative's floorplan check, and a die 2.7 um wider at
+       0.336 um, on which the floorplan stage must stop (make
+       floorplan-fault)
+   * - DR-14
+     - A core reset starts in the last pclk cycle of a core-domain access.
+       The response is registered, so the access ends OKAY after the reset
+       has begun. A read returns the value from before the reset and a
+       write is undone by it, where the interface document gave PSLVERR
+       for every access that overlaps the start of a core reset.
+     - medium
+     - The interface document states where the window for PSLVERR ends.
+       The RTL is held.
+     - bench checks in the resets run that start a core reset in the last
+       pclk cycle of a core read and of a core write, and one cycle
+       earlier
+   * - DR-15
+     - No outcome is given for trigger_in sampled in the cycle of a
+       CTRL.stop pulse, for CTRL.arm written 1 after a trigger start while
+       it still reads 1, or for CTRL.arm written 1 in the cycle in which the
+       start clears it.
+     - low
+     - A row for each case in the interface document's table of outcomes.
+     - bench checks of the three cases
+
+2 Derivative review
+===================
+
+The findings of the review of the derivative lle_port_d8 itself are
+entered in this section, in the style of the table above. No finding has
+been entered yet.

@@ -1305,7 +1305,9 @@ cost of the added entries does not fit one. The goal is then release
 
 The cell area of the added entries after scan insertion is the
 synthesized difference of 471.4 um2, plus 37.9 um2 for the scan twins of
-the 520 flops. They are DFFHQNx1 of the regular and low threshold (512
+the 520 flops. Section 10.4 splits the difference by unit. Only 263.4
+um2 of it lies in lane_rx, and the rest follows from the parameter through
+synthesis of the whole netlist. They are DFFHQNx1 of the regular and low threshold (512
 and 8), whose 0.2916 um2 becomes the 0.3645 um2 of SDFHx1, 0.0729 um2
 each. Each lane
 tree also gains five leaf buffers, since release 1.3 has 30 leaves over

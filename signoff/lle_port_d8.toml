@@ -47,11 +47,14 @@ figure = "die_area_um2"
 min = 33521.0
 max = 33526.0
 
-# lle_port's goals: cell area and power below release 1.1 (run r15), the
-# clock network below 7.00 mW, and setup at SS no lower than 1.1's +12.6 ps
+# lle_port's goals: power below release 1.1 (run r15), the clock network
+# below 7.00 mW and setup at SS no lower than 1.1's +12.6 ps. The added
+# entries cost 512.2 um2 of cells, which does not fit lle_port's 11,225, so
+# the cell area goal is release 1.3's 10,863.6 um2 (run r30) plus that cost
+# (lle_port Specification, section 10.7).
 [[goal]]
 figure = "cell_area_um2"
-max = 11225.0
+max = 11375.8
 
 [[goal]]
 figure = "clock_power_mw"

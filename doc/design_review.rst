@@ -269,6 +269,96 @@ and that by the 515 of row DR-11.
 2 Derivative review
 ===================
 
-The findings of the review of the derivative lle_port_d8 itself are
-entered in this section, in the style of the table above. No finding has
-been entered yet.
+Section 10 of the specification was worked through with concrete cases
+against the requirements, together with the sections it builds on (6.1
+to 6.3, 8.4 and 8.6), the lane RTL, the floorplan script and the
+derivative's first floorplan, placement and layout (run r31). The
+occupancy budget at depth 8 (N = 513 words, 0.6 ps over 512), the
+thresholds of 7 and 6 words, the pointer width, the outline, pins, SRAM
+channels, lane regions, tiles, size table and power estimate were
+recomputed and held. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - The bench instantiated lle_port at a fixed depth of 6 and a
+       tolerated skew of 3 ns, so it did not build against the
+       derivative's top, and would have checked 3 ns and the depth-6
+       thresholds there. The lane bench and the lane proofs fixed the
+       depth at 6 as well.
+     - high
+     - The bench, the lane bench and the proofs take the top and the depth
+       from the level's design file. Section 10.8 of the specification
+       lists the derivative's runs.
+     - the sign-off bench, gate simulation, coverage and mutants of
+       lle_port_d8, and the own checks with LEVEL=lle_port_d8
+   * - DR-17
+     - The lane budget report fixed the depth at 6, expected 390 entry
+       registers a lane and gave N without the (D - 1) x 0.6 ps term, so
+       it failed the derivative's 520 entry registers and printed at
+       least 520 words where section 6.3 gives 515 (depth 6) and 513
+       (depth 8).
+     - medium
+     - The report takes the level's depth and its entry count, and
+       subtracts the term.
+     - make lane-budget at both levels, and its damaged cases
+   * - DR-18
+     - The cell area goal of section 10.7 is release 1.3's figure plus
+       the derived cost, with no allowance for layout variance. The
+       derivative's first layout (run r31) has 11,379.1 um2 of cells,
+       3.3 um2 above the goal of 11,375.8 um2.
+     - medium
+     - No change to the goal, which follows the rule of the derivative's
+       specification. The layout is worked until it meets the goal, or
+       the miss stands open with its best figure.
+     - the sign-off goals check of lle_port_d8
+   * - DR-19
+     - The interface document gave the receive lanes up to 3 ns of skew
+       and SKP ordered sets at most 520 data words apart. 520 words
+       contradicts sections 2.6 and 6.3 (515), and the derivative's 5 ns
+       and 513 words were not given at all.
+     - medium
+     - The interface gives 515 words for lle_port and 5 ns and 513 words
+       for lle_port_d8.
+     - the skew and overflow runs of both levels
+   * - DR-20
+     - Section 6.3 takes the skew s at the buffer writes, so the
+       difference of the lanes' rx insertion delays adds to the skew at
+       the pins. With 3.6 ps between lanes at the slow corner (run r31),
+       5.000 ns at the pins leaves 304.2 ps of margin at the bound and
+       N = 507 words.
+     - low
+     - The lane budget report adds the spread of the lanes' rx insertion
+       delays to B + c + 2r. The layouts lie far under the bound, so no
+       layout changes.
+     - make lane-budget at both levels
+   * - DR-21
+     - Section 10.6 left the derivative's spare group count open.
+     - low
+     - Filled from run r31: 80 groups, four added for the margin.
+     - the spare report of the derivative
+   * - DR-22
+     - The time to spare at the overflow threshold in the table of
+       section 10.3 left out the capture window w that the table's
+       introduction names, giving 0.238 ns for 0.213 ns.
+     - low
+     - Corrected to 0.213 ns. The threshold argument holds.
+     - none needed
+   * - DR-23
+     - The hold-buffer report holds the derivative's classes to release
+       1.1's reference table, and three classes stand above it in run
+       r31 (input port to rx_clk2 SI 1 against 0, input port to core_clk
+       SI 16 against 15, input port to rx_clk2 asynchronous reset 4
+       against 3). Section 10 named no reference.
+     - low
+     - Section 10.7 names release 1.1's table as the derivative's
+       reference. A class that stays above it is listed in
+       signoff/pending with its figure.
+     - make hold-buffers LEVEL=lle_port_d8

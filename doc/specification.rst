@@ -1147,7 +1147,7 @@ tolerated lane-to-lane skew s      D - 3                               5 ns
 entry survives while               s < D - 1 - B                       6.4 ns
 overflow threshold, words waiting  D - 1                               7
 drop-cycle overflow, words waiting D - 2                               6
-time to spare at the threshold     0.998 - B - c - r                   0.238 ns
+time to spare at the threshold     0.998 - B - c - r - w               0.213 ns
 early pointer lead at 600 ppm      (D - 1) x 0.6 ps                    4.2 ps
 margin at the crossing bounds      m of section 6.3                    0.1308 ns
 bound on B + c + 2r                section 6.3                         663 ps
@@ -1291,10 +1291,12 @@ beyond the 19 um that the spare stage holds, and draw a group of their
 own. The number of groups follows the placement and is given by the
 spare report of the derivative's layout.
 
-The derivative's layout of run [run] gives [groups] groups, [core] in the
-core, [lanes] in the lane regions and [capture] in the capture region, of
-[cells] cells and [area] um2, with [added] added for the margin
-(to be filled from run).
+The derivative's layout of run r31 gives 80 groups, 54 in the core, 5 in
+each lane region and 6 in the capture region, of 1,280 cells and
+143.5 um2. Four of them, one in each lane region, were added for the
+margin. The final spare report of r31 finds every register within 19.4 um
+of a complete group, so legalization and repair after the spare stage
+took up to 0.4 um of the 1 um margin.
 
 10.7 Cost against lle_port's goals
 ----------------------------------
@@ -1336,6 +1338,12 @@ word in eight. Leakage of the 3,296 cells is about 0.04 mW at r30's
 average. Power therefore rises by about 1.8 mW to about 79.5 mW, under
 80.749 mW, and the clock network to about 5.55 mW, under 7.00 mW, so
 both goals stand.
+
+The hold-buffer report holds the derivative to lle_port's targets on
+the same reference table of release 1.1 (run r15): at most 850 hold
+buffers on the PIPE inputs, and no other class above its count there.
+The added entries bring no class of their own, so the table serves both
+levels.
 
 The derivative's goals are given in the following table.
 

@@ -42,19 +42,20 @@ endef
 
 $(BUILD_DIR)/rtl.sha: $(RTL_FILES) FORCE
 	$(content_stamp)
-$(BUILD_DIR)/synth.sha: $(BUILD_DIR)/rtl.sha $(SDC_FILES) tools/synth.tcl flow/settings.mk FORCE
+$(BUILD_DIR)/synth.sha: $(BUILD_DIR)/rtl.sha $(SDC_FILES) tools/synth.tcl flow/settings.mk flow/levels/$(LEVEL).mk FORCE
 	$(content_stamp)
-$(BUILD_DIR)/%.sha: flow/%.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk $(SDC_FILES) FORCE
+$(BUILD_DIR)/%.sha: flow/%.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk flow/levels/$(LEVEL).mk $(SDC_FILES) FORCE
 	$(content_stamp)
 $(BUILD_DIR)/cts.sha $(BUILD_DIR)/route.sha $(BUILD_DIR)/eco.sha: $(BUILD_DIR)/%.sha: flow/%.tcl flow/late_setup.tcl \
-    flow/lane_clocks.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk $(SDC_FILES) $(ESTIMATE_HOOK) FORCE
+    flow/lane_clocks.tcl flow/setup.tcl flow/clock_domains.tcl flow/settings.mk flow/levels/$(LEVEL).mk $(SDC_FILES) \
+    $(ESTIMATE_HOOK) FORCE
 	$(content_stamp)
 $(BUILD_DIR)/global_place.sha $(BUILD_DIR)/place.sha: flow/lane_clocks.tcl
 $(BUILD_DIR)/spares.sha: flow/units.tcl
 $(BUILD_DIR)/cts.sha: flow/clock_gates.tcl $(HOLD_REFERENCE)
 $(BUILD_DIR)/floorplan.sha: $(LEFT_PIN_TABLE) flow/levels/$(LEVEL).mk
 $(BUILD_DIR)/synth.sha: $(DESIGN_FILE)
-$(BUILD_DIR)/finish.sha: flow/finish.tcl flow/stream.py flow/setup.tcl flow/settings.mk FORCE
+$(BUILD_DIR)/finish.sha: flow/finish.tcl flow/stream.py flow/setup.tcl flow/settings.mk flow/levels/$(LEVEL).mk FORCE
 	$(content_stamp)
 
 FORCE:

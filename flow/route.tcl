@@ -50,6 +50,9 @@ with_mode_ports_free {
   repair_design
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {$::env(AREA_RECOVERY) > 0} {
+  repair_timing -recover_power $::env(AREA_RECOVERY) -setup_margin $::env(SETUP_MARGIN)
+}
 repair_hold
 
 # Every switching port needs a buffer of its own at sign-off, and a

@@ -21,3 +21,6 @@ LEFT_PIN_HEIGHT := 143.64
 # The placed cells fall by the 1,697 hold buffers that the PIPE-input limit
 # removes from release 1.1's 71,932 (run r15)
 PLACED_CELLS_LIMIT := 70300
+
+# No slack is given back for area on global routes
+AREA_RECOVERY := 0

@@ -19,3 +19,7 @@ LEFT_PIN_HEIGHT := 143.64
 # lle_port's limit and the 3,296 cells that the two added entries of each
 # lane add in synthesis (run r31)
 PLACED_CELLS_LIMIT := 73596
+
+# Share of the paths with setup slack (%) that give it back for area on
+# global routes, down to the setup margin
+AREA_RECOVERY := 20

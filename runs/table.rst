@@ -336,3 +336,23 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,077 (69,096 cells)
      - r30_release_1_3
+   * - r31
+     - c2109fb to 342c45e (lle_port_d8)
+     - GDS of the derivative, whole sign-off with the bench not yet built for its top
+     - +38.3
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,592 (72,396 cells)
+     - r31_derivative_layout
+   * - r32
+     - 789af72 (lle_port_d8)
+     - GDS of the derivative with area recovery on global routes
+     - +38.6
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,585 (72,261 cells)
+     - r31_derivative_layout

@@ -257,3 +257,61 @@ skew-delayed-fault: $(CELL_MODELS)
 	  { echo "FAIL $(SKEW_FAULT_CASE) changed nothing in $(GRAY_REPORT)"; exit 1; }
 	$(call skew_runs,$(SKEW_FAULT_DIR),$(SKEW_FAULT_DIR)/report_gray.rpt,bit0_latest)
 	$(call expect_failure,$(SKEW_FAULT_DIR)/verdict.log,SKEW DELAYED)
+
+# ------------------------------------------------------------------------------
+# The bench on the RTL, and the faults that its runs must catch
+# ------------------------------------------------------------------------------
+
+# The level's bench runs (or BENCH_RUNS, each run's plusargs joined by
+# commas as the sign-off names the run) on its RTL with the project's
+# simulator, from every register at X, one after another: one log a run in
+# build/own*/bench and one verdict line a run with its wall time. The
+# sign-off's bench check runs the same runs in Verilator.
+BENCH_DIR       := $(OWN_DIR)/bench
+BENCH_RUNS      ?= $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]; \
+  print(" ".join(r.replace("+", "").replace(" ", ",") for r in runs))')
+BENCH_FAULT_DIR := $(OWN_DIR)/bench_faults
+
+# The [[fault]] entries of the level's sign-off configuration that a bench
+# run catches, as PATCH:RUN
+BENCH_FAULTS := $(shell python3 -c 'import tomllib; faults = tomllib.load(open("signoff/$(DESIGN_TOP).toml", "rb")).get("fault", []); \
+  print(" ".join(f["patch"] + ":" + f["fails"][len("bench:run/"):] for f in faults \
+                 if "patch" in f and f.get("fails", "").startswith("bench:run/")))')
+
+# $(call bench_runs,DIR,RTL DIR,RUNS): every run on the RTL files of RTL DIR,
+# then DIR/verdict.log with one line a run
+bench_runs = mkdir -p $(1) && \
+  printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(addprefix $(2)/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $(1)/files.f && \
+  for run in $(3); do \
+    log=$(1)/$$(echo $$run | tr ,= __).log; start=$$(date +%s.%N); \
+    timeout 600 $(call SIMULATE_4STATE,$(1)/files.f,lle_port_tb) $$(echo $$run | sed 's/^/+/; s/,/ +/g') $(BENCH_PERIOD) \
+      > $$log 2>&1; \
+    verdict=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $$log || echo "NO VERDICT"); \
+    echo "$$verdict: $$run in $$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.2f", $$2 - $$1 }') s"; \
+  done > $(1)/verdict.log; cat $(1)/verdict.log
+
+.PHONY: bench-rtl bench-faults
+
+bench-rtl: $(CELL_MODELS)
+	@rm -rf $(BENCH_DIR)
+	@$(call bench_runs,$(BENCH_DIR),$(RTL_DIR),$(BENCH_RUNS))
+	@for log in $(BENCH_DIR)/*.log; do grep -H -m 3 '^ERROR' $$log || true; done
+	@if grep -qv '^BENCH PASS' $(BENCH_DIR)/verdict.log; then echo "BENCH RTL FAIL $(DESIGN_TOP)"; exit 1; \
+	  else echo "BENCH RTL PASS $(DESIGN_TOP): $(words $(BENCH_RUNS)) runs"; fi
+
+# Each fault planted in a copy of the RTL must fail the run that its entry
+# names, by the bench's own verdict
+bench-faults: $(CELL_MODELS)
+	@rm -rf $(BENCH_FAULT_DIR); missed=0; \
+	test -n "$(BENCH_FAULTS)" || { echo "FAIL signoff/$(DESIGN_TOP).toml names no fault that a bench run catches"; exit 1; }; \
+	for fault in $(BENCH_FAULTS); do \
+	  patch=$${fault%%:*}; run=$${fault#*:}; dir=$(BENCH_FAULT_DIR)/$$(basename $$patch .patch); \
+	  mkdir -p $$dir && cp -r $(RTL_DIR) $$dir/rtl && patch -s -p1 -F0 -N -d $$dir -i $(CURDIR)/$$patch || \
+	    { echo "FAIL $$patch does not apply"; exit 1; }; \
+	  $(call bench_runs,$$dir,$$dir/rtl,$$run) > /dev/null; \
+	  grep -h -m 2 '^ERROR' $$dir/*.log | sed "s|^|$$patch: |"; \
+	  if grep -q '^BENCH FAIL' $$dir/verdict.log; then echo "PASS $$patch fails run $$run"; \
+	  else echo "FAIL $$patch: $$(cat $$dir/verdict.log)"; missed=$$((missed + 1)); fi; \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "BENCH FAULTS PASS $(DESIGN_TOP): $(words $(BENCH_FAULTS)) faults caught"; \
+	else echo "BENCH FAULTS FAIL $(DESIGN_TOP): $$missed of $(words $(BENCH_FAULTS)) faults missed"; exit 1; fi

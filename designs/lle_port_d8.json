@@ -124,7 +124,7 @@
       "+test=apb +seed=9 +counters",
       "+test=overflow +ppm=600 +seed=10",
       "+test=overflow +ppm=-600 +seed=11",
-      "+test=overflow +skew_ps=4500 +ppm=600 +seed=12"
+      "+test=overflow +skew_ps=6500 +ppm=600 +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -96,6 +96,13 @@ fails = "bench:run/test=workload,seed=1"
 patch = "tests/faults/corrected_with_uncorrectable.patch"
 fails = "bench:run/test=fec,seed=4"
 
+# The derivative built at lle_port's depth of 6 must fail its bench, which
+# runs at depth 8. The skew run spreads the lanes to the derivative's
+# tolerated 5 ns, 2 ns beyond a depth of 6, and reads LANE_OVERFLOWS there.
+[[fault]]
+patch = "tests/faults/d8_built_at_depth_6.patch"
+fails = "bench:run/test=skew,ppm=600,seed=5"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

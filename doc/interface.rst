@@ -136,12 +136,25 @@ While the core is in reset, and until the pclk side has seen it leave
 reset, every core-domain access ends with PSLVERR and has no effect. An
 access counts from its setup phase (apb_psel high, apb_penable low), and
 the pclk side sees the core leave reset two pclk edges after core_rst_n
-rises. An access that overlaps the start of a core reset also ends with
-PSLVERR. In the same way the APB slave leaves reset two pclk edges after
+rises. In the same way the APB slave leaves reset two pclk edges after
 presetn rises. A transfer whose setup phase falls before that is taken up
 once the slave leaves reset, and completes late.
-Registers then hold their reset values, and a script entry commit in that
-access may or may not have been written.
+
+The pclk side sees the start of a core reset at once. It registers the
+response of a core-domain access at the access's response edge, the
+rising pclk edge one cycle before the completing edge at which apb_pready
+is sampled high, and holds that response to the end of the access. An
+access in which a core reset starts before its response edge ends with
+PSLVERR and reads 0. Registers then hold their reset values, and a script
+entry commit in that access may or may not have been written. An access
+in which a core reset starts after its response edge, in the last pclk
+cycle of the access, was taken by the core ahead of the reset and ends
+without PSLVERR: a read returns the value from before the reset, a
+register write is undone by the reset, which returns the register to its
+reset value, and a script entry commit stays written, since a core reset
+keeps the SRAM contents. A core reset that starts at the response edge
+itself can give either outcome. In each case no register takes an access
+while the core is in reset.
 
 2.2 Register map
 ----------------
@@ -237,7 +250,9 @@ format is given in the specification, section 4.
 ==============================
 
 The outcome of each case in which two requests meet on one address or
-resource is given in the following table.
+resource is given in the following table. The response edge of an APB
+access is the rising pclk edge one cycle before its completing edge
+(section 2.1).
 
 =========================================== ==============================================
 Case                                        Outcome
@@ -252,9 +267,16 @@ received Ack and Nak in one flit            acknowledge first, then replay what 
 received Nak with nothing outstanding       acknowledge only
 scripted force Nak and a pending Nak        one flit carries nak, both are served
 APB access during core reset                PSLVERR, no effect
-APB access overlapping a core reset start   PSLVERR, registers at reset values
-APB access in the first pclk cycle after    PSLVERR until the pclk side sees the core
-core reset ends                             running, then normal
+core reset start before the response edge   of a core-domain access: PSLVERR, reads 0,
+                                            registers at reset values
+core reset start after the response edge    in the last pclk cycle of a core-domain
+                                            access: no PSLVERR, a read returns the value
+                                            from before the reset, a register write is
+                                            undone by the reset, and a script entry
+                                            commit stays written
+APB access as a core reset ends             in the first pclk cycle after it: PSLVERR
+                                            until the pclk side sees the core running,
+                                            then normal
 presetn during an access                    access abandoned, staged words cleared
 lane reset during traffic                   lane down, flits in flight lost and replayed
 =========================================== ==============================================

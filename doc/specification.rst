@@ -363,11 +363,15 @@ shown by the formal proof of the lane reader, make formal-open).
 The core reset is signalled to the pclk side by a reset synchronizer in
 pclk whose asynchronous input is core_rst_n, so a core reset of any length
 is seen there. After every core reset the core ignores the request line
-until it has seen it low. An APB access that overlaps a core reset
-therefore ends with PSLVERR, registers keep their reset values, and a
-script entry commit in it may or may not have been written. An access
-that starts while the core is in reset, or its indication is still held,
-ends with PSLVERR and no effect. No port accepts a transfer while the logic
+until it has seen it low. An APB access that overlaps the start of a core
+reset therefore ends with PSLVERR, registers keep their reset values, and
+a script entry commit in it may or may not have been written. The
+exception is a reset that starts in the access's last pclk cycle, after
+the pclk side has registered the response: the core took that access
+ahead of the reset, so it ends without PSLVERR, a read returns the value
+from before the reset, and a register that it wrote is then reset (lle_port
+Interface, section 2.1). An access that starts while the core is in reset,
+or its indication is still held, ends with PSLVERR and no effect. No port accepts a transfer while the logic
 behind it is in reset.
 
 5.3 Modes

@@ -212,6 +212,8 @@ the script, both arm and STATUS.armed are cleared, so arm is written 1 again
 to arm the next start. The trigger starts the
 script only while it is not running. start and stop written together stop
 the script. start while the script runs restarts it at SCRIPT_START.
+Section 3 gives the outcomes of a trigger that meets a write of stop or
+arm.
 
 2.4 STATUS
 ----------
@@ -250,9 +252,12 @@ format is given in the specification, section 4.
 ==============================
 
 The outcome of each case in which two requests meet on one address or
-resource is given in the following table. The response edge of an APB
-access is the rising pclk edge one cycle before its completing edge
-(section 2.1).
+resource is given in the following table. Cycles are core_clk cycles: a
+CTRL write counts in the cycle in which the core takes it, and trigger_in
+in the cycle in which it is sampled high. A trigger start runs the script
+from the next cycle and clears CTRL.arm in the cycle after that. The
+response edge of an APB access is the rising pclk edge one cycle before
+its completing edge (section 2.1).
 
 =========================================== ==============================================
 Case                                        Outcome
@@ -261,6 +266,15 @@ script commit and sequencer fetch           fetch first, commit in the next free
 counter read and increment in one cycle     either value
 counter clear and increment in one cycle    0
 trigger_in while running                    no effect, unless an entry waits for it
+trigger_in in the cycle of a CTRL.stop      armed and not running: the trigger uses the
+                                            arming, arm and STATUS.armed clear, and the
+                                            script does not start
+CTRL.arm written 1 a cycle after trigger_in while arm still reads 1 after the start: no
+                                            effect, the start clears arm a cycle later,
+                                            and the port is not armed
+CTRL.arm written 1 as a start clears it     two cycles after trigger_in: arm stays 1 but
+                                            the port is not armed, and trigger_in has no
+                                            effect until arm is written 0 and then 1
 CTRL.start while running                    restart at SCRIPT_START
 received Nak during a replay                replay restarts from the new acknowledged number
 received Ack and Nak in one flit            acknowledge first, then replay what is left

@@ -75,13 +75,22 @@ offset. pipe_tx_data k changes on rising edges of core_clk and carries a
 word in every cycle once the first SKP ordered set has been sent. It is 0
 from a core reset until then.
 
-The lanes may arrive up to 3 ns apart, with SKP ordered sets at most 520
-data words apart when the rx clocks run 600 ppm fast (lle_port
-Specification, sections 2.6 and 6.3). The skew counts at the lane
-buffers, so the difference of the lanes' rx clock insertion delays
-(section 4.4) adds to the skew at the pins. Beyond that a lane overflows,
-is counted in LANE_OVERFLOWS and is deskewed again once the skew is back
-within 3 ns.
+The lanes may arrive up to the tolerated skew apart, with SKP ordered
+sets at most the interval below apart when the rx clocks run 600 ppm fast
+(lle_port Specification, sections 2.6, 6.3 and 10.3). The figures of each
+level are given in the following table.
+
+============ ============ =============== ==========================
+Level        Lane buffer  Tolerated skew  SKP interval at 600 ppm
+============ ============ =============== ==========================
+lle_port     6 entries    3 ns            515 data words
+lle_port_d8  8 entries    5 ns            513 data words
+============ ============ =============== ==========================
+
+The skew counts at the lane buffers, so the difference of the lanes' rx
+clock insertion delays (section 4.4) adds to the skew at the pins. Beyond
+the tolerated skew a lane overflows, is counted in LANE_OVERFLOWS and is
+deskewed again once the skew is back within it.
 
 1.4 Capture stream
 ------------------

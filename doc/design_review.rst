@@ -264,7 +264,7 @@ and that by the 515 of row DR-11.
        start clears it.
      - low
      - A row for each case in the interface document's table of outcomes.
-     - bench checks of the three cases
+     - checks of the three cases in the apb run (test=apb,seed=9)
 
 2 Derivative review
 ===================

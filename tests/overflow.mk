@@ -22,15 +22,32 @@ overflow-formal: $(addprefix $(FORMAL_DIR)/,reader.pass reader_reach.pass reader
 
 # Seeded configurations within the tolerated skew, the corner of the
 # occupancy budget, and a skew beyond the tolerated skew for three SKP
-# intervals, with one lane late or one early, from 1.5, 2.5 and 3.0 ns at
-# both ppm limits
+# intervals, with one lane late or one early, at both ppm limits. The bench
+# takes the depth D from the level and tolerates D - 3 ns.
 LANE_BENCH_DIR    := $(OWN_DIR)/lane_bench
 LANE_BENCH_RTL    := lle_pkg sync_cell lane_aligner lane_writer lane_reader lane_rx rx_merge apb_counter apb_core_regs
 LANE_BENCH_SWEEPS := 128
 LANE_BENCH_LIMIT  := 300
+
+# The transients start 1.5 ns and 0.5 ns short of the tolerated skew and at
+# it (ps): 1500, 2500 and 3000 at depth 6, 3500, 4500 and 5000 at depth 8.
+# A late lane 3 words behind, or an early lane 4 words ahead, then stands at
+# least D - 1.5 ns from the others, beyond the D - 2 ns from which a lane
+# overflows whatever its crossing delays, so every transient must overflow.
+LANE_TOLERATED_SKEW  := $(shell expr $(LANE_BUFFER_DEPTH) \* 1000 - 3000)
+LANE_TRANSIENT_SKEWS := $(shell expr $(LANE_TOLERATED_SKEW) - 1500) $(shell expr $(LANE_TOLERATED_SKEW) - 500) \
+                        $(LANE_TOLERATED_SKEW)
+
+# The corner runs with the crossings at the bench's bounds (B = 600 ps,
+# c = 80 ps, no r and no capture window), where the occupancy budget gives
+# N = (1000 - B - c - (D - 1) x 0.6) / 0.6 = 528 words at depth 6 and 526 at
+# depth 8. The corner's 520 words lie inside N at both depths, and the
+# twin's 540 beyond it.
+LANE_BENCH_CORNER_WORDS := 520
+
 LANE_BENCH_RUNS   := $(foreach seed,$(shell seq $(LANE_BENCH_SWEEPS)),sweep_$(seed):+run=sweep,+seed=$(seed)) \
-                     corner_520:+run=corner \
-                     $(foreach skew,1500 2500 3000,$(foreach ppm,600 -600, \
+                     corner_$(LANE_BENCH_CORNER_WORDS):+run=corner,+skp_interval=$(LANE_BENCH_CORNER_WORDS) \
+                     $(foreach skew,$(LANE_TRANSIENT_SKEWS),$(foreach ppm,600 -600, \
                        late_$(skew)_$(ppm):+run=transient,+transient=late,+skew_ps=$(skew),+ppm=$(ppm),+seed=$(skew) \
                        early_$(skew)_$(ppm):+run=transient,+transient=early,+transient_words=4,+skew_ps=$(skew),+ppm=$(ppm),+seed=$(skew)))
 

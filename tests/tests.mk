@@ -16,6 +16,10 @@ RTL_DIR      := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
+# The level's lane buffer depth, the RTL's default of 6 unless the design
+# file sets it
+LANE_BUFFER_DEPTH := $(or $(patsubst LLE_LANE_BUFFER_DEPTH=%,%,$(filter LLE_LANE_BUFFER_DEPTH=%,$(RTL_DEFINES))),6)
+
 .PHONY: own-checks nak-latency xcheck scan-shift nak-latency-fault xcheck-fault scan-shift-fault
 
 own-checks: nak-latency xcheck scan-shift aligner-reset nak-latency-fault xcheck-fault scan-shift-fault aligner-reset-fault

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 FORMAL_DIR     := build/formal$(LEVEL_TAG)
-FORMAL_SBY     := tests/formal/lane_writer_pending.sby
+FORMAL_SBY     := $(FORMAL_DIR)/lane_writer_pending.sby
 FORMAL_WRAPPER := tests/formal/lane_writer_pending.sv
 FORMAL_WRITER  := rtl/lane_writer.sv
 FORMAL_TIMEOUT := 900
@@ -19,6 +19,28 @@ formal-fault: $(FORMAL_DIR)/free_fault.pass $(FORMAL_DIR)/once_fault.pass \
               $(FORMAL_DIR)/reader_beyond.pass $(FORMAL_DIR)/reader_noreset.pass
 
 formal-open: $(FORMAL_DIR)/reader_short.open $(FORMAL_DIR)/reader_first.open
+
+# ------------------------------------------------------------------------------
+# Level's configurations
+# ------------------------------------------------------------------------------
+
+# The configurations in tests/formal are lle_port's. Each level's copy reads
+# the wrappers and the RTL at the level's lane buffer depth and takes its
+# mutants and twins from the level's folder. Every read must carry the depth.
+FORMAL_DEPTH := LLE_LANE_BUFFER_DEPTH=$(LANE_BUFFER_DEPTH)
+
+# $(call level_sby,SOURCE,TARGET,MORE SED ARGUMENTS)
+define level_sby
+	@mkdir -p $(dir $(2))
+	sed -e 's|-DLLE_LANE_BUFFER_DEPTH=6 |-D$(FORMAL_DEPTH) |' -e 's| build/formal/| $(FORMAL_DIR)/|' $(3) $(1) > $(2).new
+	@reads=$$(grep -cE '(^| )read_[a-z]+ ' $(2).new); \
+	  test $$reads -gt 0 -a "$$(grep -cE '(^| )read_[a-z]+ .*-D$(FORMAL_DEPTH) ' $(2).new)" = $$reads || \
+	  { echo "FAIL $(2): a read without -D$(FORMAL_DEPTH)"; rm -f $(2).new; exit 1; }
+	@mv $(2).new $(2)
+endef
+
+$(FORMAL_SBY): tests/formal/lane_writer_pending.sby tests/formal/formal.mk tests/tests.mk
+	$(call level_sby,$<,$@)
 
 # ------------------------------------------------------------------------------
 # Mutant copies
@@ -88,9 +110,8 @@ READER_INPUTS := $(READER_SBY) tests/formal/lane_reader_pending.sv tests/formal/
                  tests/formal/kit_flops.v $(READER_RTL)/lane_reader.sv $(READER_RTL)/lane_writer.sv \
                  $(READER_RTL)/sync_cell.sv $(READER_RTL)/reset_sync.sv $(READER_RTL)/lle_pkg.sv
 
-$(READER_SBY): tests/formal/lane_reader_pending.sby tests/formal/formal.mk
-	@mkdir -p $(dir $@)
-	sed -e 's|^\([a-z_]*: \)\{0,1\}rtl/|\1$(READER_RTL)/|' -e 's| build/formal/| $(FORMAL_DIR)/|' $< > $@
+$(READER_SBY): tests/formal/lane_reader_pending.sby tests/formal/formal.mk tests/tests.mk
+	$(call level_sby,$<,$@,-e 's|^\([a-z_]*: \)\{0$(comma)1\}rtl/|\1$(READER_RTL)/|')
 
 # Wrong readers: one takes an entry beyond the synchronized pointer, one
 # keeps its index through reset

@@ -3,40 +3,46 @@
 // Clocks, crossing and entry tracking for the reader proof
 // ============================================================================
 
-module lane_reader_env (
-  input             rx_clk,
-  input             core_clk,
-  input             lane_rst_n,
-  input             write_rst_n,
-  input             read_rst_n,
-  input      [4:0]  write_gray,
-  input      [4:0]  gray_before,
-  input      [4:0]  gray_late,
-  input             lane_loaded,
-  input             loaded_before,
-  input             loaded_late,
-  output     [4:0]  write_gray_seen,
-  output            lane_loaded_seen,
-  input             data_word,
-  input      [2:0]  write_index,
-  input             pending_write,
-  input      [2:0]  pending_index,
-  input             head_used,
-  input      [2:0]  read_index,
-  output            core_edge,
-  output            rx_recent,
-  output     [2:0]  rx_count,
-  output     [2:0]  core_count,
-  output reg [1:0]  core_after_rx,
-  output reg [2:0]  rx_held,
-  output reg [2:0]  core_held,
-  output reg [5:0]  written,
-  output reg [5:0]  published,
-  output     [11:0] ages
+module lane_reader_env #(
+`ifdef LLE_LANE_BUFFER_DEPTH
+  parameter DEPTH       = `LLE_LANE_BUFFER_DEPTH,
+`else
+  parameter DEPTH       = 6,
+`endif
+  parameter INDEX_WIDTH = $clog2(DEPTH),
+  parameter RESET_EDGES = 2,
+  parameter LEMMAS      = 1
+) (
+  input                        rx_clk,
+  input                        core_clk,
+  input                        lane_rst_n,
+  input                        write_rst_n,
+  input                        read_rst_n,
+  input      [4:0]             write_gray,
+  input      [4:0]             gray_before,
+  input      [4:0]             gray_late,
+  input                        lane_loaded,
+  input                        loaded_before,
+  input                        loaded_late,
+  output     [4:0]             write_gray_seen,
+  output                       lane_loaded_seen,
+  input                        data_word,
+  input      [INDEX_WIDTH-1:0] write_index,
+  input                        pending_write,
+  input      [INDEX_WIDTH-1:0] pending_index,
+  input                        head_used,
+  input      [INDEX_WIDTH-1:0] read_index,
+  output                       core_edge,
+  output                       rx_recent,
+  output     [2:0]             rx_count,
+  output     [2:0]             core_count,
+  output reg [1:0]             core_after_rx,
+  output reg [2:0]             rx_held,
+  output reg [2:0]             core_held,
+  output reg [DEPTH-1:0]       written,
+  output reg [DEPTH-1:0]       published,
+  output reg [2*DEPTH-1:0]     ages
 );
-
-  parameter RESET_EDGES = 2;
-  parameter LEMMAS      = 1;
 
   // --------------------------------------------------------------------------
   // Edges
@@ -149,11 +155,11 @@ module lane_reader_env (
   // Entries written since the writer's reset
   // --------------------------------------------------------------------------
 
-  reg       write_rst_q;
-  reg       data_word_q;
-  reg [2:0] write_index_q;
-  reg       pending_write_q;
-  reg [2:0] pending_index_q;
+  reg                   write_rst_q;
+  reg                   data_word_q;
+  reg [INDEX_WIDTH-1:0] write_index_q;
+  reg                   pending_write_q;
+  reg [INDEX_WIDTH-1:0] pending_index_q;
 
   always @($global_clock) begin
     write_rst_q     <= write_rst_n;
@@ -166,20 +172,20 @@ module lane_reader_env (
   // The trackers change at the edge that changes the design, as its own
   // registers do. Age counts core edges after the first pointer step of the
   // entry since reset, up to two.
-  reg  [5:0] written_q   = 6'd0;
-  reg  [5:0] published_q = 6'd0;
-  reg  [1:0] age_q [0:5];
-  reg  [1:0] age [0:5];
-  wire       write_reset = rx_edge & ~write_rst_q;
+  reg  [DEPTH-1:0] written_q   = 0;
+  reg  [DEPTH-1:0] published_q = 0;
+  reg  [1:0]       age_q [0:DEPTH-1];
+  reg  [1:0]       age [0:DEPTH-1];
+  wire             write_reset = rx_edge & ~write_rst_q;
 
   integer e;
 
   initial
-    for (e = 0; e < 6; e = e + 1)
+    for (e = 0; e < DEPTH; e = e + 1)
       age_q[e] = 2'd0;
 
   always @*
-    for (e = 0; e < 6; e = e + 1) begin
+    for (e = 0; e < DEPTH; e = e + 1) begin
       written[e]   = written_q[e];
       published[e] = published_q[e];
       age[e]       = age_q[e];
@@ -197,16 +203,15 @@ module lane_reader_env (
           age[e] = age_q[e] + 2'd1;
         end
       end
+      ages[2*e +: 2] = age[e];
     end
 
   always @($global_clock) begin
     written_q   <= written;
     published_q <= published;
-    for (e = 0; e < 6; e = e + 1)
+    for (e = 0; e < DEPTH; e = e + 1)
       age_q[e] <= age[e];
   end
-
-  assign ages = {age[5], age[4], age[3], age[2], age[1], age[0]};
 
   // --------------------------------------------------------------------------
   // Entries used by the reader
@@ -216,12 +221,14 @@ module lane_reader_env (
   // the reader with no delay here. That holds once their first pointer step
   // since reset is two core edges old, about 1 ns after the entry was
   // written, against a 0.6 ns path bound, which check_settled asks for.
-  reg       checking = 1'b0;
-  reg       head_used_q;
-  reg       read_rst_q;
-  reg [2:0] read_index_q;
-  reg [7:0] used_written;
-  reg [7:0] used_settled;
+  // Every index value has a bit in the used sets, so an index beyond the
+  // depth reads 0.
+  reg                          checking = 1'b0;
+  reg                          head_used_q;
+  reg                          read_rst_q;
+  reg [INDEX_WIDTH-1:0]        read_index_q;
+  reg [(1 << INDEX_WIDTH)-1:0] used_written;
+  reg [(1 << INDEX_WIDTH)-1:0] used_settled;
 
   always @($global_clock) begin
     if (core_edge)
@@ -229,15 +236,15 @@ module lane_reader_env (
     head_used_q  <= head_used;
     read_rst_q   <= read_rst_n;
     read_index_q <= read_index;
-    used_written <= {2'b00, written};
-    for (e = 0; e < 6; e = e + 1)
+    used_written <= written;
+    used_settled <= 0;
+    for (e = 0; e < DEPTH; e = e + 1)
       used_settled[e] <= published[e] && age[e] == 2'd2;
-    used_settled[7:6] <= 2'b00;
   end
 
   always @*
     if (checking && core_edge && head_used_q && read_rst_q) begin
-      check_index:   assert (read_index_q < 3'd6);
+      check_index:   assert (read_index_q < DEPTH);
       check_written: assert (used_written[read_index_q]);
       check_settled: assert (used_settled[read_index_q]);
     end

@@ -22,23 +22,23 @@ fault: depth 20
 reader_short: mode bmc
 reader_short: depth 20
 reader_first: mode bmc
-reader_first: depth 32
+reader_first: depth 40
 
 [engines]
 smtbmc yices
 
 [script]
-read_verilog -sv -formal kit_flops.v lane_reader_env.v
+read_verilog -sv -formal -DLLE_LANE_BUFFER_DEPTH=6 kit_flops.v lane_reader_env.v
 proof:          chparam -set RESET_EDGES 2 -set LEMMAS 1 lane_reader_env
 reach:          chparam -set RESET_EDGES 2 -set LEMMAS 0 lane_reader_env
 fault:          chparam -set RESET_EDGES 2 -set LEMMAS 0 lane_reader_env
 reader_short:   chparam -set RESET_EDGES 1 -set LEMMAS 0 lane_reader_env
 reader_first:   chparam -set RESET_EDGES 2 -set LEMMAS 0 lane_reader_env
-proof:          read_slang -G LEMMAS=1 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
-reach:          read_slang -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
-fault:          read_slang -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
-reader_short:   read_slang -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
-reader_first:   read_slang -G LEMMAS=0 -G FIRST_EDGE=1 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+proof:          read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=1 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+reach:          read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+fault:          read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+reader_short:   read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+reader_first:   read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=0 -G FIRST_EDGE=1 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
 prep -top lane_reader_pending
 
 [files]

@@ -4,7 +4,11 @@
 // ============================================================================
 
 module lane_reader_pending #(
+`ifdef LLE_LANE_BUFFER_DEPTH
+  parameter int DEPTH         = `LLE_LANE_BUFFER_DEPTH,
+`else
   parameter int DEPTH         = 6,
+`endif
   parameter int POINTER_WIDTH = $clog2(DEPTH) + 2,
   parameter bit LEMMAS        = 1'b1,
   parameter bit FIRST_EDGE    = 1'b0
@@ -20,6 +24,12 @@ module lane_reader_pending #(
   input logic [POINTER_WIDTH-1:0] gray_late,
   input logic                     loaded_late
 );
+
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+
+  // The environment and the lemmas count the pointer in five bits
+  if (POINTER_WIDTH != 5)
+    $error("the proof needs a five-bit pointer, not %0d bits", POINTER_WIDTH);
 
   // --------------------------------------------------------------------------
   // Lane resets
@@ -108,16 +118,16 @@ module lane_reader_pending #(
   assign head_used = u_reader.available &
                      (~u_reader.hold_valid | (read_enable & ~u_reader.overflow_now));
 
-  logic        core_edge;
-  logic        rx_recent;
-  logic [2:0]  rx_count;
-  logic [2:0]  core_count;
-  logic [1:0]  core_after_rx;
-  logic [2:0]  rx_held;
-  logic [2:0]  core_held;
-  logic [5:0]  written;
-  logic [5:0]  published;
-  logic [11:0] ages;
+  logic               core_edge;
+  logic               rx_recent;
+  logic [2:0]         rx_count;
+  logic [2:0]         core_count;
+  logic [1:0]         core_after_rx;
+  logic [2:0]         rx_held;
+  logic [2:0]         core_held;
+  logic [DEPTH-1:0]   written;
+  logic [DEPTH-1:0]   published;
+  logic [2*DEPTH-1:0] ages;
 
   lane_reader_env u_env (
     .rx_clk           (rx_clk),
@@ -161,12 +171,12 @@ module lane_reader_pending #(
   // core edge of a lane reset the reader still shows its head with lane_up
   // high, so the merge can take it.
   if (FIRST_EDGE) begin : g_first_edge
-    logic [5:0] changed = '0;
-    logic       held    = 1'b0;
-    logic       shown_q;
-    logic [2:0] shown_index_q;
-    logic [5:0] changed_q;
-    logic       released = 1'b0;
+    logic [DEPTH-1:0]       changed = '0;
+    logic                   held    = 1'b0;
+    logic                   shown_q;
+    logic [INDEX_WIDTH-1:0] shown_index_q;
+    logic [DEPTH-1:0]       changed_q;
+    logic                   released = 1'b0;
 
     always_ff @(posedge rx_clk) begin
       if (u_writer.pending_write)
@@ -202,7 +212,7 @@ module lane_reader_pending #(
 
   always_comb begin
     if (read_rst_n && core_edge) begin
-      reach_last_entry: cover (releases == 2'd2 && head_used && u_reader.read_index == 3'd5);
+      reach_last_entry: cover (releases == 2'd2 && head_used && u_reader.read_index == INDEX_WIDTH'(DEPTH - 1));
       reach_overflow:   cover (releases == 2'd2 && u_reader.overflow_now);
     end
   end
@@ -211,9 +221,20 @@ module lane_reader_pending #(
   // Inductive strengthening
   // --------------------------------------------------------------------------
 
-  // Counts since reset are kept modulo 96, the least common multiple of the
-  // pointer range and the depth, so that both indices follow from them
-  localparam int SPAN = 96;
+  // Counts since reset are kept modulo the least common multiple of the
+  // pointer range and the depth (96 at depth 6, 32 at depth 8), so that both
+  // indices follow from them
+  function automatic int common_multiple(input int a, input int b);
+    int multiple = a;
+    while (multiple % b != 0)
+      multiple += a;
+    return multiple;
+  endfunction
+
+  localparam int SPAN = common_multiple(2 ** POINTER_WIDTH, DEPTH);
+
+  if (SPAN > 128)
+    $error("the ghost counts hold seven bits, too few for a span of %0d", SPAN);
 
   function automatic logic [4:0] gray(input logic [4:0] count);
     return count ^ (count >> 1);
@@ -301,16 +322,16 @@ module lane_reader_pending #(
       if (writer_started) begin
         assert (u_writer.write_gray == gray(write_count));
         assert (write_count == 5'(ghost_write % 32));
-        assert (u_writer.write_index == 3'(ghost_write % 6));
+        assert (u_writer.write_index == INDEX_WIDTH'(ghost_write % DEPTH));
         if (u_writer.pending_write)
           assert (ghost_write_sat != 4'd0 &&
-                  u_writer.pending_index == 3'((32'(ghost_write) + SPAN - 1) % 6));
-        for (int e = 0; e < 6; e++) begin
+                  u_writer.pending_index == INDEX_WIDTH'((32'(ghost_write) + SPAN - 1) % DEPTH));
+        for (int e = 0; e < DEPTH; e++) begin
           assert (published[e] == (ghost_write_sat >= 4'(e + 1)));
           assert (written[e] == (ghost_write_sat - 4'(u_writer.pending_write) >= 4'(e + 1)));
         end
       end
-      for (int e = 0; e < 6; e++) begin
+      for (int e = 0; e < DEPTH; e++) begin
         assert (ages[2*e +: 2] != 2'd3);
         if (!published[e])
           assert (ages[2*e +: 2] == 2'd0);
@@ -343,7 +364,7 @@ module lane_reader_pending #(
       // Reader
       if (reader_started)
         assert (u_reader.read_count == 5'(ghost_read % 32) &&
-                u_reader.read_index == 3'(ghost_read % 6));
+                u_reader.read_index == INDEX_WIDTH'(ghost_read % DEPTH));
       if ((!lane_rst_n && core_held >= 3'd1) || (lane_rst_n && !read_rst_n))
         assert (reader_started && ghost_read == '0 && ghost_read_sat == '0 &&
                 !u_reader.hold_valid);
@@ -360,13 +381,13 @@ module lane_reader_pending #(
           assert (lag0 == 5'd0);
         if (lag0 == 5'd0 && u_writer.pending_write)
           assert (core_count >= 3'd1);
-        for (int e = 0; e < 6; e++)
+        for (int e = 0; e < DEPTH; e++)
           if (ghost_write_sat - 4'(lag0) >= 4'(e + 1))
             assert (ages[2*e +: 2] != 2'd0);
       end
       if (read_rst_n) begin
         assert (read_stage0_released && reader_started && consistent1);
-        assert (distance <= 7'd9);
+        assert (distance <= 7'(DEPTH + 3));
         if (ghost_write_sat != 4'd15)
           assert (32'(ghost_read_sat) + 32'(distance) == 32'(ghost_write_sat) - 32'(lag1));
         assert (5'(sync0_count - sync1_count) <= 5'd3);
@@ -376,7 +397,7 @@ module lane_reader_pending #(
           assert (lag1 == 5'd0);
         if (lag1 == 5'd0 && u_writer.pending_write)
           assert (core_count >= 3'd2);
-        for (int e = 0; e < 6; e++)
+        for (int e = 0; e < DEPTH; e++)
           if (ghost_write_sat - 4'(lag1) >= 4'(e + 1))
             assert (ages[2*e +: 2] == 2'd2);
       end

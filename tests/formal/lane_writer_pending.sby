@@ -19,10 +19,10 @@ proof: abc pdr
 fault: abc bmc3
 
 [script]
-free:       read_slang -G RESET_ONCE=0 lle_pkg.sv lane_writer.sv lane_writer_mutant.sv lane_writer_pending.sv --top lane_writer_pending
-once:       read_slang -G RESET_ONCE=1 lle_pkg.sv lane_writer.sv lane_writer_mutant.sv lane_writer_pending.sv --top lane_writer_pending
-free_fault: read_slang -G RESET_ONCE=0 lle_pkg.sv lane_writer.sv lane_writer_mutant.sv lane_writer_pending.sv --top lane_writer_pending
-once_fault: read_slang -G RESET_ONCE=1 lle_pkg.sv lane_writer.sv lane_writer_mutant.sv lane_writer_pending.sv --top lane_writer_pending
+free:       read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G RESET_ONCE=0 lle_pkg.sv lane_writer.sv lane_writer_mutant.sv lane_writer_pending.sv --top lane_writer_pending
+once:       read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G RESET_ONCE=1 lle_pkg.sv lane_writer.sv lane_writer_mutant.sv lane_writer_pending.sv --top lane_writer_pending
+free_fault: read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G RESET_ONCE=0 lle_pkg.sv lane_writer.sv lane_writer_mutant.sv lane_writer_pending.sv --top lane_writer_pending
+once_fault: read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G RESET_ONCE=1 lle_pkg.sv lane_writer.sv lane_writer_mutant.sv lane_writer_pending.sv --top lane_writer_pending
 prep -top lane_writer_pending
 
 [files]

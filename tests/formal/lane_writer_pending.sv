@@ -4,7 +4,11 @@
 // ============================================================================
 
 module lane_writer_pending #(
+`ifdef LLE_LANE_BUFFER_DEPTH
+  parameter int DEPTH         = `LLE_LANE_BUFFER_DEPTH,
+`else
   parameter int DEPTH         = 6,
+`endif
   parameter int POINTER_WIDTH = $clog2(DEPTH) + 2,
   parameter bit RESET_ONCE    = 1'b0
 ) (

@@ -9,10 +9,10 @@ source $::env(FLOW_DIR)/report_setup.tcl
 
 load_final_layout
 
-# Register shapes of the RTL
+# Register shapes of the RTL at the level's depth
 set lanes        {0 1 2 3}
 set pointer_bits 5
-set depth        6
+set depth        $::env(LANE_BUFFER_DEPTH)
 set entry_bits   65
 
 # Figure lines go to the log and to the report table
@@ -237,8 +237,12 @@ result "clock arrivals" [expr {$unread == 0 && $read > 0}] \
 # Budget
 # ------------------------------------------------------------------------------
 
-# The margin left at the tolerated skew is drained by rx clocks 600 ppm
-# fast, one drift step per data word, which bounds the SKP interval
+# At the tolerated skew the margin is T - B - c - 2r - w, less the 0.6 ps
+# that rx clocks 600 ppm fast gain over each of the early lane's D - 1
+# words. Between SKP ordered sets they gain 0.6 ps a data word, which bounds
+# the interval to N = (T - B - c - 2r - w - (D - 1) x 0.6) / 0.6 words. At
+# the 663 ps limit the margin is 0.309 ns and N is 515 words at depth 6, and
+# 0.308 ns and 513 words at depth 8, both above the transmitter's 512.
 set missing {}
 if {$bus_delay eq ""} {
   lappend missing B
@@ -265,11 +269,12 @@ if {[llength $missing]} {
   set limit [expr {double($::env(LANE_BUDGET_LIMIT))}]
   set period [get_property [get_clocks core_clk] period]
   set drift [expr {600e-6 * $period}]
+  set early [expr {($depth - 1) * $drift}]
   set sum [expr {[lindex $bus_delay 0] + [lindex $core_skew 0] + 2.0 * [lindex $rx_skew 0]}]
-  set interval [expr {($period - $sum - $window) / $drift}]
-  set shortest [expr {($period - $limit - $window) / $drift}]
-  figure N $interval words "" [format "(%.0f - B - c - 2r - %.0f) / %.1f, r of lane %d" \
-    $period $window $drift [lindex $rx_skew 1]]
+  set interval [expr {($period - $sum - $window - $early) / $drift}]
+  set shortest [expr {($period - $limit - $window - $early) / $drift}]
+  figure N $interval words "" [format "(%.0f - B - c - 2r - %.0f - %.1f) / %.1f at depth %d, r of lane %d" \
+    $period $window $early $drift $depth [lindex $rx_skew 1]]
   result "lane budget" [expr {$sum <= $limit}] [format "B + c + 2r = %.1f ps, limit %.0f ps, N = %.1f words, at least %.0f" \
     $sum $limit $interval $shortest]
 }

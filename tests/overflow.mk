@@ -183,7 +183,7 @@ LANE_BUDGET_LOG     := $(REPORTS_DIR)/report_lane_budget.log
 LANE_BUDGET_CASES   := $(wildcard tests/cases/lane_budget_*.tcl)
 
 LANE_BUDGET_REPORT = LANE_BUDGET_LIMIT=$(LANE_BUDGET_LIMIT) LANE_CAPTURE_WINDOW=$(LANE_CAPTURE_WINDOW) \
-                     $(LAYOUT) $(FLOW_DIR)/report_lane_budget.tcl
+                     LANE_BUFFER_DEPTH=$(LANE_BUFFER_DEPTH) $(LAYOUT) $(FLOW_DIR)/report_lane_budget.tcl
 
 .PHONY: lane-budget lane-budget-fault lane-budget-inputs
 

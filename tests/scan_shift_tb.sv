@@ -20,7 +20,11 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
+`ifdef LLE_TOP
+  `LLE_TOP dut (
+`else
   lle_port dut (
+`endif
     .core_clk       (1'b0),
     .core_rst_n     (1'b1),
     .rx_clk0        (1'b0),

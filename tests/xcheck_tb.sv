@@ -49,7 +49,11 @@ module xcheck_tb;
   logic         trigger_out;
   logic [20:0]  scan_out;
 
+`ifdef LLE_TOP
+  `LLE_TOP dut (
+`else
   lle_port dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .rx_clk0        (rx_clk[0]),

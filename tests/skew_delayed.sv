@@ -10,7 +10,11 @@ module skew_delayed;
   lle_port_tb bench ();
 
   localparam int LANES         = 4;
+`ifdef LLE_LANE_BUFFER_DEPTH
+  localparam int DEPTH         = `LLE_LANE_BUFFER_DEPTH;
+`else
   localparam int DEPTH         = 6;
+`endif
   localparam int POINTER_WIDTH = $clog2(DEPTH) + 2;
   localparam int ENTRY_BITS    = DEPTH * 65;
 

@@ -226,7 +226,7 @@ foreach {index title} {0 scene 1 launch 2 capture 3 endpoint 4 need} {
   }
 }
 
-set channel [open $reports/hold_buffers_$stage.rpt w]
+set channel [open [report_file hold_buffers_$stage.rpt] w]
 puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
@@ -251,7 +251,7 @@ dict for {class count} $classes {
   lassign $class scene launch capture kind needed
   dict incr class_totals [class_key $launch $capture $kind] $count
 }
-set channel [open $reports/hold_classes_$stage.csv w]
+set channel [open [report_file hold_classes_$stage.csv] w]
 puts $channel "launch,capture,endpoint,buffers"
 foreach key [lsort [dict keys $class_totals]] {
   puts $channel "$key,[dict get $class_totals $key]"

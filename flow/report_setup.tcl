@@ -22,6 +22,16 @@ proc apply_case {} {
   }
 }
 
+# A table of a report goes under cases, named after the case, when a
+# damaged case runs, so that the case leaves the real table alone
+proc report_file {name} {
+  if {[info exists ::env(REPORT_CASE)]} {
+    file mkdir $::reports/cases
+    return $::reports/cases/[file rootname [file tail $::env(REPORT_CASE)]]_$name
+  }
+  return $::reports/$name
+}
+
 # Routed layout with its parasitics and propagated clocks
 proc load_final_layout {} {
   read_db $::results/6_final.odb

@@ -244,7 +244,7 @@ puts [format "NOTE  spares: %d groups, %d cells, %.1f um2, %.3f uW leakage at TT
 puts [format "NOTE  spares: %d placed cells, %d without the spares" $placed [expr {$placed - [llength $names]}]]
 
 # Groups, positions and kinds go to a table of their own
-set table [open $reports/spare_groups.rpt w]
+set table [open [report_file spare_groups.rpt] w]
 puts $table [format "%-12s %8s %8s %6s  %s" group x_um y_um cells state]
 foreach group [lsort -dictionary [dict keys $groups]] {
   set state [expr {[dict exists $complete $group] ? "complete" : "incomplete"}]

@@ -518,7 +518,10 @@ which gives m = 0.309 ns and the 515 data words of section 2.6, and covers
 the transmitter's own 512 with 1.8 ps to spare. The lane budget report
 checks this sum on the final layout, with B from the slowest pointer bit
 at the slow corner and c and r from the propagated clocks at both corners,
-and gives N with the term of the level's depth. When the rx clocks run
+and gives N with the term of the level's depth. Because the tolerated
+skew is given at the pins, the report adds to the sum the spread d of the
+lanes' mean rx clock arrivals at their entries, which turns skew at the
+pins into skew at the buffers. When the rx clocks run
 slow, the buffers run dry and the merge inserts gaps instead.
 
 The bound serves a limited range of depths, because the term grows with

@@ -199,8 +199,11 @@ if {$core_skew ne ""} {
 }
 
 # The rx skew of a lane is the widest gap between any of its pointer
-# registers and any of its entry registers, in either order
+# registers and any of its entry registers, in either order. The tolerated
+# skew is given at the pins, so the spread of the lanes' mean entry
+# arrivals adds to the skew that the buffers see.
 set rx_skews [dict create]
+set lane_means [dict create]
 foreach lane $lanes {
   if {![dict exists $pointers $lane] || ![dict exists $entries $lane]} {
     continue
@@ -212,6 +215,11 @@ foreach lane $lanes {
     if {[llength $pointer_times] == 0 || [llength $entry_times] == 0} {
       continue
     }
+    set total 0.0
+    foreach time $entry_times {
+      set total [expr {$total + [lindex $time 0]}]
+    }
+    dict set lane_means $corner $lane [expr {$total / [llength $entry_times]}]
     set late_pointer [expr {[lindex $pointer_times end 0] - [lindex $entry_times 0 0]}]
     set late_entry [expr {[lindex $entry_times end 0] - [lindex $pointer_times 0 0]}]
     if {$late_pointer >= $late_entry} {
@@ -230,6 +238,21 @@ dict for {lane skew} $rx_skews {
     [lindex $pointer 1] [lindex $pointer 0] [lindex $entry 1] [lindex $entry 0]]
 }
 
+set lane_spread {}
+dict for {corner means} $lane_means {
+  if {[dict size $means] != [llength $lanes]} {
+    continue
+  }
+  set values [dict values $means]
+  set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  if {$lane_spread eq "" || $spread > [lindex $lane_spread 0]} {
+    set lane_spread [list $spread $corner]
+  }
+}
+if {$lane_spread ne ""} {
+  figure d [lindex $lane_spread 0] ps [lindex $lane_spread 1] "spread of the lanes' mean entry arrivals"
+}
+
 result "clock arrivals" [expr {$unread == 0 && $read > 0}] \
   "$read register clocks read at [llength $::corner_names] corners, $unread unread"
 
@@ -242,13 +265,17 @@ result "clock arrivals" [expr {$unread == 0 && $read > 0}] \
 # words. Between SKP ordered sets they gain 0.6 ps a data word, which bounds
 # the interval to N = (T - B - c - 2r - w - (D - 1) x 0.6) / 0.6 words. At
 # the 663 ps limit the margin is 0.309 ns and N is 515 words at depth 6, and
-# 0.308 ns and 513 words at depth 8, both above the transmitter's 512.
+# 0.308 ns and 513 words at depth 8, both above the transmitter's 512. The
+# lanes' spread d counts in the sum, since the skew is tolerated at the pins.
 set missing {}
 if {$bus_delay eq ""} {
   lappend missing B
 }
 if {$core_skew eq ""} {
   lappend missing c
+}
+if {$lane_spread eq ""} {
+  lappend missing d
 }
 foreach lane $lanes {
   if {![dict exists $rx_skews $lane]} {
@@ -270,12 +297,12 @@ if {[llength $missing]} {
   set period [get_property [get_clocks core_clk] period]
   set drift [expr {600e-6 * $period}]
   set early [expr {($depth - 1) * $drift}]
-  set sum [expr {[lindex $bus_delay 0] + [lindex $core_skew 0] + 2.0 * [lindex $rx_skew 0]}]
+  set sum [expr {[lindex $bus_delay 0] + [lindex $core_skew 0] + 2.0 * [lindex $rx_skew 0] + [lindex $lane_spread 0]}]
   set interval [expr {($period - $sum - $window - $early) / $drift}]
   set shortest [expr {($period - $limit - $window - $early) / $drift}]
-  figure N $interval words "" [format "(%.0f - B - c - 2r - %.0f - %.1f) / %.1f at depth %d, r of lane %d" \
+  figure N $interval words "" [format "(%.0f - B - c - 2r - d - %.0f - %.1f) / %.1f at depth %d, r of lane %d" \
     $period $window $early $drift $depth [lindex $rx_skew 1]]
-  result "lane budget" [expr {$sum <= $limit}] [format "B + c + 2r = %.1f ps, limit %.0f ps, N = %.1f words, at least %.0f" \
+  result "lane budget" [expr {$sum <= $limit}] [format "B + c + 2r + d = %.1f ps, limit %.0f ps, N = %.1f words, at least %.0f" \
     $sum $limit $interval $shortest]
 }
 

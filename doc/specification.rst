@@ -1363,3 +1363,38 @@ clock network power, TT  7.00 mW        7.00 mW        5.235 (r30) + about 0.32 
 setup slack, func SS     +12.6 ps       +12.6 ps       unchanged
 placed cells             70,300         73,596         70,300 + 3,296 synthesized cells
 ======================== ============== ============== ==================================
+
+10.8 Verification
+-----------------
+
+The derivative runs every check of lle_port, each at depth 8. The bench
+and the lane checks take the top and the depth from the derivative's
+design file, and no parameter is overridden. The depth-dependent figures
+of the runs are given in the following table, each derived from the rules
+of section 6.3 at D = 8.
+
+=================================== ================================ ===============================
+Run                                 Rule                             lle_port_d8 (lle_port)
+=================================== ================================ ===============================
+bench skew runs, +600 and -600 ppm  lanes spread to D - 3            5 ns (3 ns)
+bench overflow runs, lane skews     D - 2.5, D, D + 0.5, D + 3.5     5.5, 8.0, 8.5, 11.5 ns
+                                    (D + 3 at -600 ppm)              (3.5, 6.0, 6.5, 9.5 ns)
+bench overflow, whole-word leads    two lanes D - 2 and D - 1 words  6 and 7 words (4 and 5)
+                                    early, at -600 ppm
+bench overflow run at a fixed skew  D - 1.5                          6.5 ns (4.5 ns)
+lane bench sweeps                   within D - 3                     5 ns (3 ns)
+lane bench transients               D - 4.5, D - 3.5 and D - 3 ns    3.5, 4.5, 5.0 ns (1.5, 2.5,
+                                    start, each ending beyond D - 2  3.0 ns)
+lane bench corner and its twin      at and beyond the bench's N      520 and 540 words (same)
+lane reader proof, shown distance   D + 3 words                      11 (9)
+=================================== ================================ ===============================
+
+The drop-cycle case of section 6.2 is reached at depth 8 in the -600 ppm
+overflow run, with two lanes 6 words early. The four-state reset check,
+the scan shift through the derivative's 21 chains, the aligner reset check,
+the Nak-latency runs on RTL and netlist, the six hand-written overflow
+mutants and the skew runs with routed crossing delays all run on the
+derivative's RTL or placed netlist. The sign-off's faults include the
+derivative built at a depth of 6, which must fail its +600 ppm skew run,
+so the bench is seen to test the depth. Coverage and mutants are the
+derivative's own sign-off checks.

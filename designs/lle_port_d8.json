@@ -35,6 +35,7 @@
     "rtl/lle_port.sv"
   ],
   "defines": {
+    "LLE_PORT_D8": 1,
     "LLE_TOP": "lle_port_d8",
     "LLE_LANE_BUFFER_DEPTH": 8
   },

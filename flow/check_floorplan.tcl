@@ -262,14 +262,18 @@ foreach inst $srams {
 }
 
 # Replay pairs sit nearest the notch corner, flush with the core top edge
+# or less than one pin track below it, where the floorplan moves a pair so
+# that its pins meet their tracks
+set track_pitch [um [[[ord::get_db_tech] findLayer $::env(PIN_LAYER_HORIZONTAL)] getPitch]]
 set replay_left $die_width
 set script_right 0.0
 foreach inst $srams {
   set box [$inst getBBox]
   if {[string first $::env(REPLAY_SRAM_KEY) [$inst getName]] >= 0} {
     set replay_left [expr {min($replay_left, [um [$box xMin]])}]
-    result "sram_flush [$inst getName]" [expr {abs([um [$box yMax]] - ($die_height - $margin)) < 0.001}] \
-      [format "top edge at %.3f um" [um [$box yMax]]]
+    set below [expr {$die_height - $margin - [um [$box yMax]]}]
+    result "sram_flush [$inst getName]" [expr {$below > -0.001 && $below < $track_pitch - 0.001}] \
+      [format "top edge at %.3f um, %.3f um below the core edge" [um [$box yMax]] $below]
   } else {
     set script_right [expr {max($script_right, [um [$box xMax]])}]
   }

@@ -136,7 +136,9 @@ The registers are read and written over APB3 with 32-bit data. apb_paddr is a
 byte address. The ID register and the staging of script words 0 to 2 are in
 the pclk domain and answer with no wait state. Every other register is in
 the core domain. An access to it is carried to the core by a request and
-acknowledge handshake and takes three wait states. An unlisted address,
+acknowledge handshake and takes three wait states when a pclk cycle
+without an access precedes it, and four when its setup phase follows the
+completing edge of another core-domain access. An unlisted address,
 which includes any address with bits [1:0] not zero, ends with PSLVERR, has
 no effect and reads 0. A write to a read-only register has no effect and
 ends without error.

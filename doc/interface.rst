@@ -570,3 +570,64 @@ that view and are estimates:
 
 The power also leaves out glitches, because its activity comes from a
 simulation without cell delays.
+
+4.10 Derivative lle_port_d8
+---------------------------
+
+lle_port_d8 is integrated as lle_port is, with the differences given
+here. Its ports, pin order on every edge, clocks, modes, port budgets,
+resets, registers and abstract follow sections 1 to 4.9. Its lane buffers
+hold eight entries, so the lanes may arrive up to 5 ns apart, with SKP
+ordered sets at most 513 data words apart at 600 ppm (section 1.3). Its
+views are written into ``build/lle_port_d8/views`` under the name
+lle_port_d8 (lle_port_d8.gds, lle_port_d8.lef and so on).
+
+Its outline is an L of 231.66 x 144.72 um, with the notch from
+(138.996, 72.36) um to the upper right corner (lle_port Specification,
+section 10.5). The corners are given in the following table.
+
+====== ============ ============
+Corner x (um)       y (um)
+====== ============ ============
+1      0.000        0.000
+2      231.660      0.000
+3      231.660      72.360
+4      138.996      72.360
+5      138.996      144.720
+6      0.000        144.720
+====== ============ ============
+
+The pins keep lle_port's layers, shapes and order. Their positions are
+given in the following table, and lle_port_d8_pin_order.csv holds each
+one. The PIPE pins keep the 0.288 um pitch, 0.912 um to the right of
+lle_port's, and the left pins sit at lle_port's heights scaled by
+144.72 / 143.64 and moved onto the M4 tracks.
+
+============== ====== ===== ================ ==============================
+Edge           Pins   Layer Pitch (um)       Position (um)
+============== ====== ===== ================ ==============================
+bottom, y = 0  525    M5    0.288            x = 67.116 to 218.028, core_clk at 142.572
+notch floor    267    M5    0.336            x = 140.028 to 229.404, top at y = 72.36
+left, x = 0    132    M4    0.384 mostly     y = 0.732 to 143.868
+============== ====== ===== ================ ==============================
+
+The mesh straps keep their width, pitch and offsets (section 4.7). There
+are 14 VDD and 15 VSS straps on M9, up to x = 215.68 and 229.08 um, and
+9 of each on M8, as in lle_port. The clock, power and drop figures of the
+derivative are given in the following tables.
+
+.. include:: handoff_figures_d8.rst
+   :start-after: .. clocks-start
+   :end-before: .. clocks-end
+
+.. include:: handoff_figures_d8.rst
+   :start-after: .. power-start
+   :end-before: .. power-end
+
+.. include:: handoff_figures_d8.rst
+   :start-after: .. drop-start
+   :end-before: .. drop-end
+
+The core_clk insertion of the derivative is 58 ps longer than
+lle_port's (run record r33), which a top that balances core_clk against
+its own logic must allow for.

@@ -356,3 +356,23 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,585 (72,261 cells)
      - r31_derivative_layout
+   * - r33
+     - 8ab25fc (lle_port)
+     - GDS, whole sign-off with the release bars, clean checkout, SIGNOFF PASS, every own check but the hold class target; layout equal to r30
+     - +66.6
+     - 0
+     - +6.3 (shift, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,077 (69,096 cells)
+     - r33_release_d8_1_0
+   * - r33
+     - 8ab25fc (lle_port_d8)
+     - GDS, whole sign-off with the release bars, clean checkout, SIGNOFF PASS, every own check but the hold class target; layout equal to r32
+     - +41.4
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,585 (72,261 cells)
+     - r33_release_d8_1_0

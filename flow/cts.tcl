@@ -306,6 +306,17 @@ with_mode_ports_free {
 }
 reload_shift_mode
 
+# The setup repair resizes and swaps the threshold of thousands of cells,
+# the input paths into the lanes among them, and moves their hold slack in
+# shift mode by some tens of ps. With BALANCE_AFTER_SETUP_REPAIR it runs
+# here, so that the balance reads the slack that the hold repair will see.
+# Its own work does not depend on the balance, whose buffers sit on the
+# test-clock inputs of the muxes and leave the functional mode as it was.
+if {$::env(BALANCE_AFTER_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  reload_shift_mode
+}
+
 # ------------------------------------------------------------------------------
 # Test clock balance
 # ------------------------------------------------------------------------------
@@ -376,7 +387,8 @@ proc crossing_paths {} {
       set launch [pin_domain [get_property $path_end startpoint]]
       set capture [pin_domain $endpoint]
       if {$launch ne $capture} {
-        dict lappend paths [get_full_name $endpoint] [list $scene $launch $capture [get_property $path_end slack]]
+        dict lappend paths [get_full_name $endpoint] [list $scene $launch $capture [get_property $path_end slack] \
+          [get_full_name [get_property $path_end startpoint]]]
         dict set ::endpoint_pins [get_full_name $endpoint] $endpoint
       }
     }
@@ -435,17 +447,26 @@ proc crossing_kind {endpoint} {
 # that the reference table has at none also takes the endpoints within a
 # guard above the margin, because the repair after global routing pads
 # endpoints that the tree stage's estimate left just above it.
+#
+# With HOLD_BALANCE_STEP above zero, a class counts the repair's delay cells
+# in place of its endpoints, since the reference table counts cells: the
+# need in buffer delays over the step, rounded up, at least one. The
+# endpoints of an input port share the cells on the port's net, so they
+# count once, at their largest need.
 proc shortfall {paths domain shifts units} {
   set short 0
   set delays 0.0
   set ::shortfall_classes [dict create]
+  set step $::env(HOLD_BALANCE_STEP)
+  set cell_needs [dict create]
   dict for {endpoint endpoint_paths} $paths {
     set need -inf
     set guarded -inf
     set moved 0
     set class {}
+    set start {}
     foreach path $endpoint_paths {
-      lassign $path scene launch capture slack
+      lassign $path scene launch capture slack path_start
       if {$launch eq $domain} {
         set slack [expr {$slack + [dict get $shifts $scene]}]
         set moved 1
@@ -458,21 +479,37 @@ proc shortfall {paths domain shifts units} {
       if {$path_need > $need} {
         set need $path_need
         set class [list $launch $capture [crossing_kind $endpoint]]
+        set start [expr {$launch eq "port" ? "port $path_start" : $endpoint}]
       }
     }
     if {!$moved} {
       continue
     }
     set functional [expr {max(0.0, [functional_need $endpoint $units])}]
+    set counted 0
     if {$need > 0} {
       set delays [expr {$delays + max(0.0, $need - $functional)}]
       if {$functional == 0.0} {
         incr short
-        dict incr ::shortfall_classes $class
+        set counted 1
       }
     } elseif {$guarded > 0 && $functional == 0.0 && ![dict exists $::class_budget $class]} {
+      set counted 1
+    }
+    if {!$counted} {
+      continue
+    }
+    if {$step > 0} {
+      set key [list $class $start]
+      if {![dict exists $cell_needs $key] || [dict get $cell_needs $key] < $need} {
+        dict set cell_needs $key $need
+      }
+    } else {
       dict incr ::shortfall_classes $class
     }
+  }
+  dict for {key need} $cell_needs {
+    dict incr ::shortfall_classes [lindex $key 0] [expr {max(1, int(ceil($need / $step)))}]
   }
   return [expr {$short + $delays / 1000.0}]
 }
@@ -553,6 +590,7 @@ foreach domain {pclk rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
 
   # A chain of buffers delays less than its buffers one by one, so the
   # choice is made again from the new arrival until it adds nothing
+  set domain_buffers {}
   for {set round 0} {$round < 3} {incr round} {
     lassign [arrivals $pins] slow fast
     set steps [dict create]
@@ -589,9 +627,11 @@ foreach domain {pclk rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
     lassign $best first second left excess classes
     for {set count 0} {$count < $second} {incr count} {
       lappend balance_buffers [add_balance_buffer $second_cell]
+      lappend domain_buffers [list [lindex $balance_buffers end] $second_cell]
     }
     for {set count 0} {$count < $first} {incr count} {
       lappend balance_buffers [add_balance_buffer $first_cell]
+      lappend domain_buffers [list [lindex $balance_buffers end] $first_cell]
     }
     puts [format "cts: %-8s %2d + %2d balance buffers from %6.1f ps slow, %6.1f ps fast,\
       %.0f to %.0f of %d crossing endpoints short" $domain $first $second $slow $fast \
@@ -600,6 +640,35 @@ foreach domain {pclk rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk} {
       $before_excess $excess $classes]
     if {$first + $second == 0} {
       break
+    }
+  }
+
+  # A round can only add delay, and the chain it adds may delay more than
+  # its estimate. With BALANCE_BACKOFF, while the domain leaves a class over
+  # its budget on the buffers as placed, its last buffer is taken out, and
+  # kept out only if that brings the classes over their budgets down.
+  if {$::env(BALANCE_BACKOFF)} {
+    shortfall [crossing_paths] $domain {shift_slow 0.0 shift_fast 0.0} $units
+    set excess [budget_excess]
+    while {$excess > 0.5 && [llength $domain_buffers] > 0} {
+      lassign [lindex $domain_buffers end] buffer cell
+      remove_buffers [get_cells $buffer]
+      shortfall [crossing_paths] $domain {shift_slow 0.0 shift_fast 0.0} $units
+      set trial [budget_excess]
+      if {$trial < $excess - 0.5} {
+        set domain_buffers [lrange $domain_buffers 0 end-1]
+        set balance_buffers [lsearch -all -inline -not -exact $balance_buffers $buffer]
+        puts [format "cts: %-8s one balance buffer taken back, %.0f to %.0f over the class budgets: %s" \
+          $domain $excess $trial [class_text]]
+        set excess $trial
+      } else {
+        set restored [add_balance_buffer $cell]
+        set balance_buffers [lreplace $balance_buffers [lsearch -exact $balance_buffers $buffer] \
+          [lsearch -exact $balance_buffers $buffer] $restored]
+        lset domain_buffers end [list $restored $cell]
+        puts [format "cts: %-8s balance buffer kept, %.0f over the class budgets without it" $domain $trial]
+        break
+      }
     }
   }
 }
@@ -621,7 +690,9 @@ report_scenes cts
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {!$::env(BALANCE_AFTER_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 insert_lane_delay_cells
 repair_hold
 join_lane_regions cts

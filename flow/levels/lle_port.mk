@@ -24,3 +24,9 @@ PLACED_CELLS_LIMIT := 70300
 
 # No slack is given back for area on global routes
 AREA_RECOVERY := 0
+
+# The test clock balance of release 1.3: a class counts its endpoints short
+# of the hold margin, and the tree stage's setup repair runs after it
+HOLD_BALANCE_STEP          := 0
+BALANCE_AFTER_SETUP_REPAIR := 0
+BALANCE_BACKOFF            := 0

@@ -23,3 +23,12 @@ PLACED_CELLS_LIMIT := 73596
 # Share of the paths with setup slack (%) that give it back for area on
 # global routes, down to the setup margin
 AREA_RECOVERY := 20
+
+# The test clock balance counts each class in the repair's delay cells, an
+# HB2xp67 of about 19 ps at the fast corner in shift mode, some 2.5 delays of
+# the regular balance buffer, reads the slack after the tree stage's setup
+# repair, and takes back a domain's last buffers that leave a class over its
+# budget
+HOLD_BALANCE_STEP          := 2.5
+BALANCE_AFTER_SETUP_REPAIR := 1
+BALANCE_BACKOFF            := 1

@@ -16,16 +16,16 @@ lle_port,timed_endpoints,55550
 lle_port,wire_length_um,609784
 lle_port_d8,bench_rx_cycles_per_flit,8
 lle_port_d8,bench_tx_cycles_per_flit,8
-lle_port_d8,cell_area_um2,11371.9
+lle_port_d8,cell_area_um2,11362.7
 lle_port_d8,core_area_um2,32717.5
 lle_port_d8,die_area_um2,33525.8
 lle_port_d8,excepted_endpoints,1640
 lle_port_d8,exceptions,22
-lle_port_d8,hold_slack_ns,0.007912
+lle_port_d8,hold_slack_ns,0.008653
 lle_port_d8,max_delays_ns,12.5994
 lle_port_d8,period_ns,1
-lle_port_d8,power_mw,78.7631
-lle_port_d8,setup_slack_ns,0.041447
+lle_port_d8,power_mw,78.7678
+lle_port_d8,setup_slack_ns,0.04658
 lle_port_d8,synth_cells,63934
 lle_port_d8,timed_endpoints,57630
-lle_port_d8,wire_length_um,620815
+lle_port_d8,wire_length_um,620761

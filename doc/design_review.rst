@@ -360,5 +360,7 @@ recomputed and held. The findings are listed in the following table.
      - low
      - Section 10.7 names release 1.1's table as the derivative's
        reference. A class that stays above it is listed in
-       signoff/pending with its figure.
+       signoff/pending with its figure. The derivative's test-clock
+       balance (section 10.1) brought every class within the table in
+       run r35 (run record r34).
      - make hold-buffers LEVEL=lle_port_d8

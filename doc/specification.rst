@@ -1112,7 +1112,12 @@ under the notch floor and spare groups by the rule of section 8.6.
 
 The level is built with LEVEL=lle_port_d8 on the make command line. Its
 design file sets the top module and the depth, and its level file holds
-the outline, the pin figures and the placed-cell limit.
+the outline, the pin figures and the placed-cell limit, and the two ways
+in which its layout is built differently from release 1.3's: setup slack
+given back for area on global routes (run record r31), and a test-clock
+balance that counts the hold repair's delay cells against the hold
+reference, reads the slack after the tree stage's setup repair and takes
+back buffers that leave a class over its budget (run record r34).
 
 10.2 Lane buffer
 ----------------

@@ -376,3 +376,33 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,585 (72,261 cells)
      - r33_release_d8_1_0
+   * - r34
+     - trial of the derivative's balance (cells counted, setup repair ahead)
+     - GDS of the derivative, hold-buffer count
+     - +50.2 (flow)
+     - 0
+     - +10.5 (flow, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 11,209.7 movable (72,222 cells)
+     - r34_d8_test_clock_balance
+   * - r35
+     - as r34 with the balance's backoff (lle_port_d8)
+     - GDS of the derivative, hold-buffer count, no class above release 1.1
+     - +45.7 (flow)
+     - 0
+     - +10.5 (flow, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 11,209.4 movable (72,216 cells)
+     - r34_d8_test_clock_balance
+   * - r36
+     - r35's layout (lle_port_d8)
+     - partial sign-off with --record
+     - +46.6
+     - 0
+     - +8.7
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,575.8 (72,216 cells)
+     - r34_d8_test_clock_balance

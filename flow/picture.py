@@ -352,16 +352,18 @@ def draw_srams(canvas, named):
 
 
 # The title and the legend sit in the notch, which the top level fills with
-# the capture block. Each legend entry is a list of swatch colours, which may
-# be empty, and a label.
+# the capture block. The design's name has a line of its own, since with the
+# subject beside it the derivative's title ran past the notch. Each legend
+# entry is a list of swatch colours, which may be empty, and a label.
 def legend(canvas, subject, entries):
     labels = canvas.style(TEXT, width=0)
     x = notch.left + 2.0
-    canvas.text(labels, f"{os.environ['DESIGN_TOP']} {subject}", x, notch.top - canvas.px(10))
-    canvas.text(labels, f"{run_name}, drawn by flow/picture.py", x, notch.top - canvas.px(24))
+    canvas.text(labels, os.environ['DESIGN_TOP'], x, notch.top - canvas.px(10))
+    canvas.text(labels, subject, x, notch.top - canvas.px(24))
+    canvas.text(labels, f"{run_name}, drawn by flow/picture.py", x, notch.top - canvas.px(38))
     swatches = {}
     for row, (colours, label) in enumerate(entries):
-        y = notch.top - canvas.px(44 + 14 * row)
+        y = notch.top - canvas.px(58 + 14 * row)
         for index, colour in enumerate(colours):
             if colour not in swatches:
                 swatches[colour] = canvas.style(colour, SRAM_EDGE if colour == SRAM_FILL else colour)

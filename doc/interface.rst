@@ -628,6 +628,6 @@ derivative are given in the following tables.
    :start-after: .. drop-start
    :end-before: .. drop-end
 
-The core_clk insertion of the derivative is 58 ps longer than
-lle_port's (run record r33), which a top that balances core_clk against
+The core_clk insertion of the derivative is 59 ps longer than
+lle_port's (run record r37), which a top that balances core_clk against
 its own logic must allow for.

@@ -406,3 +406,23 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,575.8 (72,216 cells)
      - r34_d8_test_clock_balance
+   * - r37
+     - ac4e8a7 (lle_port)
+     - GDS, whole sign-off with the release bars, clean checkout, SIGNOFF PASS, every own check but the hold class target; layout equal to r30
+     - +66.6
+     - 0
+     - +6.3 (shift, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,077 (69,096 cells)
+     - r37_release_d8_1_1
+   * - r37
+     - ac4e8a7 (lle_port_d8)
+     - GDS, whole sign-off with the release bars, clean checkout, SIGNOFF PASS, every own check; layout equal to r35
+     - +46.6
+     - 0
+     - +8.7 (shift, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,575.8 (72,216 cells)
+     - r37_release_d8_1_1

@@ -40,13 +40,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Outline and layout against lle_port
 # ----------------------------------------------------------------------------
 
-# The derivative's outline, 231.66 x 144.72 um, held as a goal until it
-# joins the limits at the derivative's RTL freeze
-[[goal]]
-figure = "die_area_um2"
-min = 33521.0
-max = 33526.0
-
 # lle_port's goals: power below release 1.1 (run r15), the clock network
 # below 7.00 mW and setup at SS no lower than 1.1's +12.6 ps. The added
 # entries cost 512.2 um2 of cells, which does not fit lle_port's 11,225, so

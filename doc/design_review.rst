@@ -364,3 +364,79 @@ recomputed and held. The findings are listed in the following table.
        balance (section 10.1) brought every class within the table in
        run r35 (run record r34).
      - make hold-buffers LEVEL=lle_port_d8
+
+3 Speed grade review
+====================
+
+Section 8 of the plan for the speed grade lle_port_1100 was worked
+through against the requirements and release 1.3's specification, bench
+and run records, at the budgets' limits and at the mode changes. The
+unchanged RTL and bench were also run at a core period of 0.909 ns. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - A first plan kept D - 3 core cycles (2.727 ns) of tolerated skew
+       and a lane budget of about 602 ps. A top level with 2.9 ns of
+       skew, legal for lle_port, then overflows the early lane after 195
+       of every 512 words, and at 3.0 ns after 12, so the speed grade
+       would not replace lle_port.
+     - high
+     - 3 ns and 515 words are kept. At 909 ps the margin before
+       B + c + 2r + d is 4 x 0.909 - 3.0 - w - 0.0027 = 0.609 ns, and
+       515 words need 0.281 ns of it, so B + c + 2r + d is held to about
+       327 ps (release 1.3 239.8 ps, the derivative 303.8 ps).
+     - the lane budget report of lle_port_1100 at its period, and the
+       skew runs at 3 ns with routed crossing delays at 909 ps
+   * - DR-25
+     - The sign-off hands every bench run the design file's first period,
+       so the speed grade's bench runs at 0.909 ns. There the overflow run
+       at -600 ppm (seed 11) read LANE_OVERFLOWS +10 against +6, and skew
+       runs at +600 ppm failed with seeds 1, 2, 3, 8, 9, 12, 13 and 14,
+       all of which pass at 1.0 ns. The bench started a lane at the first
+       rx edge after its skew, so 3.0 ns became up to four words
+       (3.63 ns), and the whole-word case read its counters on the fixed
+       10 ns pclk.
+     - high
+     - The bench places the latest lane by phase at exactly the tolerated
+       skew, and no case depends on the ratio of pclk to core_clk. Every
+       run passes at 1.0 and 0.90909 ns over a sweep of seeds, with each
+       failure's cause traced (run record r38).
+     - make bench-sweep at both periods, and the sign-off bench of every
+       level
+   * - DR-26
+     - pipe_tx must be valid 481.7 ps after the core_clk pin edge. At
+       350 ps of insertion with the 5% derate (367.5 ps), an SS flop
+       driving 4.5 fF takes 119 ps, which leaves -4.7 ps. Release 1.3's
+       271.5 ps leaves +78 ps, and the derivative's 330.4 ps +13 ps.
+     - medium
+     - core_clk insertion at the pipe_tx registers is held to 330 ps on
+       the speed grade, with the clock root's test-clock mux beside its
+       pin.
+     - the clock report of lle_port_1100, and the sign-off's port budget
+       on pipe_tx
+   * - DR-27
+     - The plan kept release 1.3's test-clock balance with the target of
+       no hold class above release 1.1's table, which run r30 misses
+       (pclk, pclk, D 2 against 0) after four versions of that balance.
+     - low
+     - The speed grade takes the derivative's balance (run record r34),
+       which met the target.
+     - the hold-buffer report of lle_port_1100
+   * - DR-28
+     - The overflow threshold's time to spare left out the capture window
+       w, and 908.5 ps is 550 ppm fast of 909.09 ps, not 600.
+     - low
+     - The time to spare is 3 x 0.90855 - 2 x 0.90909 - B - c - r - w,
+       0.122 ns at the bounds, and the rx period is 0.908545 ns in the
+       limits.
+     - the specification's derivation, and the sign-off's check of the
+       SDC against the limits

@@ -1403,3 +1403,340 @@ derivative's RTL or placed netlist. The sign-off's faults include the
 derivative built at a depth of 6, which must fail its +600 ppm skew run,
 so the bench is seen to test the depth. Coverage and mutants are the
 derivative's own sign-off checks.
+
+11 Speed grade lle_port_1100
+============================
+
+11.1 Level
+----------
+
+lle_port_1100 is the lle_port function at a 1.1 GHz core clock, built
+from the same RTL and flow scripts as a level of its own. It replaces
+lle_port release 1.3 in a top level with no change there. The RTL is
+release 1.3's at LANE_BUFFER_DEPTH = 6, and the outline of 229.77 x
+143.64 um, the pins, their order and the 0.288 um PIPE pitch are those of
+lle_port, held as lle_port's are by the frozen check against the placed
+database of release 1.2. Only the layout is new. The top module, level,
+macro and hand-off views are named lle_port_1100, and the limits stand in
+signoff/lle_port_1100.limits.toml. Clocks, modes, port names and prefixes
+are those of lle_port. The level is built with LEVEL=lle_port_1100 on the
+make command line.
+
+Targets given in core cycles keep their counts. One flit every 8 core
+cycles in each direction is 35.2 GB/s at 1.1 GHz, and the Nak bound stays
+16 core cycles (14.5 ns) plus the wait for the next transmit flit
+boundary, against a fixed part of 15 cycles (section 7.1). Targets given
+in time keep their values, as listed in the following table.
+
+=================================== ==================================
+Target                              Value
+=================================== ==================================
+tolerated lane-to-lane skew         3 ns, SKP ordered sets at most
+                                    515 data words apart
+PIPE input and output delay         400 ps at the clock pin
+capture stream output delay         500 ps
+trigger input and output delay      550 ps
+APB input and output delay          4.5 ns
+insertion delay, every clock        350 ps (330 ps at the pipe_tx
+                                    registers, section 11.6)
+skew per domain                     80 ps
+Gray pointer bus delay              600 ps
+Gray pointer bit-to-bit spread      100 ps
+=================================== ==================================
+
+11.2 Clocks
+-----------
+
+The clocks are given in the following table. Setup uncertainty is 3% of
+each period and hold uncertainty 8 ps, at the SS corner with 5% OCV as
+for lle_port.
+
+============== ============ ================= ================
+Clock          Period       Setup uncertainty Hold uncertainty
+============== ============ ================= ================
+core_clk       0.90909 ns   27.27 ps          8 ps
+rx_clk0 to 3   0.908545 ns  27.26 ps          8 ps
+pclk           10.0 ns      300 ps            8 ps
+============== ============ ================= ================
+
+The rx clocks run at 1.1 GHz within 600 ppm of core_clk and are timed at
+their fast limit, 0.90909 x (1 - 600e-6) = 0.908545 ns. The limits carry
+this figure to six digits, because a rounding to 908.5 ps would be
+650 ppm fast of 909.09 ps. Both setup uncertainties round to 27.3 ps.
+pclk stays at 100 MHz, and so do the APB and scan shift, in which pclk
+drives all six clock roots (section 5.3).
+
+Against lle_port the core cycle is 90.91 ps shorter and its setup
+uncertainty 2.73 ps smaller, so every path within core_clk loses 88.2 ps,
+and so does the share of each core_clk port budget that lies inside the
+block. The rx cycle at its fast limit loses 88.1 ps in the same way. The
+crossings bounded by one period of the receiving clock (section 8.3) take
+the new periods, and the bounds of the Gray pointer buses and lane
+entries stay at 600 ps.
+
+11.3 Occupancy budget
+---------------------
+
+Section 6.3 derives the budget with an rx period and a core phase of
+1 ns. With a period T for both and the skew s taken at the pins, the
+margin of the early lane is
+
+   m = (D - 2) T - s - B - c - 2r - d - w - 0.0006 (D - 1) T,
+
+which at T = 1 ns and s = D - 3 ns is the margin of section 6.3 with the
+spread d that the lane budget report adds. The speed grade keeps s = 3 ns
+at D = 6, so at T = 0.90909 ns and w = 25 ps
+
+   m = 3.63636 - 3.0 - 0.025 - 0.00273 - (B + c + 2r + d)
+     = 0.60864 - (B + c + 2r + d) ns.
+
+An interval of N data words between SKP ordered sets takes 0.0006 N T of
+the margin. The 515 words of section 2.6 take 0.0006 x 515 x
+0.90909 = 0.28091 ns, so
+
+   B + c + 2r + d <= 0.60864 - 0.28091 = 0.32773 ns.
+
+The layout is held to B + c + 2r + d <= 327.7 ps, about half of
+lle_port's 663 ps. At that bound the margin covers the transmitter's 512
+words with 1.7 ps to spare. The lane budget report takes the margin in
+this form at the level's period, with N = m / (0.0006 T).
+
+The crossings' own bounds no longer carry the budget. At B = 0.6 ns,
+c = r = 80 ps and d = 0, m is -0.231 ns, so a lane at the tolerated skew
+would overflow with its entries intact even right after a SKP ordered
+set. The layout bound alone keeps the lanes within the tolerated skew.
+
+The lane budget reports of the released layouts are compared with the
+bound in the following table. The derivative's sum is that of its own
+layout at depth 8, and shows what its Gray buses would leave at this
+bound.
+
+======================== ============ ============== ================
+Layout                   Run          B + c + 2r + d Left to 327.7 ps
+======================== ============ ============== ================
+lle_port release 1.3     r37 (r30's)  239.8 ps       87.9 ps
+lle_port_d8 release 1.1  r37          303.8 ps       23.9 ps
+======================== ============ ============== ================
+
+A tolerated skew of D - 3 core cycles, 2.727 ns, would allow a sum of
+600.5 ps, near lle_port's 663 ps, but would not make a drop-in
+replacement. A top level with 2.9 ns of skew, which lle_port tolerates,
+would leave a layout at that bound 0.108 ns of margin, which lasts only
+198 data words of each 512 (design review row DR-24). The 3 ns and the
+515 words therefore stay, and the layout pays for them.
+
+11.4 Overflow threshold
+-----------------------
+
+The threshold of D - 1 words waiting (section 6.3) holds because the
+pointer that shows D - 1 words is published three rx cycles before the
+overwrite, while the core decides from a pointer that its first stage
+captured two core cycles earlier. With the rx clocks 600 ppm fast the
+time to spare is
+
+   3 x 0.908545 - 2 x 0.90909 - B - c - r - w = 0.90745 - B - c - r - w ns.
+
+At the crossing bounds (B = 0.6 ns, c = r = 80 ps, w = 25 ps) it is
+0.122 ns, against 0.213 ns at 1 ns, because three rx cycles shrink by
+272.6 ps and two core cycles by only 181.8 ps. It stays positive, so
+every core edge that could sample an overwritten entry still sees D - 1
+words and declares the overflow, even with every crossing at its bound.
+On lle_port's layout (B = 220.8 ps, c = 7.9 ps and r = 4.3 ps in the lane
+budget report of run r37) it is 0.649 ns.
+
+The rules of section 6.3 give the following figures at both clocks.
+
+================================== ================================ ========== ==============
+Figure                             Rule                             lle_port   lle_port_1100
+================================== ================================ ========== ==============
+tolerated lane-to-lane skew s      3 ns                             3 ns       3 ns
+entry survives while               s < (D - 1) T - B                4.4 ns     3.945 ns
+overflow threshold, words waiting  D - 1                            5          5
+time to spare at the threshold     3 T_fast - 2 T - B - c - r - w,  0.213 ns   0.122 ns
+                                   at the crossing bounds
+bound on B + c + 2r + d            section 11.3                     663 ps     327.7 ps
+================================== ================================ ========== ==============
+
+11.5 Synchronizers
+------------------
+
+The synchronizers are two flops of the receiving clock: sync_cell for the
+Gray pointers, the lane-up level and the APB handshake, and reset_sync
+for the resets (section 5). A first stage that goes metastable has until
+the second stage's setup time to settle. That time is the period less the
+setup uncertainty, the first stage's clock-to-output delay late-derated
+by 5%, and the second stage's setup time. Neither section 5 nor the runs
+give it, so it is estimated here from the kit's SS Liberty, with 40 ps of
+clock slew at both stages, 1.5 fF on the first stage's output and no skew
+between the stages. The estimates are given in the following table.
+
+==================== =========== =============== ======= ======== =============
+Synchronizer         Flops       Clock to output Setup   lle_port lle_port_1100
+==================== =========== =============== ======= ======== =============
+sync_cell, core_clk  DFFHQNx1    94.6 ps         17.1 ps 858.3 ps 770.1 ps
+reset_sync, core_clk DFFASRHQNx1 107.8 ps        26.3 ps 835.9 ps 747.7 ps
+reset_sync, rx_clk k DFFASRHQNx1 107.8 ps        26.3 ps 835.3 ps 747.2 ps
+==================== =========== =============== ======= ======== =============
+
+The rx figures take the rx clocks 600 ppm fast. The shorter cycle takes
+88.2 ps of settling time from every core_clk synchronizer and 88.1 ps
+from every rx one, about a tenth of it. The APB acknowledge synchronizer
+in pclk keeps its 10 ns. A synchronizer's mean time between failures
+grows as exp(t / tau) with the settling time t, so it falls by the factor
+exp(88.2 ps / tau). The kit gives no resolution time constant tau, so no
+figure is stated. A hold cell that the repair places between the two
+stages takes its delay off the settling time too.
+
+11.6 PIPE transmit budget
+-------------------------
+
+pipe_tx_data must be valid 400 ps before the next core_clk edge at the
+pin (lle_port Interface, section 4.5). Less the setup uncertainty, the
+data must leave the block within 909.09 - 400 - 27.27 = 481.8 ps of the
+core_clk edge at the pin, against 570.0 ps at 1 GHz. That time holds the
+core_clk insertion L at the pipe_tx register and the register's
+clock-to-pin delay t_out, both late-derated by 5%:
+
+   1.05 L + t_out <= 481.8 ps.
+
+A register that drives its pin directly takes t_out = 119 ps (DFFHQNx1 at
+40 ps of clock slew into 4.5 fF of pin load and wire, derated, an
+estimate from the kit's SS Liberty). Then L <= (481.8 - 119) /
+1.05 = 345.5 ps, and at lle_port's cap of 350 ps the path would have
+-4.7 ps. The speed grade therefore holds the core_clk insertion at the
+pipe_tx registers to 330 ps. That leaves 16.3 ps with such a register,
+and admits an output stage of up to 481.8 - 1.05 x 330 = 135.3 ps. The
+core_clk test-clock mux is placed beside the core_clk pin, because the
+derivative's, left 106 um from its pin, cost it 58 ps of insertion (run
+record r31).
+
+Release 1.3's output stage is slower than that estimate. Its pipe_tx
+registers are scan flops (SDFHx1), and 255 of the 256 bits reach their
+pins through an inverter (run r37's netlist, whose layout is r30's).
+lle_port's sign-off in run r37 gives the worst pipe_tx path +92.5 ps at
+1 ns, an arrival of 570.0 - 92.5 = 477.5 ps, so the same layout would
+have +4.3 ps at 0.90909 ns. With at most 271.5 ps of insertion (r30),
+that output stage takes at least 477.5 - 1.05 x 271.5 = 192.4 ps, and
+with it the insertion at these registers could be at most
+(481.8 - 192.4) / 1.05 = 275.6 ps. The derivative's path (+46.6 ps in
+r37) would miss by 41.6 ps. The 330 ps cap therefore stands only with an
+output stage of at most 135.3 ps. With a slower stage the insertion at
+the pipe_tx registers is held to (481.8 - t_out) / 1.05. The clock report
+checks the cap, and the sign-off's port budget on pipe_tx at 0.90909 ns
+decides.
+
+11.7 Gray pointer buses
+-----------------------
+
+Each Gray pointer bus keeps the bounds of the requirements, 600 ps of
+data-path delay and 100 ps of bit-to-bit spread, which the Gray-bus
+report checks. Section 11.3 holds B + c + 2r + d to 327.7 ps together, so
+the slowest bit B must stay well inside 600 ps. The lane budget report of
+run r37 on lle_port's layout gives c = 7.9 ps, r = 4.3 ps (lane 1) and
+d = 2.5 ps, 19.0 ps in all, which leaves B up to 327.7 - 19.0 =
+308.7 ps. Release 1.3's slowest bit, lane 2 bit 2 at 220.8 ps (r30), is
+87.9 ps inside that, and the derivative's, lane 2 bit 2 at 285.3 ps
+(r37), would be 23.4 ps inside.
+
+In both layouts B is set by hold cells rather than by length. Every Gray
+bus stays inside its lane's region (section 8.4), and lane 3's is the
+fastest at 150.9 to 168.7 ps (r37). The hold cells serve shift mode at
+the fast corner, where the test-clock balance brings the lanes to their
+registers before core_clk, and one takes 66 to 106 ps at SS (run record
+r30). The derivative's balance, which the speed grade takes (section
+11.8), put one on every bit of lane 2's pointer (276 to 285 ps in r37).
+The lane writers' Gray registers and the core side's first synchronizer
+stages are therefore placed to keep the budget with the hold repair's
+cells in place.
+
+The bound of 600 ps on each lane entry's path to the core side (section
+8.3) still holds. An entry is written one rx cycle after its pointer is
+published and is read no sooner than two core cycles after the first
+stage captures that pointer. With the rx clocks 600 ppm slow and
+c = r = 80 ps its path may therefore take
+
+   2 x 0.90909 - 0.909636 - c - r = 0.749 ns,
+
+against 0.839 ns at 1 ns.
+
+11.8 Power, area and hold
+-------------------------
+
+The SRAMs draw power in proportion to their clock, so the static IR-drop
+analysis takes 4.4 mW for each SRAM in place of 4 mW, within the same 3%
+per rail. Power on the workload at TT is held below 1.1 x
+80.749 = 88.82 mW and the clock network below 1.1 x 7.00 = 7.70 mW,
+lle_port's goals scaled by the clock. Release 1.3 scaled the same way,
+its dynamic power by 1.1 and its leakage unchanged, gives about 85.3 mW
+in all and 5.76 mW in the clock network (estimate from run r30's
+77.643 mW with 0.823 mW of leakage, and its 5.235 mW). Its static drop of
+1.71% (r30, estimate) would reach about 1.88% if the drop followed the
+power. The cell area is held below lle_port's goal of 11,225 um2, which
+leaves 361.4 um2 over r30's 10,863.6 um2 for the cells that closure adds,
+and SLVT cells to at most 28% of all cells (4.5% in r30).
+
+The layout keeps every feature of release 1.3 that section 10.1 lists,
+and takes the derivative's test-clock balance. That balance counts a
+class in the hold repair's delay cells, reads the slack after the tree
+stage's setup repair and takes back buffers that leave a class over its
+budget (run record r34). Release 1.3's own balance leaves one class above
+release 1.1's table (pclk to pclk D, 2 against 0, r30), and the
+derivative's met the table in r37. The hold-buffer targets are those of
+release 1.3: at most 850 hold buffers on the PIPE inputs, no class above
+release 1.1's table (run r15) and at most 70,300 placed cells.
+
+11.9 Timing closure
+-------------------
+
+Release 1.3 closed at +66.6 ps of setup at SS on 1 ns (run r30), with its
+worst path in flit receive from the second FEC locator's location
+register through the correction into a CRC check remainder bit. The
+shorter period takes 90.9 ps and the smaller uncertainty gives 2.7 ps
+back, so the same layout would stand at 66.6 - 90.9 + 2.7 = -21.6 ps,
+with its pipe_tx paths at +4.3 ps (section 11.6). The layout closes the
+difference first, in this order:
+
+1. the test-clock mux at each clock root placed beside its clock pin,
+   found by query,
+2. the critical cones of flit receive (FEC location, correction, CRC
+   check remainder) and of flit transmit kept together and placed with
+   timing,
+3. the lane writers' Gray registers and the first synchronizer stages
+   placed to keep the lane budget (section 11.3),
+4. SLVT cells on the paths that need them,
+5. sizing.
+
+An RTL change follows only where the reports show a class of paths that
+the layout cannot close. It stands behind a define that only the speed
+grade's design file sets and keeps every cycle count of section 11.1.
+lle_port's synthesis is still proved equal to release 1.3's RTL, and the
+derivative's to its release 1.1.
+
+11.10 Goals and limits
+----------------------
+
+The speed grade's goals and limits are compared with lle_port's in the
+following table.
+
+=============================== =============== ================ ====================================
+Goal or limit                   lle_port        lle_port_1100    Derivation
+=============================== =============== ================ ====================================
+core_clk period                 1.000 ns        0.90909 ns       1.1 GHz
+rx clock period, 600 ppm fast   0.9994 ns       0.908545 ns      0.90909 x (1 - 600e-6)
+setup uncertainty               30 ps           27.3 ps          3% of each period
+lane budget B + c + 2r + d      663 ps          327.7 ps         515 words at 3 ns (section 11.3)
+core_clk insertion, pipe_tx     350 ps          330 ps           section 11.6
+Gray pointer bus delay, spread  600 ps, 100 ps  600 ps, 100 ps   requirements
+Nak to replay, fixed part       16 cycles       16 cycles        in cycles
+throughput, cycles per flit     8.0             8.0              in cycles, 35.2 GB/s
+SRAM power for IR drop          4 mW            4.4 mW           1.1 x 4 mW
+static IR drop per rail         3%              3%               unchanged
+power, TT                       80.749 mW       88.82 mW         1.1 x 80.749
+clock network power, TT         7.00 mW         7.70 mW          1.1 x 7.00
+cell area                       11,225 um2      11,225 um2       lle_port's goal
+SLVT share                      28% of cells    28% of cells     unchanged
+hold buffers, PIPE inputs       850             850              release 1.3
+hold buffers, other classes     run r15's table run r15's table  release 1.3
+placed cells                    70,300          70,300           release 1.3
+outline, pins, pin order        release 1.2     release 1.2      frozen check, as lle_port
+=============================== =============== ================ ====================================

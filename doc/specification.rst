@@ -491,9 +491,10 @@ D - 1 words waiting belongs to the word two places earlier, so it is
 published at least three rx cycles (2.998 ns at 600 ppm) before the
 overwrite. Every edge at which an overwritten entry could be sampled
 therefore sees D - 1 words and declares the overflow instead. The time to
-spare is 0.998 ns less B, less the rx clock skew r between the lane's
-pointer and entry registers and the core clock skew c between the lanes'
-first synchronizer stages, which is 0.24 ns at 80 ps for each skew.
+spare is 0.998 ns less B, the rx clock skew r between the lane's pointer
+and entry registers, the core clock skew c between the lanes' first
+synchronizer stages and the first stage's capture window w (below), which
+is 0.213 ns at 80 ps for each skew and 25 ps for w.
 
 The same pointer can be seen at T when the overwrite follows up to 1 ns
 later, so a lane can overflow with its entries intact. With an rx period of

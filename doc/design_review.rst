@@ -371,8 +371,14 @@ recomputed and held. The findings are listed in the following table.
 Section 8 of the plan for the speed grade lle_port_1100 was worked
 through against the requirements and release 1.3's specification, bench
 and run records, at the budgets' limits and at the mode changes. The
-unchanged RTL and bench were also run at a core period of 0.909 ns. The
-findings are listed in the following table.
+unchanged RTL and bench were also run at a core period of 0.909 ns. Rows
+DR-24 to DR-28 list those findings. Section 11 of the specification was
+then worked through again with the requirements and the plan alone, and
+every derived figure recomputed. The periods, the occupancy margin and its
+327.7 ps bound, the 0.122 ns to spare at the overflow threshold, the
+entry path's 0.749 ns, the pipe_tx arithmetic, the Gray-bus share and the
+power and area goals held. Rows DR-29 to DR-40 list what did not, with
+the reason where no change followed.
 
 .. list-table::
    :header-rows: 1
@@ -440,3 +446,92 @@ findings are listed in the following table.
        limits.
      - the specification's derivation, and the sign-off's check of the
        SDC against the limits
+   * - DR-29
+     - The 330 ps cap at the pipe_tx registers assumes a register that
+       drives its pin (119 ps). Release 1.3's registers are scan flops
+       with an inverter to the pin, at least 192.4 ps, so at 330 ps the
+       path has -57.1 ps. The tables carried 330 ps alone.
+     - medium
+     - Section 11.6 holds the insertion to (481.8 - t_out) / 1.05,
+       275.6 ps with release 1.3's stage, and the tables give both
+       figures.
+     - the clock report of lle_port_1100 and the sign-off's port budget
+       on pipe_tx at 0.90909 ns
+   * - DR-30
+     - The capture stream (500 ps) and trigger (550 ps) leave 381.8 ps
+       and 331.8 ps inside the block, less than pipe_tx, and no
+       insertion was derived for them.
+     - none
+     - No fault. Both count from the mean clock arrival at their
+       registers (Interface, section 4.5), so insertion does not enter
+       their budgets. Section 11.6 says so.
+     - the sign-off's output and input budgets of lle_port_1100
+   * - DR-31
+     - Section 11.1 called the speed grade a replacement with no change
+       at the top level, but the SerDes then runs at 70.4 GT/s a lane
+       and the capture block takes 140.8 GB/s from four ports.
+     - medium
+     - Section 11.1 replaces the claim with the floorplan and pin plan
+       and states the top level's clock, line rate and capture rate.
+     - none needed
+   * - DR-32
+     - The synchronizers' settling times left out the 5% derate that the
+       text applies, 4.7 to 5.4 ps too high (sync_cell in core_clk
+       858.3 ps for 853.6 ps).
+     - low
+     - The table is derated: 853.6 and 765.4 ps, 830.5 and 742.3 ps,
+       829.9 and 741.8 ps.
+     - none needed
+   * - DR-33
+     - No settling time was given for a pointer synchronized into an rx
+       clock.
+     - none
+     - No fault. The pointers cross from rx to core_clk only, so the rx
+       domains hold reset synchronizers alone. Section 11.5 says so.
+     - none needed
+   * - DR-34
+     - sync_cell was estimated with a plain flop, where the scan rule
+       would make it a scan flop.
+     - none
+     - No fault. Synchronizer stages are not scanned (section 5.3).
+     - the sign-off's crossing check
+   * - DR-35
+     - The goals table gave the Nak bound of 16 cycles as the fixed
+       part, which is 15.
+     - low
+     - The row names the bound.
+     - the Nak latency report of lle_port_1100
+   * - DR-36
+     - Section 11.7 gave the derivative's Gray-bus headroom with
+       lle_port's c + 2r + d (23.4 ps), section 11.3 with its own
+       (23.9 ps).
+     - low
+     - Both use the derivative's own 18.5 ps, 23.9 ps.
+     - none needed
+   * - DR-37
+     - Section 11.3 said that the crossings' bounds no longer carry the
+       budget, but at 1 ns they left only 220 words as well.
+     - low
+     - Reworded: at 1 ns they left 220 words, at 0.90909 ns none.
+     - none needed
+   * - DR-38
+     - The target table gave 350 ps of insertion on every clock, which
+       puts a cap on pclk that neither the requirements nor the plan
+       give.
+     - low
+     - The row names core_clk and each rx_clk.
+     - none needed
+   * - DR-39
+     - The plan gives the fast rx period as 908.55 ps, which is 595 ppm
+       fast of 909.09 ps.
+     - low
+     - The specification and the limits take 0.908545 ns (600 ppm).
+     - the sign-off's check of the SDC against the limits
+   * - DR-40
+     - The plan has lane 3's Gray bus run the length of the L, but every
+       bus stays in its lane region, and lane 3's is the fastest (150.9
+       to 168.7 ps, run r37). Lane 2's hold cells set B.
+     - low
+     - Section 11.7 names lane 2's hold cells as what sets B and keeps
+       the pointer registers placed with those cells in place.
+     - the Gray-bus and lane budget reports of lle_port_1100

@@ -1412,8 +1412,11 @@ derivative's own sign-off checks.
 ----------
 
 lle_port_1100 is the lle_port function at a 1.1 GHz core clock, built
-from the same RTL and flow scripts as a level of its own. It replaces
-lle_port release 1.3 in a top level with no change there. The RTL is
+from the same RTL and flow scripts as a level of its own. It takes the
+place of lle_port release 1.3 in the top level's floorplan and pin plan.
+The top level then runs the SerDes PCLK at 1.1 GHz, which is 70.4 GT/s a
+lane over the 64-bit PIPE interface, and its trace-capture block takes
+35.2 GB/s from each port, 140.8 GB/s from four. The RTL is
 release 1.3's at LANE_BUFFER_DEPTH = 6, and the outline of 229.77 x
 143.64 um, the pins, their order and the 0.288 um PIPE pitch are those of
 lle_port, held as lle_port's are by the frozen check against the placed
@@ -1438,8 +1441,8 @@ PIPE input and output delay         400 ps at the clock pin
 capture stream output delay         500 ps
 trigger input and output delay      550 ps
 APB input and output delay          4.5 ns
-insertion delay, every clock        350 ps (330 ps at the pipe_tx
-                                    registers, section 11.6)
+insertion delay, core_clk, rx_clk   350 ps (330 ps or less at the
+                                    pipe_tx registers, section 11.6)
 skew per domain                     80 ps
 Gray pointer bus delay              600 ps
 Gray pointer bit-to-bit spread      100 ps
@@ -1502,10 +1505,11 @@ lle_port's 663 ps. At that bound the margin covers the transmitter's 512
 words with 1.7 ps to spare. The lane budget report takes the margin in
 this form at the level's period, with N = m / (0.0006 T).
 
-The crossings' own bounds no longer carry the budget. At B = 0.6 ns,
-c = r = 80 ps and d = 0, m is -0.231 ns, so a lane at the tolerated skew
-would overflow with its entries intact even right after a SKP ordered
-set. The layout bound alone keeps the lanes within the tolerated skew.
+At 1 ns the crossings' own bounds already left only 220 words (section
+6.3). At 0.90909 ns they leave none. At B = 0.6 ns, c = r = 80 ps and
+d = 0, m is -0.231 ns, so a lane at the tolerated skew would overflow
+with its entries intact even right after a SKP ordered set, and the
+layout bound alone keeps the lanes within the tolerated skew.
 
 The lane budget reports of the released layouts are compared with the
 bound in the following table. The derivative's sum is that of its own
@@ -1563,7 +1567,10 @@ bound on B + c + 2r + d            section 11.3                     663 ps     3
 
 The synchronizers are two flops of the receiving clock: sync_cell for the
 Gray pointers, the lane-up level and the APB handshake, and reset_sync
-for the resets (section 5). A first stage that goes metastable has until
+for the resets (section 5). Their stages stay out of the scan chains
+(section 5.3), and no pointer is synchronized into an rx clock, so the rx
+domains hold reset synchronizers alone. A first stage that goes
+metastable has until
 the second stage's setup time to settle. That time is the period less the
 setup uncertainty, the first stage's clock-to-output delay late-derated
 by 5%, and the second stage's setup time. Neither section 5 nor the runs
@@ -1574,9 +1581,9 @@ between the stages. The estimates are given in the following table.
 ==================== =========== =============== ======= ======== =============
 Synchronizer         Flops       Clock to output Setup   lle_port lle_port_1100
 ==================== =========== =============== ======= ======== =============
-sync_cell, core_clk  DFFHQNx1    94.6 ps         17.1 ps 858.3 ps 770.1 ps
-reset_sync, core_clk DFFASRHQNx1 107.8 ps        26.3 ps 835.9 ps 747.7 ps
-reset_sync, rx_clk k DFFASRHQNx1 107.8 ps        26.3 ps 835.3 ps 747.2 ps
+sync_cell, core_clk  DFFHQNx1    94.6 ps         17.1 ps 853.6 ps 765.4 ps
+reset_sync, core_clk DFFASRHQNx1 107.8 ps        26.3 ps 830.5 ps 742.3 ps
+reset_sync, rx_clk k DFFASRHQNx1 107.8 ps        26.3 ps 829.9 ps 741.8 ps
 ==================== =========== =============== ======= ======== =============
 
 The rx figures take the rx clocks 600 ppm fast. The shorter cycle takes
@@ -1622,9 +1629,16 @@ with it the insertion at these registers could be at most
 (481.8 - 192.4) / 1.05 = 275.6 ps. The derivative's path (+46.6 ps in
 r37) would miss by 41.6 ps. The 330 ps cap therefore stands only with an
 output stage of at most 135.3 ps. With a slower stage the insertion at
-the pipe_tx registers is held to (481.8 - t_out) / 1.05. The clock report
-checks the cap, and the sign-off's port budget on pipe_tx at 0.90909 ns
-decides.
+the pipe_tx registers is held to (481.8 - t_out) / 1.05, which is
+275.6 ps with release 1.3's stage. The clock report checks the insertion
+against the figure of the layout's output stage, and the sign-off's port
+budget on pipe_tx at 0.90909 ns decides.
+
+The capture stream and the trigger count their output and input delays
+from the mean arrival of core_clk at their registers (lle_port Interface,
+section 4.5), so their budgets hold no insertion. Their 500 ps and 550 ps
+leave 381.8 ps and 331.8 ps inside the block at 0.90909 ns, for the
+register's clock-to-output delay and the wire.
 
 11.7 Gray pointer buses
 -----------------------
@@ -1637,7 +1651,8 @@ run r37 on lle_port's layout gives c = 7.9 ps, r = 4.3 ps (lane 1) and
 d = 2.5 ps, 19.0 ps in all, which leaves B up to 327.7 - 19.0 =
 308.7 ps. Release 1.3's slowest bit, lane 2 bit 2 at 220.8 ps (r30), is
 87.9 ps inside that, and the derivative's, lane 2 bit 2 at 285.3 ps
-(r37), would be 23.4 ps inside.
+(r37), would be 23.9 ps inside the share that its own c + 2r + d of
+18.5 ps leaves.
 
 In both layouts B is set by hold cells rather than by length. Every Gray
 bus stays inside its lane's region (section 8.4), and lane 3's is the
@@ -1726,9 +1741,10 @@ core_clk period                 1.000 ns        0.90909 ns       1.1 GHz
 rx clock period, 600 ppm fast   0.9994 ns       0.908545 ns      0.90909 x (1 - 600e-6)
 setup uncertainty               30 ps           27.3 ps          3% of each period
 lane budget B + c + 2r + d      663 ps          327.7 ps         515 words at 3 ns (section 11.3)
-core_clk insertion, pipe_tx     350 ps          330 ps           section 11.6
+core_clk insertion, pipe_tx     350 ps          330 ps, 275.6 ps section 11.6, the second with
+                                                with 1.3's stage release 1.3's output stage
 Gray pointer bus delay, spread  600 ps, 100 ps  600 ps, 100 ps   requirements
-Nak to replay, fixed part       16 cycles       16 cycles        in cycles
+Nak to replay bound, no wait    16 cycles       16 cycles        in cycles
 throughput, cycles per flit     8.0             8.0              in cycles, 35.2 GB/s
 SRAM power for IR drop          4 mW            4.4 mW           1.1 x 4 mW
 static IR drop per rail         3%              3%               unchanged

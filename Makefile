@@ -489,6 +489,7 @@ include tests/tests.mk
 include tests/formal/formal.mk
 
 include tests/overflow.mk
+include tests/sweep.mk
 include tests/release.mk
 include eco/eco.mk
 

@@ -14,7 +14,8 @@ CELL_LIBS    := $(filter-out %fakeram_256x64.lib,$(LIB_FILES_SLOW))
 # The faults are planted in a copy of the RTL folder that RTL_FILES names
 RTL_DIR      := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
-BENCH_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+CORE_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD := +period_ns=$(CORE_PERIOD)
 
 # The level's lane buffer depth, the RTL's default of 6 unless the design
 # file sets it

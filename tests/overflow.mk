@@ -64,7 +64,7 @@ lane-bench lane-bench-fault overflow-mutants: THREADS = 1
 lane_bench = rm -rf $(1) && mkdir -p $(1) && start=$$(date +%s) && \
   printf '%s\n' $(CELL_MODELS) $(addprefix $(2)/,$(LANE_BENCH_RTL:=.sv)) tests/lane_merge_tb.sv > $(1)/files.f && \
   printf '%s\n' $(3) | xargs -P $(LANE_BENCH_JOBS) -I{} sh -c 'timeout $(LANE_BENCH_LIMIT) \
-    $(call SIMULATE_4STATE,$$1/files.f,lane_merge_tb) $$(echo $$0 | cut -d: -f2- | tr , " ") \
+    $(call SIMULATE_4STATE,$$1/files.f,lane_merge_tb) $$(echo $$0 | cut -d: -f2- | tr , " ") $(BENCH_PERIOD) \
     > $$1/$$(echo $$0 | cut -d: -f1).log 2>&1' {} $(1); \
   failed=""; \
   for run in $(3); do \

@@ -263,7 +263,9 @@ result "clock arrivals" [expr {$unread == 0 && $read > 0}] \
 # At the tolerated skew the margin is T - B - c - 2r - w, less the 0.6 ps
 # that rx clocks 600 ppm fast gain over each of the early lane's D - 1
 # words. Between SKP ordered sets they gain 0.6 ps a data word, which bounds
-# the interval to N = (T - B - c - 2r - w - (D - 1) x 0.6) / 0.6 words. At
+# the interval to N = (T - B - c - 2r - w - (D - 1) x 0.6) / 0.6 words. T is
+# the time from the tolerated skew of D - 3 ns to D - 2 core periods, the
+# skew from which a lane may overflow, so 1 ns at the SDC's 1 ns period. At
 # the 663 ps limit the margin is 0.309 ns and N is 515 words at depth 6, and
 # 0.308 ns and 513 words at depth 8, both above the transmitter's 512. The
 # lanes' spread d counts in the sum, since the skew is tolerated at the pins.
@@ -295,13 +297,14 @@ if {[llength $missing]} {
   set window [expr {double($::env(LANE_CAPTURE_WINDOW))}]
   set limit [expr {double($::env(LANE_BUDGET_LIMIT))}]
   set period [get_property [get_clocks core_clk] period]
+  set spacing [expr {($depth - 2) * $period - ($depth - 3) * 1000.0}]
   set drift [expr {600e-6 * $period}]
   set early [expr {($depth - 1) * $drift}]
   set sum [expr {[lindex $bus_delay 0] + [lindex $core_skew 0] + 2.0 * [lindex $rx_skew 0] + [lindex $lane_spread 0]}]
-  set interval [expr {($period - $sum - $window - $early) / $drift}]
-  set shortest [expr {($period - $limit - $window - $early) / $drift}]
+  set interval [expr {($spacing - $sum - $window - $early) / $drift}]
+  set shortest [expr {($spacing - $limit - $window - $early) / $drift}]
   figure N $interval words "" [format "(%.0f - B - c - 2r - d - %.0f - %.1f) / %.1f at depth %d, r of lane %d" \
-    $period $window $early $drift $depth [lindex $rx_skew 1]]
+    $spacing $window $early $drift $depth [lindex $rx_skew 1]]
   result "lane budget" [expr {$sum <= $limit}] [format "B + c + 2r + d = %.1f ps, limit %.0f ps, N = %.1f words, at least %.0f" \
     $sum $limit $interval $shortest]
 }

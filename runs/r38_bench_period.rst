@@ -19,6 +19,14 @@ plusargs and the period added, for example +test=skew +ppm=600 +seed=1
 (commit c9c48b8) and the runs repeated. No run failed for a cause in the
 RTL.
 
+The bench must not depend either on the ratio of pclk's fixed 10 ns to the
+core period. A probe then ran the sign-off's twelve runs of each level
+with seeds 1 to 8 in place of their own, at 1.0, 0.90909, 0.909, 0.95,
+1.05 and 0.8 ns, with the project's simulator. It found a fourth cause in
+the bench, the trigger sweep of the apb run, which was fixed (commit
+043c214). The other failures of the probe are all at 0.8 ns and come from
+the lane buffer occupancy budget (section 4).
+
 1 Failures before the change
 ============================
 
@@ -87,6 +95,23 @@ clocks took both to 5 at 9063.25 ns, before the next SKP ordered set drained the
 overflowed. The RTL declares the overflow at DEPTH - 1 words as specified
 (section 6.1), so the bench's model, which allowed none, was wrong.
 
+The trigger sweep of the apb run failed at 0.95, 1.05 and 0.8 ns:
+
+::
+
+   ERROR 11698.600 ns: trigger sweep step 7: not started, STATUS.armed 0, CTRL.arm 0, expected started, STATUS.armed 0, CTRL.arm 0
+   ERROR 10998.600 ns: trigger sweep step 6: started, STATUS.armed 0, CTRL.arm 0, expected started, STATUS.armed 1, CTRL.arm 1
+
+Each step placed trigger_in k core falling edges after apb_psel rose for
+the CTRL write. The pclk side raises its request at the setup edge, 5 ns
+after psel, and the core can see it first at its next rising edge
+(interface, section 2.1). At 1.0 and 0.90909 ns a pclk cycle holds 10 or
+11 core periods, so the number of core edges between psel's rise and that
+edge is the same at every step. At 0.95, 1.05 and 0.8 ns it changes by one
+from step to step, so a step repeated or skipped an outcome, and in the
+second run above no step met the cycle in which the start clears CTRL.arm.
+At 0.909 ns the phase moves about 1 ps a pclk cycle, and no seed failed.
+
 2 Changes
 =========
 
@@ -123,6 +148,20 @@ with the project's simulator, THREADS runs at a time, and writes
 verdict.log and summary.txt under build/own*/bench_sweep. A run without a
 verdict fails it. make bench-sweep-fault runs it on the lane reader without
 the overflow fix, cut to 2 seeds, and fails 8 of 16 runs at each level.
+
+Trigger sweep
+   Each step samples trigger_in k - 4 core cycles from the first core
+   rising edge after the setup edge of the CTRL write (commit 043c214).
+   Before the write starts, the bench computes that edge from the last
+   rising edge of its own core clock, and counts an edge at the setup edge
+   itself as ahead of the request, which it samples before it rises. No
+   signal of the port is read. Every step of the probe met CTRL.arm stuck
+   at step 5 of 9, with the trigger from 0.913 to 2.010 ns after the
+   setup edge.
+
+End of run
+   Each log gives the time at which the run ends and its watchdog (commit
+   6fda2da).
 
 The lane bench takes the design file's period as the bench does (commit
 743e3f9). The lane budget report reads the period of the SDC's core_clk
@@ -180,6 +219,46 @@ make overflow-mutants still fails the -600 ppm overflow run, and each
 fault entry of both levels' sign-off configurations still fails the run
 that it names, at 1.0 and at 0.90909 ns.
 
+The probe of the pclk to core_clk ratio, 576 runs a level, gave the
+passing runs in the following table, each period of 96 runs, before and
+after commit 043c214. The failures are named by run and count.
+
+=========== ========== ======================== ========================
+Level       Period     Before                   After
+=========== ========== ======================== ========================
+lle_port    1.0 ns     96                       96
+lle_port    0.90909 ns 96                       96
+lle_port    0.909 ns   96                       96
+lle_port    0.95 ns    92, apb 4                96
+lle_port    1.05 ns    92, apb 4                96
+lle_port    0.8 ns     87, apb 2, skew +600 7   89, skew +600 7
+lle_port_d8 1.0 ns     96                       96
+lle_port_d8 0.90909 ns 96                       96
+lle_port_d8 0.909 ns   96                       96
+lle_port_d8 0.95 ns    92, apb 4                96
+lle_port_d8 1.05 ns    92, apb 4                96
+lle_port_d8 0.8 ns     62, apb 2, skew 16,      64, skew 16,
+                       overflow 16              overflow 16
+=========== ========== ======================== ========================
+
+The apb runs that failed before were seeds 1, 2, 4 and 7 at 0.95 and
+1.05 ns and seeds 1 and 4 at 0.8 ns, at both levels. A probe took 72 to
+97 s at 8 runs at a time. The longest run took 78% of its watchdog (fec
+at 1.0 ns), and the runs of every other test at most 51%, at 0.8 and
+1.05 ns as well. The apb and resets runs of lle_port with seeds 1 to 8
+at the six periods passed 96 of 96 with the sign-off's binary, CTRL.arm
+stuck at step 5 in each.
+
+After the change the sign-off's bench check passed at both levels, 20 of
+20 items each, and its binary passed the twelve runs of each level at
+1.0 and at 0.90909 ns. make bench-sweep passed 128 of 128 runs at each
+level in 20 and 21 s, and make bench-sweep-fault still failed 8 of 16
+runs at each level. Two mutants of the RTL, in copies, each failed the
+apb run at 1.0 and at 0.95 ns: with the start's clear of CTRL.arm taking
+priority over the write, step 5 read arm 0 and no step met the stuck
+arm, and with the trigger starting the script in the cycle of a stop,
+step 7 started it.
+
 4 Not checked
 =============
 
@@ -195,7 +274,26 @@ assumes a 1 ns period: at 0.90909 ns D - 2 periods lie 636.4 ps beyond
 on B + c + 2r leaves no SKP interval. The lane budget report checks only
 that bound, and N is a figure.
 
-The trigger sweep of the apb run assumes that every pclk cycle holds the
-same core_clk phase. That holds at 1.0 and 0.90909 ns, but at 0.909 ns
-the phase moves about 1 ps a pclk cycle, so a step can repeat or skip a
-cycle. It passed at 0.909 ns with seed 9.
+At 0.8 ns the skew runs at +600 ppm of lle_port and the skew and
+overflow runs at both ppm limits of lle_port_d8 fail from the occupancy
+budget (specification, section 11.3), not from the ratio to pclk:
+
+::
+
+   ERROR 1377.993 ns: flit seq 185 sent at 1274.0 ns is missing from the capture stream (next captured seq 195)
+   ERROR 3614.408 ns: model: lanes at 4.80 ns not deskewed after the return
+
+At depth 6, D - 2 periods lie 200 ps beyond the tolerated skew of 3 ns,
+less than the 250 ps that the skew run's 520 words take at +600 ppm. At
+depth 8 they lie 200 ps short of 5 ns. The RTL and the bench were not
+changed for it.
+
+The trigger's place assumes the zero-delay simulation of the RTL and the
+netlist, in which a core edge at the setup edge samples the request before
+it rises. With cell delays, a core edge shortly after the setup edge would
+miss the request too, and steps could again differ at a ratio that is not
+whole. No simulation with delays was run. The probe ran the bench with a
+display format that differs from the committed one only in a sign flag,
+which the sign-off's simulator does not take. The sign-off's runs, the
+sweeps and the probe's apb and resets runs with the sign-off's binary ran
+the committed bench.

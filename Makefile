@@ -426,6 +426,9 @@ signoff:
 # lle_port alone has a released start to hold its pins and outline to
 RELEASE_CHECKS := $(if $(LEVEL_TAG),,check-release-pins check-release-pins-fault)
 
+# lle_port's bench runs at the 1.1 GHz grade's core period as well
+PERIOD_CHECKS := $(if $(LEVEL_TAG),,bench-period bench-period-fault)
+
 .PHONY: signoff-level
 
 signoff-level:
@@ -438,6 +441,7 @@ signoff-level:
 	  $(MAKE) views check-views check-views-fault $(RELEASE_CHECKS) && \
 	  $(MAKE) formal formal-fault overflow-formal && \
 	  $(MAKE) lane-bench lane-bench-fault overflow-mutants overflow-mutants-fault && \
+	  $(MAKE) bench-sweep bench-sweep-fault $(PERIOD_CHECKS) && \
 	  $(MAKE) pictures PICTURE_RUN=$(RUN) && \
 	  $(MAKE) report-documents handoff-figures report-documents-fault size-report RUN=$(RUN) COMMIT=$(COMMIT) && \
 	  exit $$status
@@ -447,9 +451,10 @@ verdict-report: $(BUILD_DIR)/3_place.def
 	REPORT_STAGE=3_place $(LAYOUT) $(FLOW_DIR)/report_verdict.tcl
 
 # Both levels side by side. Within a level the layout checks and the
-# overflow checks run side by side, after the cell models that both read.
-# While lle_port's RTL differs from release 1.3, its synthesis is proved
-# equal to that release's RTL as well.
+# overflow checks run side by side, after the cell models that both read,
+# and the bench's seed sweep and lle_port's runs at 0.90909 ns follow the
+# overflow checks. While lle_port's RTL differs from release 1.3, its
+# synthesis is proved equal to that release's RTL as well.
 ci:
 	$(MAKE) -j2 --no-print-directory $(addprefix ci-level-,$(LEVELS))
 
@@ -475,6 +480,7 @@ ci-layout:
 ci-overflow:
 	$(MAKE) formal formal-fault overflow-formal
 	$(MAKE) lane-bench lane-bench-fault overflow-mutants overflow-mutants-fault
+	$(MAKE) bench-sweep bench-sweep-fault $(PERIOD_CHECKS)
 
 model:
 	$(MAKE) -C model

@@ -79,3 +79,52 @@ bench-sweep-fault: $(CELL_MODELS)
 	$(call expect_failure,$(SWEEP_FAULT_DIR)/runs/summary.txt,BENCH SWEEP)
 	@if grep -q '^NO VERDICT' $(SWEEP_FAULT_DIR)/runs/verdict.log; then \
 	  echo "FAIL $(SWEEP_FAULT_DIR): a run ended without a verdict"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# The sign-off's bench runs at another core period
+# ------------------------------------------------------------------------------
+
+# The design file's runs at PERIOD_NS, on the level's RTL with the project's
+# simulator, THREADS at a time. The sign-off runs them at the design file's
+# own period only.
+PERIOD_NS       ?= 0.90909
+PERIOD_DIR      := $(OWN_DIR)/bench_period
+PERIOD_FAULT    := $(PERIOD_DIR)_fault
+PERIOD_RUNS     := $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]; \
+  print(" ".join(r.replace(" ", ",") for r in runs))')
+bench-period bench-period-fault: THREADS = 1
+
+# $(call bench_period,DIR,RTL DIR,RUNS): DIR/verdict.log with one line a run,
+# BENCH PASS, BENCH FAIL or NO VERDICT, and a last line for all runs
+bench_period = rm -rf $(1) && mkdir -p $(1) && start=$$(date +%s) && \
+  printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(addprefix $(2)/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $(1)/files.f && \
+  printf '%s\n' $(3) | xargs -P $(SWEEP_JOBS) -I{} sh -c 'name=$$(echo $$0 | tr -d + | tr ,= __); \
+    timeout $(SWEEP_LIMIT) $(call SIMULATE_4STATE,$$1/files.f,lle_port_tb) $$(echo $$0 | tr , " ") +period_ns=$(PERIOD_NS) \
+    > $$1/$$name.log 2>&1' {} $(1); \
+  for run in $(3); do \
+    log=$(1)/$$(echo $$run | tr -d + | tr ,= __).log; \
+    verdict=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $$log || echo "NO VERDICT"); \
+    echo "$$verdict: $$run at $(PERIOD_NS) ns"; \
+  done > $(1)/verdict.log; \
+  total=$(words $(3)); passed=$$(grep -c '^BENCH PASS' $(1)/verdict.log); seconds=$$(( $$(date +%s) - start )); \
+  if [ $$passed -eq $$total ]; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "BENCH PERIOD $$verdict $(DESIGN_TOP): $$passed of $$total runs passed at $(PERIOD_NS) ns in $$seconds s" >> $(1)/verdict.log; \
+  cat $(1)/verdict.log
+
+.PHONY: bench-period bench-period-fault
+
+bench-period: $(CELL_MODELS)
+	@test -n "$(PERIOD_RUNS)" || { echo "FAIL $(DESIGN_FILE) names no bench run"; exit 1; }
+	@$(call bench_period,$(PERIOD_DIR),$(RTL_DIR),$(PERIOD_RUNS))
+	@grep -q '^BENCH PERIOD PASS' $(PERIOD_DIR)/verdict.log
+
+# The lane reader without the overflow fix must fail the design file's
+# overflow runs at PERIOD_NS with a verdict
+bench-period-fault: $(CELL_MODELS)
+	rm -rf $(PERIOD_FAULT) && mkdir -p $(PERIOD_FAULT)
+	cp -r $(RTL_DIR) $(PERIOD_FAULT)/rtl
+	patch -s -p1 -F0 -N -d $(PERIOD_FAULT) -i $(CURDIR)/$(SWEEP_FAULT_PATCH)
+	@$(call bench_period,$(PERIOD_FAULT)/runs,$(PERIOD_FAULT)/rtl,$(OVERFLOW_RUNS)) > /dev/null
+	$(call expect_failure,$(PERIOD_FAULT)/runs/verdict.log,BENCH PERIOD)
+	@if grep -q '^NO VERDICT' $(PERIOD_FAULT)/runs/verdict.log; then \
+	  echo "FAIL $(PERIOD_FAULT): a run ended without a verdict"; exit 1; fi

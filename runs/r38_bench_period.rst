@@ -16,7 +16,7 @@ level with the sign-off's own bench binary, and the skew and overflow runs
 at +600 and -600 ppm over seeds 1 to 16, each with the sign-off's own
 plusargs and the period added, for example +test=skew +ppm=600 +seed=1
 +period_ns=0.909. The bench was then changed
-(commit c9c48b8) and the runs repeated. No run failed for a cause in the
+(commit 55995f9) and the runs repeated. No run failed for a cause in the
 RTL.
 
 The bench must not depend either on the ratio of pclk's fixed 10 ns to the
@@ -24,7 +24,7 @@ core period. A probe then ran the sign-off's twelve runs of each level
 with seeds 1 to 8 in place of their own, at 1.0, 0.90909, 0.909, 0.95,
 1.05 and 0.8 ns, with the project's simulator. It found a fourth cause in
 the bench, the trigger sweep of the apb run, which was fixed (commit
-043c214). The other failures of the probe are all at 0.8 ns and come from
+0e0dccc). The other failures of the probe are all at 0.8 ns and come from
 the lane buffer occupancy budget (section 4).
 
 1 Failures before the change
@@ -115,7 +115,7 @@ At 0.909 ns the phase moves about 1 ps a pclk cycle, and no seed failed.
 2 Changes
 =========
 
-The bench was changed as follows (commit c9c48b8).
+The bench was changed as follows (commit 55995f9).
 
 Skew runs
    Lane 3 takes lane 0's rx edges moved by the tolerated skew (3 ns, 5 ns
@@ -142,7 +142,7 @@ Cycles
    a core period above 1 ns. Skews, the tolerated skew and reset pulses
    stay in ns. At 1 ns every figure is the same as before.
 
-make bench-sweep (commit bc56ae8) runs the skew and overflow runs at both
+make bench-sweep (commit 60e1723) runs the skew and overflow runs at both
 ppm limits over 16 seeds at the design file's period and at 0.90909 ns
 with the project's simulator, THREADS runs at a time, and writes
 verdict.log and summary.txt under build/own*/bench_sweep. A run without a
@@ -151,7 +151,7 @@ the overflow fix, cut to 2 seeds, and fails 8 of 16 runs at each level.
 
 Trigger sweep
    Each step samples trigger_in k - 4 core cycles from the first core
-   rising edge after the setup edge of the CTRL write (commit 043c214).
+   rising edge after the setup edge of the CTRL write (commit 0e0dccc).
    Before the write starts, the bench computes that edge from the last
    rising edge of its own core clock, and counts an edge at the setup edge
    itself as ahead of the request, which it samples before it rises. No
@@ -161,12 +161,12 @@ Trigger sweep
 
 End of run
    Each log gives the time at which the run ends and its watchdog (commit
-   6fda2da).
+   65295b9).
 
 The lane bench takes the design file's period as the bench does (commit
-743e3f9). The lane budget report reads the period of the SDC's core_clk
+0f68ae0). The lane budget report reads the period of the SDC's core_clk
 and now takes the margin from the time between the tolerated skew and
-D - 2 core periods (commit a7070f8), which is 1 ns at the SDC's 1 ns.
+D - 2 core periods (commit 3843c93), which is 1 ns at the SDC's 1 ns.
 skew-delayed and nak-latency already passed the design file's period to
 the bench, and their delays are in ps.
 
@@ -221,7 +221,7 @@ that it names, at 1.0 and at 0.90909 ns.
 
 The probe of the pclk to core_clk ratio, 576 runs a level, gave the
 passing runs in the following table, each period of 96 runs, before and
-after commit 043c214. The failures are named by run and count.
+after commit 0e0dccc. The failures are named by run and count.
 
 =========== ========== ======================== ========================
 Level       Period     Before                   After
@@ -259,13 +259,37 @@ priority over the write, step 5 read arm 0 and no step met the stuck
 arm, and with the trigger starting the script in the cycle of a stop,
 step 7 started it.
 
+Coverage and mutants of both levels stayed as they were, as given in the
+following table. The figures before are those of run r37, and those after
+are the sign-off's coverage and mutant checks in a clean clone of commit
+ef75abe (``make ci``, which passed in 651 s). The survivor is the lane
+writer's pending_write held at 1 in both, which the formal proofs cover.
+
+=========== ================ ============== ==============
+Level       Figure           Before (r37)   After (ef75abe)
+=========== ================ ============== ==============
+lle_port    lines            99.433%        99.433%
+lle_port    branches         99.213%        99.213%
+lle_port    mutants, all     29 of 30       29 of 30
+lle_port    mutants, control 20 of 20       20 of 20
+lle_port_d8 lines            99.433%        99.433%
+lle_port_d8 branches         99.213%        99.213%
+lle_port_d8 mutants, all     29 of 30       29 of 30
+lle_port_d8 mutants, control 20 of 20       20 of 20
+=========== ================ ============== ==============
+
+make bench-period ran lle_port's twelve runs at 0.90909 ns with the
+project's simulator in the same clean clone, 12 of 12 passing in 3 s, and
+its fault, the lane reader without the overflow fix, failed 2 of the 3
+overflow runs.
+
 4 Not checked
 =============
 
 skew-delayed and lane-budget need a routed layout, and none was built, so
 their period handling was read and not run. The Nak latency runs on the
-netlist were not run, since no netlist was built. The sign-off's
-coverage, mutants and faults checks were not run.
+netlist were not run, since no netlist was built. The sign-off's faults
+check was not run here, and runs in the whole sign-off.
 
 At 0.90909 ns the lane bench fails sweep 65 and the corner, both at 3 ns
 of skew near the crossing bounds. The occupancy budget of section 6.3

@@ -426,3 +426,13 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,575.8 (72,216 cells)
      - r37_release_d8_1_1
+   * - r38
+     - 4727323 to c94f8ff (both levels)
+     - bench on RTL at 1.0, 0.90909 and 0.909 ns, seed sweep, ratio probe from 0.8 to 1.05 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r38_bench_period

@@ -436,3 +436,13 @@ run is named in the last column.
      - n/a
      - n/a
      - r38_bench_period
+   * - r39
+     - ec5c3b5 (both levels)
+     - GDS, whole sign-off with the release bars, clean checkout, SIGNOFF PASS at both levels, every own check but lle_port's class target; layouts equal to r37
+     - +66.6 / +46.6
+     - 0
+     - +6.3 / +8.7 (shift, FF)
+     - 0
+     - 0 (534 notch pin markers apart)
+     - 15,077 / 15,575.8
+     - r39_signoff_bench_period

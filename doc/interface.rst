@@ -75,17 +75,18 @@ offset. pipe_tx_data k changes on rising edges of core_clk and carries a
 word in every cycle once the first SKP ordered set has been sent. It is 0
 from a core reset until then.
 
-The lanes may arrive up to the tolerated skew apart, with SKP ordered
-sets at most the interval below apart when the rx clocks run 600 ppm fast
-(lle_port Specification, sections 2.6, 6.3 and 10.3). The figures of each
-level are given in the following table.
+The lanes may arrive up to the tolerated skew apart. SKP ordered sets must
+be at least the shortest interval below apart, and at most the longest when
+the rx clocks run 600 ppm fast (lle_port Specification, sections 2.6, 6.3
+and 10.3). The figures of each level are given in the following table.
 
-============ ============ =============== ==========================
-Level        Lane buffer  Tolerated skew  SKP interval at 600 ppm
-============ ============ =============== ==========================
-lle_port     6 entries    3 ns            515 data words
-lle_port_d8  8 entries    5 ns            513 data words
-============ ============ =============== ==========================
+============ ============ =============== ============== ====================
+Level        Lane buffer  Tolerated skew  Shortest SKP   Longest SKP interval
+                                          interval       at 600 ppm
+============ ============ =============== ============== ====================
+lle_port     6 entries    3 ns            16 data words  515 data words
+lle_port_d8  8 entries    5 ns            16 data words  513 data words
+============ ============ =============== ============== ====================
 
 The skew counts at the lane buffers, so the difference of the lanes' rx
 clock insertion delays (section 4.4) adds to the skew at the pins. Beyond
@@ -96,12 +97,14 @@ deskewed again once the skew is back within it.
 ------------------
 
 Each completed flit leaves as eight beats in eight consecutive cycles. A
-beat is valid when cap_valid is high. cap_first marks beat 0 and cap_last
-beat 7. cap_data holds the corrected beat with byte i in bits [8i+7:8i].
-The capture block cannot stall the stream. A flit's verdict reaches the
-link protocol one cycle before its first beat leaves, so an ack_seq sent on
-pipe_tx may cover a flit whose beats are still leaving. The flags, the same on all eight
-beats, are given in the following table.
+flit's first beat leaves at most 20 ns after the raw word that completes
+the flit's last word reaches the pins of the latest lane. A beat is valid
+when cap_valid is high. cap_first marks beat 0 and cap_last beat 7.
+cap_data holds the corrected beat with byte i in bits [8i+7:8i]. The
+capture block cannot stall the stream. A flit's verdict reaches the link
+protocol one cycle before its first beat leaves, so an ack_seq sent on
+pipe_tx may cover a flit whose beats are still leaving. The flags, the same
+on all eight beats, are given in the following table.
 
 ====== ================ ==================================================
 Bit    Name             Meaning
@@ -132,16 +135,15 @@ such entry within the 8 cycles extends the pulse.
 2.1 Access
 ----------
 
-The registers are read and written over APB3 with 32-bit data. apb_paddr is a
-byte address. The ID register and the staging of script words 0 to 2 are in
-the pclk domain and answer with no wait state. Every other register is in
-the core domain. An access to it is carried to the core by a request and
-acknowledge handshake and takes three wait states when a pclk cycle
-without an access precedes it, and four when its setup phase follows the
-completing edge of another core-domain access. An unlisted address,
-which includes any address with bits [1:0] not zero, ends with PSLVERR, has
-no effect and reads 0. A write to a read-only register has no effect and
-ends without error.
+The registers are read and written over APB3 with 32-bit data. apb_paddr is
+a byte address. The ID register and the staging of script words 0 to 2 are
+in the pclk domain and answer with no wait state. Every other register is
+in the core domain. An access to it is carried to the core by a request and
+acknowledge handshake and takes four wait states when its setup phase
+follows the completing edge of another core-domain access, and three
+otherwise. An unlisted address, which includes any address with bits [1:0]
+not zero, ends with PSLVERR with no wait state, has no effect and reads 0.
+A write to a read-only register has no effect and ends without error.
 
 While the core is in reset, and until the pclk side has seen it leave
 reset, every core-domain access ends with PSLVERR and has no effect. An
@@ -191,16 +193,22 @@ Address   Name                Type  Content
 0x03C     TX_NAKS             RO    flits sent carrying a Nak
 0x040     RX_DUPLICATES       RO    duplicate flits dropped
 0x044     LANE_OVERFLOWS      RO    lane buffer overflows, one for each lane
-0x048     ALIGN_LOSSES        RO    deskew losses, lanes going down, flit alignment losses
-0x04C     REPLAY_TIMEOUTS     RO    replays started by the replay timer
+0x048     ALIGN_LOSSES        RO    deskew and flit alignment losses
+0x04C     REPLAY_TIMEOUTS     RO    replay timer expiries, also when the replay is then dropped
 0x1000    SCRIPT              RW    script window, section 2.5
 ========= =================== ===== =============================================
 
+Bits that a register does not list read 0, and writes to them are ignored.
+
 Counters are 32 bits wide, wrap, and are cleared by a core reset and by
-CTRL.clear. An event is counted 2 core cycles after it occurs.
-LANE_OVERFLOWS adds one for each lane that overflows, so lanes that
-overflow in the same cycle add their number. A read
-returns the count of one core cycle. An increment in
+CTRL.clear. An event is counted 2 core cycles after it occurs. TX_FLITS
+and TX_REPLAYED count a flit 3 cycles after its boundary, and TX_NAKS
+12 cycles after it. LANE_OVERFLOWS adds one for each lane that overflows,
+so lanes that overflow in the same cycle add their number. In
+ALIGN_LOSSES each loss counts once: a deskew loss (marks split, a lane
+overflowing or going down while the lanes are aligned) or a marked beat
+inside a flit. A lane going down while the lanes are not aligned is not
+counted. A read returns the count of one core cycle. An increment in
 that cycle may or may not be included. A clear in the same cycle as an
 increment leaves 0.
 
@@ -218,13 +226,13 @@ Bits   Name    Type  Meaning
 3      clear   W1    clear all counters; reads 0
 ====== ======= ===== ====================================================
 
-STATUS.armed is set when arm changes from 0 to 1. When the trigger starts
-the script, both arm and STATUS.armed are cleared, so arm is written 1 again
-to arm the next start. The trigger starts the
-script only while it is not running. start and stop written together stop
-the script. start while the script runs restarts it at SCRIPT_START.
-Section 3 gives the outcomes of a trigger that meets a write of stop or
-arm.
+STATUS.armed is set when arm changes from 0 to 1 and is cleared while arm
+is 0. When the trigger starts the script, both arm and STATUS.armed are
+cleared, so arm is written 1 again to arm the next start. The trigger
+starts the script only while it is not running. CTRL.start leaves an arming
+as it is. start and stop written together stop the script. start while the
+script runs restarts it at SCRIPT_START. Section 3 gives the outcomes of a
+trigger that meets a write of stop or arm.
 
 2.4 STATUS
 ----------
@@ -239,7 +247,7 @@ Bits     Name             Meaning
 5        running          the script runs
 6        replay           a replay is in progress
 7        armed            waiting for trigger_in
-15:8     address          script entry now executing
+15:8     address          script entry now executing, free while the script does not run; plain jumps are not shown
 ======== ================ =================================================
 
 2.5 Script window
@@ -280,6 +288,11 @@ trigger_in while running                    no effect, unless an entry waits for
 trigger_in in the cycle of a CTRL.stop      armed and not running: the trigger uses the
                                             arming, arm and STATUS.armed clear, and the
                                             script does not start
+CTRL.start in the cycle of a trigger start  one start, which uses the arming
+CTRL.arm written 1 from 0 in the cycle of   trigger_in: no start, the port is armed from
+                                            the next cycle
+CTRL.arm written 0 in the cycle of          trigger_in: the trigger uses the arming and
+                                            starts the script
 CTRL.arm written 1 a cycle after trigger_in while arm still reads 1 after the start: no
                                             effect, the start clears arm a cycle later,
                                             and the port is not armed
@@ -291,7 +304,7 @@ received Nak during a replay                replay restarts from the new acknowl
 received Ack and Nak in one flit            acknowledge first, then replay what is left
 received Nak with nothing outstanding       acknowledge only
 scripted force Nak and a pending Nak        one flit carries nak, both are served
-APB access during core reset                PSLVERR, no effect
+core-domain access during core reset        PSLVERR, no effect
 core reset start before the response edge   of a core-domain access: PSLVERR, reads 0,
                                             registers at reset values
 core reset start after the response edge    in the last pclk cycle of a core-domain
@@ -502,7 +515,7 @@ presetn          The APB slave, the pclk side of the bridge and the script
 
 Every reset must stay asserted across at least two rising edges of each
 clock of the logic that it clears (lle_port Specification, section 5.2).
-APB accesses during a core reset end with PSLVERR (section 2.1).
+Core-domain accesses during a core reset end with PSLVERR (section 2.1).
 
 4.7 Supply, power and drop
 --------------------------

@@ -35,7 +35,7 @@ The cited documents are:
   (64-bit lane words, no alignment in the PHY).
 - ECMA-182, Data Interchange on 12,7 mm 48-Track Magnetic Tape Cartridges,
   Annex B (the 64-bit CRC polynomial).
-- ITU-T Recommendation O.150, section 5.8 (the PRBS31 sequence).
+- ITU-T Recommendation O.150, section 5.8 (the PRBS31 polynomial).
 - Glitch-free clock multiplexers (reference note), section "DFx".
 - Clock constraints for clock muxes with asynchronous clocks (reference
   note), section "Physically exclusive clocks".
@@ -105,15 +105,15 @@ and all slot bytes 0.
 2.3 Payload
 -----------
 
-Payload bytes come from one PRBS31 sequence per transmitter (ITU-T O.150,
-x^31 + x^28 + 1). The generator state s[30:0] is all ones after a core
-reset. Each step computes b = s[30] xor s[27], outputs b and shifts it in as
-s = {s[29:0], b}. Output bit number m (from 0) is the m-th step's b, and
-payload byte n is {bit 8n+7, ..., bit 8n}. The k-th sequenced flit built
-since reset (k from 0, counting payload and ALMP flits, not replays) draws
-bytes 256 k to 256 k + 255. Flit byte b of a payload slot takes sequence
-byte 256 k + b. Other bytes do not draw on the sequence but still consume
-their position.
+Payload bytes come from one PRBS31 sequence per transmitter, with the
+polynomial x^31 + x^28 + 1 of ITU-T O.150 but not inverted. The generator
+state s[30:0] is all ones after a core reset. Each step computes
+b = s[30] xor s[27], outputs b and shifts it in as s = {s[29:0], b}.
+Output bit number m (from 0) is the m-th step's b, and payload byte n is
+{bit 8n+7, ..., bit 8n}. The k-th sequenced flit built since reset (k from
+0, counting payload and ALMP flits, not replays) draws bytes 256 k to
+256 k + 255. Flit byte b of a payload slot takes sequence byte 256 k + b.
+Other bytes do not draw on the sequence but still consume their position.
 
 2.4 CRC
 -------
@@ -174,6 +174,7 @@ on every lane is beat 0 of a flit. The transmitter sends one SKP ordered
 set before its first flit after a core reset, and then one after every 64
 flit times (512 data words). The receiver supports intervals of up to 515
 data words between SKP ordered sets at the tolerated skew (section 6.3).
+SKP ordered sets must be at least 16 data words apart.
 
 3 Link protocol
 ===============
@@ -200,9 +201,11 @@ The link slot of every good flit, accepted or not, is passed to the
 transmitter (section 3.2). Its credits count only when the flit is
 accepted, so a replayed flit returns its credits exactly once.
 
-Every transmitted flit carries ack_seq = E - 1 (modulo 1024). A Nak to send
-sets nak in exactly one flit, the next one to be built. If that flit is lost
-the partner's replay timer recovers the link.
+Every transmitted flit carries ack_seq = E - 1 (modulo 1024). ack_seq and
+nak are inserted 9 cycles after the flit's boundary, so they take every
+verdict up to 8 cycles after it. A Nak goes in the first flit whose boundary
+is at most 8 cycles before its verdict, and in no other. If that flit is
+lost the partner's replay timer recovers the link.
 
 3.2 Transmitter
 ---------------
@@ -221,9 +224,13 @@ replay restarts the replay from the new A + 1. A replay starts from
 A + 1 as it stands in the boundary cycle, after any verdict of that cycle,
 and is dropped when nothing is outstanding then. It sends every flit up to
 N - 1, including flits acknowledged while it runs, which the partner drops
-as duplicates. A replay timer also starts
-one when 1024 core cycles pass with flits outstanding and no advance of A.
-During a replay no new flit is built.
+as duplicates. During a replay no new flit is built.
+
+A replay also starts when the replay timer expires. The timer counts the
+cycles in which flits are outstanding and A does not advance, and is
+cleared otherwise. It counts from the second cycle after the boundary of a
+flit that makes one outstanding, or from the cycle after an advance of A,
+expires in the 1024th cycle and then counts again.
 
 A replayed flit is sent exactly as stored, which includes its slots,
 sequence number and credit returns. Only ack_seq, nak, the CRC and the FEC
@@ -237,9 +244,11 @@ slot format 1 or more consumes one credit, and is built only when one is
 held. A payload flit with slot format 0 and every ALMP or idle flit consume
 none. The receiver owes one credit for each accepted payload flit with slot
 format 1 or more, and returns owed credits in the credits field of the next
-sequenced flit it builds, up to 255 at once. When credits are owed and no
-scripted flit is ready, the transmitter builds a payload flit with slot
-format 0 to carry them. Held, in-flight and returned credits therefore
+sequenced flit it builds, up to 255 at once. The credits field takes the
+count owed in the boundary cycle, and the credits of a verdict, owed or
+returned, count at boundaries from the next cycle. When credits are owed
+and no scripted flit is ready, the transmitter builds a payload flit with
+slot format 0 to carry them. Held, in-flight and returned credits therefore
 always add up to the pool of 64.
 
 3.4 Transmit schedule
@@ -262,10 +271,11 @@ the cases that they found.
 ==================
 
 The script memory holds 256 entries of 128 bits. The sequencer runs from
-SCRIPT_START when CTRL.start is written, or when CTRL.arm is set and
-trigger_in is sampled high. It fetches one entry per flit and hands the
-scheduler one flit action at a time. An entry is defined in the following
-table. Bits [127:43] are reserved and must be 0.
+SCRIPT_START when CTRL.start is written, or when trigger_in is sampled high
+while the port is armed and the script does not run (lle_port Interface,
+section 2.3). It fetches one entry per flit and hands the scheduler one
+flit action at a time. An entry is defined in the following table. Bits
+[127:43] are reserved and must be 0.
 
 ========== ============== =================================================
 Bits       Field          Meaning
@@ -286,16 +296,19 @@ Bits       Field          Meaning
 ========== ============== =================================================
 
 The entry's actions apply to each of its flits. Ops 0 to 2 continue at the
-next entry, and entry 255 continues at entry 0. A jump takes one fetch and
-no flit time, as long as it resolves before the next flit boundary;
-otherwise the scheduler sends an idle flit there. Up to three plain jumps
-in a row resolve behind a one-flit entry. A jump with its trigger bits set
-takes effect in order, so its target must not be a jump if no flit time is
-to be lost. The repeat count is ignored for op 3, and the trigger bits apply
-to jumps and stops too. A scripted payload flit
-waits for a credit, and a scripted flit waits for room in the replay store.
-While it waits the scheduler sends credit-only or idle flits. The
-scheduler sends idle and credit-only flits whenever no script runs.
+next entry, and entry 255 continues at entry 0. The first entry of a
+started script is offered 5 cycles after the start takes effect, an entry
+that waits for the trigger 1 cycle after the trigger's cycle, and each
+plain jump takes 3 cycles. A jump takes one fetch and no flit time, as long
+as it resolves before the next flit boundary; otherwise the scheduler sends
+an idle flit there. Up to three plain jumps in a row resolve behind a
+one-flit entry. A jump with its trigger bits set takes effect in order, so
+its target must not be a jump if no flit time is to be lost. The repeat
+count is ignored for op 3, and the trigger bits apply to jumps and stops
+too. A scripted payload flit with slot format 1 or more waits for a credit,
+and a scripted payload or ALMP flit waits for room in the replay store.
+While it waits the scheduler sends credit-only or idle flits. The scheduler
+sends idle and credit-only flits whenever no script runs.
 
 5 Clocks, resets and modes
 ==========================
@@ -363,15 +376,16 @@ shown by the formal proof of the lane reader, make formal-open).
 The core reset is signalled to the pclk side by a reset synchronizer in
 pclk whose asynchronous input is core_rst_n, so a core reset of any length
 is seen there. After every core reset the core ignores the request line
-until it has seen it low. An APB access that overlaps the start of a core
-reset therefore ends with PSLVERR, registers keep their reset values, and
-a script entry commit in it may or may not have been written. The
+until it has seen it low. A core-domain access that overlaps the start of
+a core reset therefore ends with PSLVERR, registers keep their reset
+values, and a script entry commit in it may or may not have been written. The
 exception is a reset that starts in the access's last pclk cycle, after
 the pclk side has registered the response: the core took that access
 ahead of the reset, so it ends without PSLVERR, a read returns the value
 from before the reset, and a register that it wrote is then reset (lle_port
-Interface, section 2.1). An access that starts while the core is in reset,
-or its indication is still held, ends with PSLVERR and no effect. No port accepts a transfer while the logic
+Interface, section 2.1). A core-domain access that starts while the core
+is in reset, or its indication is still held, ends with PSLVERR and no
+effect. No port accepts a transfer while the logic
 behind it is in reset.
 
 5.3 Modes

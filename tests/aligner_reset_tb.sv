@@ -10,8 +10,11 @@ module aligner_reset_tb;
   localparam logic [63:0] SKP_WORD0    = 64'hAAAA_AAAA_AAAA_AAAA;
   localparam logic [7:0]  SKP_END_CODE = 8'hE1;
 
+  // A locked lane takes SKP ordered sets only a whole number of flits
+  // apart, so every lock is followed by two flits of data words
   localparam int CHECKED_WORDS = 8;
-  localparam int FLUSH_WORDS   = 6;
+  localparam int FLUSH_WORDS   = 8;
+  localparam int FLIT_WORDS    = 8;
   localparam int QUIET_WORDS   = 16;
   localparam int TIME_LIMIT_NS = 200000;
 
@@ -236,10 +239,10 @@ module aligner_reset_tb;
     quiet_reported  = 1'b0;
     stream_reported = 1'b0;
 
-    // lock at A
+    // lock at A, a whole number of flits after the last SKP ordered set
     watch = WATCH_NONE;
     start_stream(a);
-    send_data(6);
+    send_data(FLIT_WORDS);
     lock(1'b0, FLUSH_WORDS);
     check_lock();
 

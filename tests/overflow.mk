@@ -42,7 +42,8 @@ LANE_TRANSIENT_SKEWS := $(shell expr $(LANE_TOLERATED_SKEW) - 1500) $(shell expr
 # c = 80 ps, no r and no capture window), where the occupancy budget gives
 # N = (1000 - B - c - (D - 1) x 0.6) / 0.6 = 528 words at depth 6 and 526 at
 # depth 8. The corner's 520 words lie inside N at both depths, and the
-# twin's 540 beyond it.
+# twin's 544 beyond it. Both are whole numbers of flits (65 and 68), because
+# a locked lane takes SKP ordered sets only at flit boundaries.
 LANE_BENCH_CORNER_WORDS := 520
 
 LANE_BENCH_RUNS   := $(foreach seed,$(shell seq $(LANE_BENCH_SWEEPS)),sweep_$(seed):+run=sweep,+seed=$(seed)) \
@@ -51,8 +52,8 @@ LANE_BENCH_RUNS   := $(foreach seed,$(shell seq $(LANE_BENCH_SWEEPS)),sweep_$(se
                        late_$(skew)_$(ppm):+run=transient,+transient=late,+skew_ps=$(skew),+ppm=$(ppm),+seed=$(skew) \
                        early_$(skew)_$(ppm):+run=transient,+transient=early,+transient_words=4,+skew_ps=$(skew),+ppm=$(ppm),+seed=$(skew)))
 
-# The corner with a SKP interval 20 words longer must overflow
-LANE_BENCH_TWIN_WORDS := 540
+# The corner with a SKP interval three flits longer must overflow
+LANE_BENCH_TWIN_WORDS := 544
 LANE_BENCH_TWIN       := corner_$(LANE_BENCH_TWIN_WORDS):+run=corner,+skp_interval=$(LANE_BENCH_TWIN_WORDS)
 
 # The bench runs best on one thread, so THREADS runs go at a time

@@ -22,6 +22,7 @@
     "rtl/lane_writer.sv",
     "rtl/link_ctrl.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/rx_merge.sv",
     "rtl/script_mem.sv",
     "rtl/script_seq.sv",

@@ -496,6 +496,7 @@ include tests/formal/formal.mk
 
 include tests/overflow.mk
 include tests/sweep.mk
+include tests/cases.mk
 include tests/release.mk
 include eco/eco.mk
 

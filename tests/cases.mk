@@ -5,8 +5,9 @@
 
 # Every test of CASES_TESTS with every seed of CASES_SEEDS, on the level's
 # RTL with the project's simulator at the design file's core period,
-# CASES_JOBS runs at a time. Each test sweeps its own phases against the
-# transmit flit boundaries, and the seeds move the clocks' phases and the
+# CASES_JOBS runs at a time. nak_boundary, store_full_ack and jump_chain
+# sweep their own phases against the transmit flit boundaries, skp_payload
+# its beats and bit shifts, and the seeds move the clocks' phases and the
 # lanes' skews and bit offsets. DIR/verdict.log holds one line a run and a
 # last line for all runs. A run that ends without BENCH PASS or BENCH FAIL,
 # the time limit's included, counts as failed.
@@ -16,8 +17,8 @@ CASES_SEEDS ?= 1 2 3
 CASES_LIMIT := 300
 CASES_RUNS   = $(foreach test,$(CASES_TESTS),$(foreach seed,$(CASES_SEEDS),$(test):$(seed)))
 
-# One simulator thread a run, CASES_JOBS runs at a time
-CASES_JOBS ?= $(THREADS)
+# One simulator thread a run, THREADS runs at a time unless CASES_JOBS says
+CASES_JOBS := $(THREADS)
 bench-cases: THREADS = 1
 
 .PHONY: bench-cases

@@ -497,6 +497,7 @@ include tests/formal/formal.mk
 include tests/overflow.mk
 include tests/sweep.mk
 include tests/release.mk
+include tests/split.mk
 include eco/eco.mk
 
 # An ECO's configuration lists under its frozen exceptions the released

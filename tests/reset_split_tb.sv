@@ -909,7 +909,7 @@ module reset_split_tb;
 
   int printed_failures = 4;
   int seed = 1;
-  int seeds = 3;
+  int seeds = 8;
   int runs = 0;
   int failures = 0;
   int sanity_runs = 0;

@@ -6,7 +6,7 @@
 SPLIT_DIR   := $(OWN_DIR)/reset_split
 SPLIT_LOG   := $(SPLIT_DIR)/reset_split.log
 SPLIT_SEED  ?= 1
-SPLIT_SEEDS ?= 3
+SPLIT_SEEDS ?= 8
 
 .PHONY: reset-split
 

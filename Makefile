@@ -498,6 +498,7 @@ include tests/overflow.mk
 include tests/sweep.mk
 include tests/cases.mk
 include tests/release.mk
+include tests/split.mk
 include eco/eco.mk
 
 # An ECO's configuration lists under its frozen exceptions the released

@@ -628,31 +628,45 @@ module reset_split_tb;
   // of a main flop is enumerated, a wide flop takes random bits. Indices
   // are unique and below MAX_FLOPS; enumerated types use SPLIT_ENUM.
 
-  // Bridge decision in pclk
+  // Bridge decision in pclk. The synchronizer flops hold the sampled
+  // presetn and core-reset indication that every flop of the decision reads.
+  // pready, pslverr and prdata are decoded from these flops and are not
+  // forced, because a forced net reverts at its release before any edge.
   `SPLIT_ENUM(LIST_BRIDGE, 0, 1, 2, u_apb_regs.u_apb_slave.state)
   `SPLIT_FLOP(LIST_BRIDGE, 1, 1, 1, u_apb_regs.u_apb_slave.request)
-  `SPLIT_FLOP(LIST_BRIDGE, 2, 1, 1, u_apb_regs.u_apb_slave.pready)
-  `SPLIT_FLOP(LIST_BRIDGE, 3, 1, 1, u_apb_regs.u_apb_slave.pslverr)
-  `SPLIT_FLOP(LIST_BRIDGE, 4, 1, 1, u_apb_regs.u_apb_slave.command_write)
-  `SPLIT_FLOP(LIST_BRIDGE, 5, 1, 1, u_apb_regs.u_apb_slave.after_reset)
-  `SPLIT_FLOP(LIST_BRIDGE, 6, 0, 32, u_apb_regs.u_apb_slave.prdata)
-  `SPLIT_FLOP(LIST_BRIDGE, 7, 0, 11, u_apb_regs.u_apb_slave.command_address)
-  `SPLIT_FLOP(LIST_BRIDGE, 8, 0, 32, u_apb_regs.u_apb_slave.command_wdata)
-  `SPLIT_FLOP(LIST_BRIDGE, 9, 0, 96, u_apb_regs.u_apb_slave.staging)
+  `SPLIT_FLOP(LIST_BRIDGE, 2, 1, 1, u_apb_regs.u_apb_slave.response_ready)
+  `SPLIT_FLOP(LIST_BRIDGE, 3, 1, 1, u_apb_regs.u_apb_slave.response_error)
+  `SPLIT_FLOP(LIST_BRIDGE, 4, 1, 1, u_apb_regs.u_apb_slave.core_response)
+  `SPLIT_FLOP(LIST_BRIDGE, 5, 1, 1, u_apb_regs.u_apb_slave.command_write)
+  `SPLIT_FLOP(LIST_BRIDGE, 6, 1, 1, u_apb_regs.u_apb_slave.after_reset)
+  `SPLIT_FLOP(LIST_BRIDGE, 7, 1, 1, u_core_active_sync.u_stage1.IQN)
+  `SPLIT_FLOP(LIST_BRIDGE, 8, 1, 1, u_pclk_reset_sync.u_stage1.IQN)
+  `SPLIT_FLOP(LIST_BRIDGE, 9, 0, 32, u_apb_regs.u_apb_slave.response_data)
+  `SPLIT_FLOP(LIST_BRIDGE, 10, 0, 11, u_apb_regs.u_apb_slave.command_address)
+  `SPLIT_FLOP(LIST_BRIDGE, 11, 0, 32, u_apb_regs.u_apb_slave.command_wdata)
+  `SPLIT_FLOP(LIST_BRIDGE, 12, 0, 96, u_apb_regs.u_apb_slave.staging)
 
-  // Script memory write port in core_clk, with the write data held in
-  // the core registers
+  // Script memory port in core_clk: the register-port access, the fetch
+  // that it yields to, the core side's entry sequence and the write data
+  // held in the core registers
   `SPLIT_FLOP(LIST_MEMORY_PORT, 32, 1, 1, u_script_seq.memory_enable_low)
   `SPLIT_FLOP(LIST_MEMORY_PORT, 33, 1, 1, u_script_seq.memory_enable_high)
   `SPLIT_FLOP(LIST_MEMORY_PORT, 34, 1, 1, u_script_seq.memory_write)
   `SPLIT_FLOP(LIST_MEMORY_PORT, 35, 1, 1, u_script_seq.request_entry)
   `SPLIT_FLOP(LIST_MEMORY_PORT, 36, 1, 1, u_script_seq.entry_busy)
   `SPLIT_FLOP(LIST_MEMORY_PORT, 37, 1, 1, u_script_seq.entry_done)
-  `SPLIT_FLOP(LIST_MEMORY_PORT, 38, 1, 1, u_apb_regs.u_apb_core_regs.entry_write)
-  `SPLIT_FLOP(LIST_MEMORY_PORT, 39, 0, 8, u_script_seq.memory_address)
-  `SPLIT_FLOP(LIST_MEMORY_PORT, 40, 0, 11, u_apb_regs.u_apb_core_regs.command_address)
-  `SPLIT_FLOP(LIST_MEMORY_PORT, 41, 0, 32, u_apb_regs.u_apb_core_regs.command_wdata)
-  `SPLIT_FLOP(LIST_MEMORY_PORT, 42, 0, 96, u_apb_regs.u_apb_core_regs.command_staging)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 38, 1, 1, u_script_seq.request_fetch)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 39, 1, 1, u_script_seq.fetch_pending)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 40, 1, 1, u_apb_regs.u_apb_core_regs.entry_write)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 41, 1, 1, u_apb_regs.u_apb_core_regs.entry_read)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 42, 1, 1, u_apb_regs.u_apb_core_regs.acknowledge)
+  `SPLIT_ENUM(LIST_MEMORY_PORT, 43, 1, 2, u_apb_regs.u_apb_core_regs.state)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 44, 0, 8, u_script_seq.memory_address)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 45, 0, 8, u_script_seq.fetch_address)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 46, 0, 11, u_apb_regs.u_apb_core_regs.command_address)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 47, 0, 32, u_apb_regs.u_apb_core_regs.command_wdata)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 48, 0, 96, u_apb_regs.u_apb_core_regs.command_staging)
+  `SPLIT_FLOP(LIST_MEMORY_PORT, 49, 0, 32, u_apb_regs.u_apb_core_regs.read_data)
 
   // --------------------------------------------------------------------------
   // Masks
@@ -728,11 +742,18 @@ module reset_split_tb;
     return 1'b0;
   endfunction
 
+  // A cell's state bit is named by the instance around the cell
   function automatic string short_name(string name);
     int start = 0;
+    int previous[2] = '{0, 0};
     for (int position = 0; position < name.len(); position++)
-      if (name[position] == ".")
+      if (name[position] == ".") begin
+        previous[1] = previous[0];
+        previous[0] = start;
         start = position + 1;
+      end
+    if (name.substr(start, name.len() - 1) == "IQN")
+      return name.substr(previous[1], previous[0] - 2);
     return name.substr(start, name.len() - 1);
   endfunction
 

@@ -19,35 +19,85 @@ CASES_RUNS   = $(foreach test,$(CASES_TESTS),$(foreach seed,$(CASES_SEEDS),$(tes
 
 # One simulator thread a run, THREADS runs at a time unless CASES_JOBS says
 CASES_JOBS := $(THREADS)
-bench-cases: THREADS = 1
+bench-cases bench-cases-fault: THREADS = 1
 
-.PHONY: bench-cases
+.PHONY: bench-cases bench-cases-fault
 
-bench-cases: $(CELL_MODELS)
-	@rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR) && start=$$(date +%s) && \
-	printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(CASES_DIR)/files.f && \
-	printf '%s\n' $(CASES_RUNS) | xargs -P $(CASES_JOBS) -I{} sh -c 'set -- $$(echo $$0 | tr : " ") $$1; \
+# $(call cases_runs,DIR,RUNS): every test:seed of RUNS on DIR/files.f, then
+# one verdict line a run in DIR/verdict.log
+define cases_runs
+	printf '%s\n' $(2) | xargs -P $(CASES_JOBS) -I{} sh -c 'set -- $$(echo $$0 | tr : " ") $$1; \
 	  log=$$3/$$1_$$2.log; begin=$$(date +%s%N); \
 	  timeout $(CASES_LIMIT) $(call SIMULATE_4STATE,$$3/files.f,lle_port_tb) +test=$$1 +seed=$$2 $(BENCH_PERIOD) \
 	    > $$log 2>&1; \
 	  ms=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
 	  verdict=$$(grep -m 1 -E "^BENCH (PASS|FAIL)" $$log || echo "NO VERDICT"); \
-	  echo "$$verdict: test=$$1 seed=$$2 in $$((ms / 1000)).$$(printf %03d $$((ms % 1000))) s" > $$log.verdict' {} $(CASES_DIR); \
-	for run in $(CASES_RUNS); do \
-	  log=$(CASES_DIR)/$$(echo $$run | tr : _).log; \
+	  echo "$$verdict: test=$$1 seed=$$2 in $$((ms / 1000)).$$(printf %03d $$((ms % 1000))) s" > $$log.verdict' {} $(1); \
+	for run in $(2); do \
+	  log=$(1)/$$(echo $$run | tr : _).log; \
 	  cat $$log.verdict 2>/dev/null || { set -- $$(echo $$run | tr : " "); \
 	    echo "NO VERDICT: test=$$1 seed=$$2 did not run"; }; \
-	done > $(CASES_DIR)/verdict.log; \
+	done > $(1)/verdict.log
+endef
+
+# $(call cases_errors,DIR,RUNS): the first errors of each run that did not pass
+define cases_errors
+	for run in $(2); do \
+	  log=$(1)/$$(echo $$run | tr : _).log; test=$${run%:*}; \
+	  grep -q '^BENCH PASS' $$log 2>/dev/null || { grep -m 2 "^ERROR [0-9.]* ns: $$test: " $$log || \
+	    grep -m 2 '^ERROR' $$log; } 2>/dev/null | sed "s|^|$$log: |"; \
+	done
+endef
+
+bench-cases: $(CELL_MODELS)
+	@rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR) && start=$$(date +%s) && \
+	printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(CASES_DIR)/files.f && \
+	$(call cases_runs,$(CASES_DIR),$(CASES_RUNS)); \
 	total=$(words $(CASES_RUNS)); passed=$$(grep -c '^BENCH PASS' $(CASES_DIR)/verdict.log); seconds=$$(( $$(date +%s) - start )); \
 	if [ $$passed -eq $$total ]; then \
 	  echo "BENCH CASES PASS $(DESIGN_TOP): $$total of $$total runs passed ($(CASES_TESTS), seeds $(CASES_SEEDS)) in $$seconds s"; \
 	else \
 	  echo "BENCH CASES FAIL $(DESIGN_TOP): $$((total - passed)) of $$total runs failed ($(CASES_TESTS), seeds $(CASES_SEEDS)) in $$seconds s"; \
 	fi >> $(CASES_DIR)/verdict.log; \
-	for run in $(CASES_RUNS); do \
-	  log=$(CASES_DIR)/$$(echo $$run | tr : _).log; test=$${run%:*}; \
-	  grep -q '^BENCH PASS' $$log 2>/dev/null || { grep -m 2 "^ERROR [0-9.]* ns: $$test: " $$log || \
-	    grep -m 2 '^ERROR' $$log; } 2>/dev/null | sed "s|^|$$log: |"; \
-	done; \
+	$(call cases_errors,$(CASES_DIR),$(CASES_RUNS)); \
 	cat $(CASES_DIR)/verdict.log
 	@grep -q '^BENCH CASES PASS' $(CASES_DIR)/verdict.log
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Each patch puts one fault back into a copy of the RTL, and the test after
+# its name must fail there. Every seed of CASES_FAULT_SEEDS runs, and the
+# summary line counts the failing runs. A run without a verdict, after a
+# compile error for example, leaves no summary line, so the check fails.
+CASES_FAULT_DIR   := $(OWN_DIR)/bench_cases_fault
+CASES_FAULT_SEEDS ?= 1 2 3
+CASES_FAULTS      := replay_nak_after_boundary:nak_boundary store_full_registered_ack:store_full_ack \
+                     jump_fetch_after_offer:jump_chain skp_any_word:skp_payload skp_word1_unchecked:skp_payload
+
+# $(call cases_fault,PATCH,TEST)
+define cases_fault
+	@rm -rf $(CASES_FAULT_DIR)/$(1) && mkdir -p $(CASES_FAULT_DIR)/$(1) && \
+	cp -r $(RTL_DIR) $(CASES_FAULT_DIR)/$(1)/rtl && \
+	patch -s -F0 -d $(CASES_FAULT_DIR)/$(1) -p1 < tests/faults/$(1).patch
+	@start=$$(date +%s); \
+	printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(addprefix $(CASES_FAULT_DIR)/$(1)/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) \
+	  > $(CASES_FAULT_DIR)/$(1)/files.f && \
+	$(call cases_runs,$(CASES_FAULT_DIR)/$(1),$(foreach seed,$(CASES_FAULT_SEEDS),$(2):$(seed))); \
+	total=$(words $(CASES_FAULT_SEEDS)); failed=$$(grep -c '^BENCH FAIL' $(CASES_FAULT_DIR)/$(1)/verdict.log); \
+	silent=$$(grep -c '^NO VERDICT' $(CASES_FAULT_DIR)/$(1)/verdict.log); seconds=$$(( $$(date +%s) - start )); \
+	if [ $$silent -ne 0 ]; then \
+	  echo "$$silent of $$total runs of $(2) on $(1) ended without a verdict"; \
+	elif [ $$failed -eq 0 ]; then \
+	  echo "BENCH CASES PASS $(DESIGN_TOP) $(1): $$total of $$total runs of $(2) passed (seeds $(CASES_FAULT_SEEDS)) in $$seconds s"; \
+	else \
+	  echo "BENCH CASES FAIL $(DESIGN_TOP) $(1): $$failed of $$total runs of $(2) failed (seeds $(CASES_FAULT_SEEDS)) in $$seconds s"; \
+	fi >> $(CASES_FAULT_DIR)/$(1)/verdict.log; \
+	{ $(call cases_errors,$(CASES_FAULT_DIR)/$(1),$(foreach seed,$(CASES_FAULT_SEEDS),$(2):$(seed))); } | head -3
+
+endef
+
+bench-cases-fault: $(CELL_MODELS)
+	$(foreach fault,$(CASES_FAULTS),$(call cases_fault,$(firstword $(subst :, ,$(fault))),$(lastword $(subst :, ,$(fault)))))
+	$(call expect_failures,BENCH CASES,$(foreach fault,$(CASES_FAULTS),$(CASES_FAULT_DIR)/$(firstword $(subst :, ,$(fault)))/verdict.log))

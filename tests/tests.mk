@@ -63,6 +63,20 @@ define expect_failure
 	fi
 endef
 
+# $(call expect_failures,CHECK LINE,LOGS): expect_failure for every log, each
+# with its verdict line, failing after the last
+define expect_failures
+	@status=0; for log in $(2); do \
+	  if grep -q '^$(1) FAIL' $$log 2>/dev/null; then \
+	    grep '^$(1) FAIL' $$log; echo "PASS $$log: the check failed on the bad input"; \
+	  elif grep -q '^$(1) PASS' $$log 2>/dev/null; then \
+	    echo "FAIL $$log: the check passed a bad input"; status=1; \
+	  else \
+	    tail -5 $$log 2>/dev/null; echo "FAIL $$log: the check did not run"; status=1; \
+	  fi; \
+	done; test $$status -eq 0
+endef
+
 # ------------------------------------------------------------------------------
 # Nak latency
 # ------------------------------------------------------------------------------

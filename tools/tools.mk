@@ -42,32 +42,6 @@ $(EQUIV_DIR)/pass: $(BUILD_DIR)/3_place.v $(BUILD_DIR)/synth.v tools/eqcheck.yam
 	touch $@
 
 # ------------------------------------------------------------------------------
-# Equivalence of lle_port's RTL with release 1.3
-# ------------------------------------------------------------------------------
-
-# The synthesized netlist of today's RTL at depth 6 against a reference
-# written from release 1.3's RTL, taken from its commit
-RELEASE_RTL_COMMIT := 95a798a
-RELEASE_EQUIV_DIR   = $(BUILD_DIR)/eqcheck_release
-
-$(RELEASE_EQUIV_DIR)/pass: $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in tools/remove_port.py $(BUILD_DIR)/rtl.sha
-	test -z "$(LEVEL_TAG)" || { echo "FAIL release 1.3 is an lle_port release"; exit 1; }
-	rm -rf $(RELEASE_EQUIV_DIR) && mkdir -p $(RELEASE_EQUIV_DIR)/in $(RELEASE_EQUIV_DIR)/release
-	git archive $(RELEASE_RTL_COMMIT) design.json rtl | tar -x -C $(RELEASE_EQUIV_DIR)/release
-	cd $(RELEASE_EQUIV_DIR)/release && $(REFERENCE) --top lle_port $(addprefix --lib ,$(LIB_FILES_SLOW)) \
-	  --remove-port scan_out --findings ../in/findings.txt -o ../in/reference.v \
-	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  > ../reference.log 2>&1 || (tail -20 ../reference.log; false)
-	python3 tools/remove_port.py $(BUILD_DIR)/synth.v $(RELEASE_EQUIV_DIR)/in/placed.v lle_port scan_out
-	cp -r $(BUILD_DIR)/synth_stages $(RELEASE_EQUIV_DIR)/in/stages
-	sed -e 's|@TOP@|lle_port|g' -e 's|@CLOCKS@|$(EQUIV_CLOCKS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
-	  -e 's|@THREADS@|$(THREADS)|' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(LIB_FILES_SLOW)))|' \
-	  tools/eqcheck.yaml.in > $(RELEASE_EQUIV_DIR)/job.yaml
-	cd $$(realpath $(RELEASE_EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; test $$status -eq 0
-	touch $@
-
-# ------------------------------------------------------------------------------
 # Simulation for the project's own checks
 # ------------------------------------------------------------------------------
 

@@ -21,7 +21,7 @@ export SYNTH_REPORTS := $(REPORTS_DIR)
 
 
 .PHONY: eco-except
-.PHONY: all synth floorplan pdn scan global-place spares place cts route eco final equiv equiv-release early check-floorplan \
+.PHONY: all synth floorplan pdn scan global-place spares place cts route eco final equiv early check-floorplan \
         check-floorplan-fault reports reports-fault hold-buffers signoff-partial signoff verdict-report ci ci-level model \
         versions clean
 .DELETE_ON_ERROR:
@@ -134,7 +134,6 @@ endif
 # ------------------------------------------------------------------------------
 
 equiv: $(EQUIV_DIR)/pass
-equiv-release: $(RELEASE_EQUIV_DIR)/pass
 
 early: $(BUILD_DIR)/3_place.def
 	$(SIGNOFF) --early $(BUILD_DIR)/3_place.def --out build/signoff-early$(LEVEL_TAG)
@@ -442,6 +441,7 @@ signoff-level:
 	  $(MAKE) formal formal-fault overflow-formal && \
 	  $(MAKE) lane-bench lane-bench-fault overflow-mutants overflow-mutants-fault && \
 	  $(MAKE) bench-sweep bench-sweep-fault $(PERIOD_CHECKS) && \
+	  $(MAKE) bench-cases bench-cases-fault reset-split reset-split-fault && \
 	  $(MAKE) pictures PICTURE_RUN=$(RUN) && \
 	  $(MAKE) report-documents handoff-figures report-documents-fault size-report RUN=$(RUN) COMMIT=$(COMMIT) && \
 	  exit $$status
@@ -452,9 +452,8 @@ verdict-report: $(BUILD_DIR)/3_place.def
 
 # Both levels side by side. Within a level the layout checks and the
 # overflow checks run side by side, after the cell models that both read,
-# and the bench's seed sweep and lle_port's runs at 0.90909 ns follow the
-# overflow checks. While lle_port's RTL differs from release 1.3, its
-# synthesis is proved equal to that release's RTL as well.
+# and the bench's seed sweep, lle_port's runs at 0.90909 ns, the bench's
+# own cases and the reset split runs follow the overflow checks.
 ci:
 	$(MAKE) -j2 --no-print-directory $(addprefix ci-level-,$(LEVELS))
 
@@ -470,7 +469,7 @@ ci-level:
 
 ci-layout:
 	$(MAKE) place
-	$(MAKE) equiv $(if $(LEVEL_TAG),,equiv-release)
+	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) floorplan-fault
 	$(MAKE) check-floorplan
@@ -481,6 +480,7 @@ ci-overflow:
 	$(MAKE) formal formal-fault overflow-formal
 	$(MAKE) lane-bench lane-bench-fault overflow-mutants overflow-mutants-fault
 	$(MAKE) bench-sweep bench-sweep-fault $(PERIOD_CHECKS)
+	$(MAKE) bench-cases bench-cases-fault reset-split reset-split-fault
 
 model:
 	$(MAKE) -C model

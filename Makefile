@@ -436,7 +436,8 @@ signoff-level:
 	$(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) floorplan-fault check-floorplan check-floorplan-fault && \
 	  $(MAKE) reports reports-fault verdict-report hold-buffers own-checks OWN_STAGE=6_final && \
-	  $(MAKE) lane-budget lane-budget-fault overflow-netlist overflow-netlist-fault && \
+	  $(MAKE) lane-budget lane-budget-fault skew-delayed-offset skew-delayed-offset-fault && \
+	  $(MAKE) overflow-netlist overflow-netlist-fault && \
 	  $(MAKE) views check-views check-views-fault $(RELEASE_CHECKS) && \
 	  $(MAKE) formal formal-fault overflow-formal && \
 	  $(MAKE) lane-bench lane-bench-fault overflow-mutants overflow-mutants-fault && \

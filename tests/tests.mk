@@ -240,8 +240,8 @@ ifeq ($(OWN_STAGE),6_final)
 own-checks: skew-delayed skew-delayed-fault
 endif
 
-# $(call skew_runs,DIR,REPORT,CASES): every case at each ppm and seed, then
-# one verdict line in DIR/verdict.log
+# $(call skew_runs,DIR,REPORT,CASES[,PLUSARGS]): every case at each ppm and
+# seed, then one verdict line in DIR/verdict.log
 define skew_runs
 	@test -f $(2) || { echo "FAIL no Gray report $(2)"; exit 1; }
 	@mkdir -p $(1)
@@ -252,13 +252,13 @@ define skew_runs
 	for case in $(3); do for run in $(SKEW_RUNS); do \
 	  ppm=$${run%:*}; seed=$${run#*:}; log=$(1)/$${case}_$${ppm}.log; runs=$$((runs + 1)); \
 	  timeout $(SKEW_TIME_LIMIT) $(call SIMULATE_4STATE,$(1)/files.f,skew_delayed) -f $(1)/delays.f \
-	    +test=skew +ppm=$$ppm +seed=$$seed +crossing_case=$$case $(BENCH_PERIOD) > $$log 2>&1; \
+	    +test=skew +ppm=$$ppm +seed=$$seed +crossing_case=$$case $(4) $(BENCH_PERIOD) > $$log 2>&1; \
 	  grep -E '^(ERROR|FAIL)' $$log | head -3 | sed "s|^|$$log: |"; \
 	  grep -E '^SKEW DELAYED' $$log | sed "s|^|$$log: |" || echo "$$log: no verdict"; \
 	  grep -q '^BENCH PASS' $$log && grep -q '^SKEW DELAYED PASS' $$log || failed=$$((failed + 1)); \
 	done; done; \
 	if [ $$failed -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "SKEW DELAYED $$verdict $(1): $$failed of $$runs runs failed ($(3) at $(SKEW_RUNS) ppm:seed), delays from $(2)" \
+	echo "SKEW DELAYED $$verdict $(1): $$failed of $$runs runs failed ($(3) at $(SKEW_RUNS) ppm:seed$(if $(4), $(4))), delays from $(2)" \
 	  > $(1)/verdict.log; cat $(1)/verdict.log
 endef
 
@@ -276,3 +276,40 @@ skew-delayed-fault: $(CELL_MODELS)
 	  { echo "FAIL $(SKEW_FAULT_CASE) changed nothing in $(GRAY_REPORT)"; exit 1; }
 	$(call skew_runs,$(SKEW_FAULT_DIR),$(SKEW_FAULT_DIR)/report_gray.rpt,bit0_latest)
 	$(call expect_failure,$(SKEW_FAULT_DIR)/verdict.log,SKEW DELAYED)
+
+# ------------------------------------------------------------------------------
+# Skew at the pins with a bit offset
+# ------------------------------------------------------------------------------
+
+# A lane at bit offset o writes each word (64 - o) bit times after its last
+# bit reaches the pins, so lane 3 runs at offset 1 and the others at 0. Its
+# lag at the pins is the skew that section 6.3's budget leaves for that
+# offset at the level's depth, from the final layout's B + c + 2r + d and
+# the skew runs' SKP interval of 520 words, rounded down to 10 ps.
+SKEW_OFFSET_DIR       := $(OWN_DIR)/skew_offset
+SKEW_OFFSET_FAULT_DIR := $(OWN_DIR)/skew_offset_fault
+SKEW_OFFSET_WORDS     := 520
+skew_offset_ns = $$(python3 tests/skew_at_pins.py $(LANE_BUDGET_LOG) --depth $(LANE_BUFFER_DEPTH) \
+                   --window-ps $(LANE_CAPTURE_WINDOW) --words $(SKEW_OFFSET_WORDS) --offset 1)
+
+.PHONY: skew-delayed-offset skew-delayed-offset-fault
+
+skew-delayed-offset: $(CELL_MODELS)
+	@skew=$(skew_offset_ns) && echo "skew at the pins $$skew ns, lane 3 at bit offset 1" && \
+	  $(MAKE) --no-print-directory skew-offset-runs SKEW_OFFSET_NS=$$skew
+	@grep -q '^SKEW DELAYED PASS' $(SKEW_OFFSET_DIR)/verdict.log
+
+skew-offset-runs:
+	$(call skew_runs,$(SKEW_OFFSET_DIR),$(GRAY_REPORT),$(SKEW_CASES),+skew_ns=$(SKEW_OFFSET_NS) +late_offset=1 +early_offset=0)
+
+# The same runs with the slow pointer bus of the Gray report's fault case
+# must fail
+skew-delayed-offset-fault: $(CELL_MODELS)
+	@test -f $(GRAY_REPORT) || { echo "FAIL no Gray report $(GRAY_REPORT)"; exit 1; }
+	rm -rf $(SKEW_OFFSET_FAULT_DIR) && mkdir -p $(SKEW_OFFSET_FAULT_DIR)
+	sed -f $(SKEW_FAULT_CASE) $(GRAY_REPORT) > $(SKEW_OFFSET_FAULT_DIR)/report_gray.rpt
+	@skew=$(skew_offset_ns) && $(MAKE) --no-print-directory skew-offset-fault-runs SKEW_OFFSET_NS=$$skew
+	$(call expect_failure,$(SKEW_OFFSET_FAULT_DIR)/verdict.log,SKEW DELAYED)
+
+skew-offset-fault-runs:
+	$(call skew_runs,$(SKEW_OFFSET_FAULT_DIR),$(SKEW_OFFSET_FAULT_DIR)/report_gray.rpt,bit0_latest,+skew_ns=$(SKEW_OFFSET_NS) +late_offset=1 +early_offset=0)

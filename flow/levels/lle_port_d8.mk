@@ -32,3 +32,9 @@ AREA_RECOVERY := 20
 HOLD_BALANCE_STEP          := 2.5
 BALANCE_AFTER_SETUP_REPAIR := 1
 BALANCE_BACKOFF            := 1
+
+# The gcell at the inner corner of the notch straddles the notch's
+# obstruction, which takes part of its vertical tracks, and global routing
+# can leave it up to two tracks over. Detailed routing clears them, and the
+# route stage still fails on any routing violation (run record r41).
+ROUTE_OVERFLOW_LIMIT := 2

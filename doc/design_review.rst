@@ -147,9 +147,10 @@ and that by the 515 of row DR-11.
        still answered with PSLVERR, and a retry writes twice. presetn alone
        was undefined.
      - medium
-     - The core reset is caught in pclk by an asynchronous-assert
-       synchronizer, the core ignores requests until it sees the request
-       low, and presetn clears staging (specification section 5.2).
+     - The core reset is caught in pclk by a synchronizer whose first
+       stage clears asynchronously, the core ignores requests until it
+       sees the request low, and presetn clears staging (specification
+       section 5.2).
      - bench runs resets and apb
    * - R15
      - +600 ppm, 3.0 ns skew, 666-word SKP intervals, the latest lane's

@@ -147,27 +147,30 @@ A write to a read-only register has no effect and ends without error.
 
 While the core is in reset, and until the pclk side has seen it leave
 reset, every core-domain access ends with PSLVERR and has no effect. An
-access counts from its setup phase (apb_psel high, apb_penable low), and
-the pclk side sees the core leave reset two pclk edges after core_rst_n
-rises. In the same way the APB slave leaves reset two pclk edges after
-presetn rises. A transfer whose setup phase falls before that is taken up
-once the slave leaves reset, and completes late.
+access counts from its setup phase (apb_psel high, apb_penable low). The
+pclk side samples core_rst_n and presetn at every rising pclk edge. It
+sees a core reset of any length from the first rising edge after
+core_rst_n falls, and sees the core leave reset two pclk edges after
+core_rst_n rises. The APB slave is cleared from the second rising edge
+after presetn falls, and leaves reset two pclk edges after presetn rises.
+A transfer whose setup phase falls before that is taken up once the slave
+leaves reset, and completes late.
 
-The pclk side sees the start of a core reset at once. It registers the
-response of a core-domain access at the access's response edge, the
-rising pclk edge one cycle before the completing edge at which apb_pready
-is sampled high, and holds that response to the end of the access. An
-access in which a core reset starts before its response edge ends with
-PSLVERR and reads 0. Registers then hold their reset values, and a script
-entry commit in that access may or may not have been written. An access
-in which a core reset starts after its response edge, in the last pclk
-cycle of the access, was taken by the core ahead of the reset and ends
-without PSLVERR: a read returns the value from before the reset, a
-register write is undone by the reset, which returns the register to its
-reset value, and a script entry commit stays written, since a core reset
-keeps the SRAM contents. A core reset that starts at the response edge
-itself can give either outcome. In each case no register takes an access
-while the core is in reset.
+The response edge of an access is the rising pclk edge one cycle before
+the completing edge at which apb_pready is sampled high. An access in
+which a core reset starts before its response edge ends once, with
+PSLVERR, and reads 0. Registers then hold their reset values, a script
+entry commit in that access is written whole or not at all, and the core
+takes no command from the access after its reset. An access that is still
+waiting for the core when the pclk side first sees the reset takes that
+edge as its response edge. An access in which a core reset starts after
+its response edge, in the last pclk cycle of the access, was taken by the
+core ahead of the reset and ends without PSLVERR. A read then returns the
+value from before the reset, a register write is undone by the reset,
+which returns the register to its reset value, and a script entry commit
+stays written, since a core reset keeps the SRAM contents. A core reset
+that starts at the response edge itself can give either outcome. In each
+case no register takes an access while the core is in reset.
 
 2.2 Register map
 ----------------
@@ -305,8 +308,10 @@ received Ack and Nak in one flit            acknowledge first, then replay what 
 received Nak with nothing outstanding       acknowledge only
 scripted force Nak and a pending Nak        one flit carries nak, both are served
 core-domain access during core reset        PSLVERR, no effect
-core reset start before the response edge   of a core-domain access: PSLVERR, reads 0,
-                                            registers at reset values
+core reset start before the response edge   of a core-domain access: the access ends
+                                            once, with PSLVERR, reads 0, registers at
+                                            reset values, a script entry commit written
+                                            whole or not at all
 core reset start after the response edge    in the last pclk cycle of a core-domain
                                             access: no PSLVERR, a read returns the value
                                             from before the reset, a register write is
@@ -316,6 +321,11 @@ APB access as a core reset ends             in the first pclk cycle after it: PS
                                             until the pclk side sees the core running,
                                             then normal
 presetn during an access                    access abandoned, staged words cleared
+presetn at the setup edge                   of a core-domain write: in the functional
+                                            mode the core executes exactly that write or
+                                            nothing, and can still execute a write whose
+                                            setup edge is the first rising pclk edge after
+                                            presetn falls (test_mode = 1 in section 4.4)
 lane reset during traffic                   lane down, flits in flight lost and replayed
 =========================================== ==============================================
 
@@ -451,6 +461,11 @@ rx_rst_n0 to rx_rst_n3 and presetn). A short pulse at the change then
 alters no state. test_mode and scan_en are static in each mode, both 0
 in the functional mode and both 1 in shift mode.
 
+With test_mode = 1 the core runs on pclk and takes a bridge request some
+pclk cycles after it rises, possibly after presetn has cleared the
+staging. A script word 3 commit that meets presetn can then be written
+with words 0 to 2 as 0.
+
 4.5 Port timing
 ---------------
 
@@ -508,9 +523,10 @@ rx_rst_n k       The write and read sides of lane k are cleared. The lane
                  ordered set again. Flit alignment drops at once, and the
                  flits in flight are recovered by Nak and replay.
 presetn          The APB slave, the pclk side of the bridge and the script
-                 staging are cleared, and an access in progress is
-                 abandoned. A core register write already taken by the
-                 core completes, and one not yet taken is lost.
+                 staging are cleared (section 2.1), and an access in
+                 progress is abandoned. A core register write that the
+                 core has taken when they are cleared completes exactly
+                 as written, and any other is lost.
 ================ ==========================================================
 
 Every reset must stay asserted across at least two rising edges of each

@@ -273,8 +273,9 @@ the cases that they found.
 The script memory holds 256 entries of 128 bits. The sequencer runs from
 SCRIPT_START when CTRL.start is written, or when trigger_in is sampled high
 while the port is armed and the script does not run (lle_port Interface,
-section 2.3). It fetches one entry per flit and hands the scheduler one
-flit action at a time. An entry is defined in the following table. Bits
+section 2.3). It fetches entries ahead into one prefetch register,
+following each plain jump as it is read, and hands the scheduler one flit
+action at a time. An entry is defined in the following table. Bits
 [127:43] are reserved and must be 0.
 
 ========== ============== =================================================
@@ -299,16 +300,19 @@ The entry's actions apply to each of its flits. Ops 0 to 2 continue at the
 next entry, and entry 255 continues at entry 0. The first entry of a
 started script is offered 5 cycles after the start takes effect, an entry
 that waits for the trigger 1 cycle after the trigger's cycle, and each
-plain jump takes 3 cycles. A jump takes one fetch and no flit time, as long
-as it resolves before the next flit boundary; otherwise the scheduler sends
-an idle flit there. Up to three plain jumps in a row resolve behind a
-one-flit entry. A jump with its trigger bits set takes effect in order, so
-its target must not be a jump if no flit time is to be lost. The repeat
-count is ignored for op 3, and the trigger bits apply to jumps and stops
-too. A scripted payload flit with slot format 1 or more waits for a credit,
-and a scripted payload or ALMP flit waits for room in the replay store.
-While it waits the scheduler sends credit-only or idle flits. The scheduler
-sends idle and credit-only flits whenever no script runs.
+plain jump takes 2 cycles. A jump takes one fetch and no flit time, as long
+as it resolves before the next flit boundary. Otherwise the scheduler
+sends an idle flit there. Up to three plain jumps in a row resolve behind a
+one-flit entry, however that entry was reached and at every phase of the
+flit boundary, and a fourth can cost a flit time. A jump with its trigger
+bits set takes effect in order, once the scheduler has taken the last flit
+of the entry before it, so at most one plain jump may follow it if no flit
+time is to be lost. The repeat count is ignored for op 3, and the trigger
+bits apply to jumps and stops too. A scripted payload flit with slot
+format 1 or more waits for a credit, and a scripted payload or ALMP flit
+waits for room in the replay store. While it waits the scheduler sends
+credit-only or idle flits. The scheduler sends idle and credit-only flits
+whenever no script runs.
 
 5 Clocks, resets and modes
 ==========================
@@ -340,10 +344,18 @@ handshake for the APB bridge.
 ----------
 
 Each domain has its own asynchronous active-low reset, released through a
-reset synchronizer (reset_sync) in its domain. Logic uses the synchronized
-reset synchronously, because the kit's scan flops have no asynchronous
-reset. What a reset of each domain alone does is given in the following
-table.
+reset synchronizer in its domain. Logic uses the synchronized reset
+synchronously, because the kit's scan flops have no asynchronous reset. In
+core_clk and the rx clocks the synchronizer (reset_sync) asserts its output
+at once. In pclk, presetn and the core reset each pass a synchronizer
+whose output changes only on a rising pclk edge (reset_sync_clocked), so
+every flop of the APB slave sees the same sampled reset. A core reset can
+reach some core flops one edge before others, and presetn clears the APB
+slave while the core may still be taking a request. The bridge's command and
+read words and the script memory's port controls therefore have no reset,
+so an entry write is taken whole or not at all and a command is executed
+exactly as written. What a reset of each domain alone does is given in the
+following table.
 
 ================ ==========================================================
 Reset            Effect
@@ -359,9 +371,11 @@ rx_rst_n k       Clears lane k's write side and read side. Lane k is down
                  flits in flight are lost and the link protocol recovers
                  them by Nak and replay.
 presetn          Clears the APB slave, the pclk side of the bridge and the
-                 script entry staging. An access in progress is abandoned.
-                 A core register write that the core had already taken
-                 completes in the core, and one that it had not is lost.
+                 script entry staging from the second rising pclk edge
+                 after presetn falls. An access in progress is abandoned.
+                 A core register write that the core has taken by then
+                 completes in the core exactly as written, and any other
+                 is lost.
 ================ ==========================================================
 
 Every reset must stay asserted across at least two rising edges of each
@@ -373,20 +387,20 @@ side while its pointer synchronizers still hold the pointer from before
 the reset, so that it reads an entry that was not written since (a case
 shown by the formal proof of the lane reader, make formal-open).
 
-The core reset is signalled to the pclk side by a reset synchronizer in
-pclk whose asynchronous input is core_rst_n, so a core reset of any length
-is seen there. After every core reset the core ignores the request line
-until it has seen it low. A core-domain access that overlaps the start of
-a core reset therefore ends with PSLVERR, registers keep their reset
-values, and a script entry commit in it may or may not have been written. The
-exception is a reset that starts in the access's last pclk cycle, after
-the pclk side has registered the response: the core took that access
-ahead of the reset, so it ends without PSLVERR, a read returns the value
-from before the reset, and a register that it wrote is then reset (lle_port
-Interface, section 2.1). A core-domain access that starts while the core
-is in reset, or its indication is still held, ends with PSLVERR and no
-effect. No port accepts a transfer while the logic
-behind it is in reset.
+A core reset of any length is seen on the pclk side from the first rising
+pclk edge after core_rst_n falls. After every core reset the core ignores
+the request line until it has seen it low, and the pclk side drops the
+request of every access that it ends for the reset. A core-domain access
+in which a core reset starts before its response edge therefore ends once,
+with PSLVERR, registers keep their reset values, and a script entry commit
+in it is written whole or not at all. The exception is a reset that starts
+in the access's last pclk cycle, after the response edge. The core took
+that access ahead of the reset, so it ends without PSLVERR, a read returns
+the value from before the reset, and a register that it wrote is then
+reset (lle_port Interface, section 2.1). A core-domain access that starts
+while the core is in reset, or its indication is still held, ends with
+PSLVERR and no effect. No port accepts a transfer while the logic behind
+it is in reset.
 
 5.3 Modes
 ---------

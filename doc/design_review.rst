@@ -162,7 +162,7 @@ and that by the 515 of row DR-11.
      - The occupancy budget counts the core skew between first stages, and
        the supported SKP interval is 520 data words (specification
        sections 2.6 and 6.3).
-     - unit bench corner run at 520 words, and its twin at 540 words, which
+     - unit bench corner run at 520 words, and its twin at 544 words, which
        must overflow (make lane-bench, make lane-bench-fault)
    * - R16
      - A lane overflows while the lanes are aligned and skips 5 words. At

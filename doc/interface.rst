@@ -76,9 +76,10 @@ word in every cycle once the first SKP ordered set has been sent. It is 0
 from a core reset until then.
 
 The lanes may arrive up to the tolerated skew apart. SKP ordered sets must
-be at least the shortest interval below apart, and at most the longest when
-the rx clocks run 600 ppm fast (lle_port Specification, sections 2.6, 6.3
-and 10.3). The figures of each level are given in the following table.
+be a whole number of flits apart, at least the shortest interval below,
+and at most the longest when the rx clocks run 600 ppm fast (lle_port
+Specification, sections 2.6, 6.3 and 10.3). The figures of each level are
+given in the following table.
 
 ============ ============ =============== ============== ====================
 Level        Lane buffer  Tolerated skew  Shortest SKP   Longest SKP interval

@@ -172,9 +172,10 @@ bits [7:0], the transmitter's LFSR state for the next data word in bits
 A SKP ordered set is sent only between flits. The first data word after it
 on every lane is beat 0 of a flit. The transmitter sends one SKP ordered
 set before its first flit after a core reset, and then one after every 64
-flit times (512 data words). The receiver supports intervals of up to 515
-data words between SKP ordered sets at the tolerated skew (section 6.3).
-SKP ordered sets must be at least 16 data words apart.
+flit times (512 data words). SKP ordered sets must be a whole number of
+flits apart, and at least 2 flits (16 data words). The receiver supports
+intervals of up to 515 data words at the tolerated skew (section 6.3), so
+at most 64 flits.
 
 3 Link protocol
 ===============
@@ -212,7 +213,8 @@ lost the partner's replay timer recovers the link.
 
 The transmitter keeps the next sequence number N, the last acknowledged
 number A (1023 after a core reset, so nothing is outstanding) and the
-replay pointer. The outstanding flits are A + 1 to N - 1. A new sequenced
+replay pointer. The outstanding flits are A + 1 to N - 1, a new flit
+counting from the cycle after the boundary that sends it. A new sequenced
 flit may be built while fewer than 32 are outstanding, which the 32-flit
 replay store holds by sequence number modulo 32.
 
@@ -430,15 +432,34 @@ enables are held off while scan_en is high.
 
 Each lane_rx works on raw 64-bit words from its PIPE lane, taken only when
 pipe_rx_valid is high. A bit aligner searches every one of the 64 bit
-offsets for SKP word 0 followed by 0xE1 in the low byte of word 1, and
-locks to the offset where it finds them. It relocks whenever it finds them
-at another offset. The search starts once three words taken since the lane
-reset fill its window, so the power-up state or words from before a lane
-reset never cause a lock. The aligned words then pass the SKP remover and the
-descrambler. SKP ordered sets are not written to the lane buffer. Word 1
-loads the descrambler, and the first data word after a SKP ordered set is
-written with its mark bit set. A lane is up once it has locked and loaded
-its descrambler. Lane reset is the only way down.
+offsets for the SKP ordered set, SKP word 0 followed by a word with 0xE1 in
+bits [7:0] and 0 in bits [63:31]. The search starts once three words taken
+since the lane reset fill its window, so the power-up state or words from
+before a lane reset never cause a lock. Until its first lock after a lane
+reset the aligner takes every match, so it locks at the first SKP ordered
+set. The aligned words then pass the SKP remover and the descrambler. SKP
+ordered sets are not written to the lane buffer. Word 1 loads the
+descrambler, and the first data word after a SKP ordered set is written
+with its mark bit set. A lane is up once it has locked and loaded its
+descrambler. Lane reset is the only way down.
+
+Once locked, the aligner counts the data words at its offset modulo 8 from
+the last SKP ordered set that it took, so the next one is due where the
+count returns to 0 (section 2.6). A match is taken only when its word 0
+starts from 64 bits before to 63 bits after that point, and the aligner
+then relocks to the match's offset. Every other match is data. A slip of
+up to 63 bits in either direction stays inside that window, and the lane
+realigns at the next SKP ordered set. A SKP ordered set that is not taken
+counts as two data words and moves the due point by two words, so after a
+false lock, or after the partner's transmitter restarts without a lane
+reset here, the lane realigns at one of the next four SKP ordered sets.
+
+The rule cannot tell payload from a SKP ordered set inside that window.
+Scrambled lane words that hold the whole pattern, SKP word 0 and then a
+word with 0xE1 in bits [7:0] and 0 in bits [63:31], with word 0 starting in
+beat 7 or beat 0 of a flit, are taken as a SKP ordered set. The lane then
+loses that flit and the flits after it until it realigns at one of the
+next SKP ordered sets.
 
 The lane buffer is an elastic and deskew buffer of LANE_BUFFER_DEPTH
 entries, each 64 data bits and the mark. The depth is 6, the nearest to the
@@ -1419,7 +1440,7 @@ bench overflow run at a fixed skew  D - 1.5                          6.5 ns (4.5
 lane bench sweeps                   within D - 3                     5 ns (3 ns)
 lane bench transients               D - 4.5, D - 3.5 and D - 3 ns    3.5, 4.5, 5.0 ns (1.5, 2.5,
                                     start, each ending beyond D - 2  3.0 ns)
-lane bench corner and its twin      at and beyond the bench's N      520 and 540 words (same)
+lane bench corner and its twin      at and beyond the bench's N      520 and 544 words (same)
 lane reader proof, shown distance   D + 3 words                      11 (9)
 =================================== ================================ ===============================
 

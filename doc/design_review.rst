@@ -147,9 +147,10 @@ and that by the 515 of row DR-11.
        still answered with PSLVERR, and a retry writes twice. presetn alone
        was undefined.
      - medium
-     - The core reset is caught in pclk by an asynchronous-assert
-       synchronizer, the core ignores requests until it sees the request
-       low, and presetn clears staging (specification section 5.2).
+     - The core reset is caught in pclk by a synchronizer whose first
+       stage clears asynchronously, the core ignores requests until it
+       sees the request low, and presetn clears staging (specification
+       section 5.2).
      - bench runs resets and apb
    * - R15
      - +600 ppm, 3.0 ns skew, 666-word SKP intervals, the latest lane's
@@ -161,7 +162,7 @@ and that by the 515 of row DR-11.
      - The occupancy budget counts the core skew between first stages, and
        the supported SKP interval is 520 data words (specification
        sections 2.6 and 6.3).
-     - unit bench corner run at 520 words, and its twin at 540 words, which
+     - unit bench corner run at 520 words, and its twin at 544 words, which
        must overflow (make lane-bench, make lane-bench-fault)
    * - R16
      - A lane overflows while the lanes are aligned and skips 5 words. At

@@ -172,9 +172,10 @@ bits [7:0], the transmitter's LFSR state for the next data word in bits
 A SKP ordered set is sent only between flits. The first data word after it
 on every lane is beat 0 of a flit. The transmitter sends one SKP ordered
 set before its first flit after a core reset, and then one after every 64
-flit times (512 data words). The receiver supports intervals of up to 515
-data words between SKP ordered sets at the tolerated skew (section 6.3).
-SKP ordered sets must be at least 16 data words apart.
+flit times (512 data words). SKP ordered sets must be a whole number of
+flits apart, and at least 2 flits (16 data words). The receiver supports
+intervals of up to 515 data words at the tolerated skew (section 6.3), so
+at most 64 flits.
 
 3 Link protocol
 ===============
@@ -212,7 +213,8 @@ lost the partner's replay timer recovers the link.
 
 The transmitter keeps the next sequence number N, the last acknowledged
 number A (1023 after a core reset, so nothing is outstanding) and the
-replay pointer. The outstanding flits are A + 1 to N - 1. A new sequenced
+replay pointer. The outstanding flits are A + 1 to N - 1, a new flit
+counting from the cycle after the boundary that sends it. A new sequenced
 flit may be built while fewer than 32 are outstanding, which the 32-flit
 replay store holds by sequence number modulo 32.
 
@@ -273,8 +275,9 @@ the cases that they found.
 The script memory holds 256 entries of 128 bits. The sequencer runs from
 SCRIPT_START when CTRL.start is written, or when trigger_in is sampled high
 while the port is armed and the script does not run (lle_port Interface,
-section 2.3). It fetches one entry per flit and hands the scheduler one
-flit action at a time. An entry is defined in the following table. Bits
+section 2.3). It fetches entries ahead into one prefetch register,
+following each plain jump as it is read, and hands the scheduler one flit
+action at a time. An entry is defined in the following table. Bits
 [127:43] are reserved and must be 0.
 
 ========== ============== =================================================
@@ -299,16 +302,19 @@ The entry's actions apply to each of its flits. Ops 0 to 2 continue at the
 next entry, and entry 255 continues at entry 0. The first entry of a
 started script is offered 5 cycles after the start takes effect, an entry
 that waits for the trigger 1 cycle after the trigger's cycle, and each
-plain jump takes 3 cycles. A jump takes one fetch and no flit time, as long
-as it resolves before the next flit boundary; otherwise the scheduler sends
-an idle flit there. Up to three plain jumps in a row resolve behind a
-one-flit entry. A jump with its trigger bits set takes effect in order, so
-its target must not be a jump if no flit time is to be lost. The repeat
-count is ignored for op 3, and the trigger bits apply to jumps and stops
-too. A scripted payload flit with slot format 1 or more waits for a credit,
-and a scripted payload or ALMP flit waits for room in the replay store.
-While it waits the scheduler sends credit-only or idle flits. The scheduler
-sends idle and credit-only flits whenever no script runs.
+plain jump takes 2 cycles. A jump takes one fetch and no flit time, as long
+as it resolves before the next flit boundary. Otherwise the scheduler
+sends an idle flit there. Up to three plain jumps in a row resolve behind a
+one-flit entry, however that entry was reached and at every phase of the
+flit boundary, and a fourth can cost a flit time. A jump with its trigger
+bits set takes effect in order, once the scheduler has taken the last flit
+of the entry before it, so at most one plain jump may follow it if no flit
+time is to be lost. The repeat count is ignored for op 3, and the trigger
+bits apply to jumps and stops too. A scripted payload flit with slot
+format 1 or more waits for a credit, and a scripted payload or ALMP flit
+waits for room in the replay store. While it waits the scheduler sends
+credit-only or idle flits. The scheduler sends idle and credit-only flits
+whenever no script runs.
 
 5 Clocks, resets and modes
 ==========================
@@ -340,10 +346,18 @@ handshake for the APB bridge.
 ----------
 
 Each domain has its own asynchronous active-low reset, released through a
-reset synchronizer (reset_sync) in its domain. Logic uses the synchronized
-reset synchronously, because the kit's scan flops have no asynchronous
-reset. What a reset of each domain alone does is given in the following
-table.
+reset synchronizer in its domain. Logic uses the synchronized reset
+synchronously, because the kit's scan flops have no asynchronous reset. In
+core_clk and the rx clocks the synchronizer (reset_sync) asserts its output
+at once. In pclk, presetn and the core reset each pass a synchronizer
+whose output changes only on a rising pclk edge (reset_sync_clocked), so
+every flop of the APB slave sees the same sampled reset. A core reset can
+reach some core flops one edge before others, and presetn clears the APB
+slave while the core may still be taking a request. The bridge's command and
+read words and the script memory's port controls therefore have no reset,
+so an entry write is taken whole or not at all and a command is executed
+exactly as written. What a reset of each domain alone does is given in the
+following table.
 
 ================ ==========================================================
 Reset            Effect
@@ -359,9 +373,11 @@ rx_rst_n k       Clears lane k's write side and read side. Lane k is down
                  flits in flight are lost and the link protocol recovers
                  them by Nak and replay.
 presetn          Clears the APB slave, the pclk side of the bridge and the
-                 script entry staging. An access in progress is abandoned.
-                 A core register write that the core had already taken
-                 completes in the core, and one that it had not is lost.
+                 script entry staging from the second rising pclk edge
+                 after presetn falls. An access in progress is abandoned.
+                 A core register write that the core has taken by then
+                 completes in the core exactly as written, and any other
+                 is lost.
 ================ ==========================================================
 
 Every reset must stay asserted across at least two rising edges of each
@@ -373,20 +389,20 @@ side while its pointer synchronizers still hold the pointer from before
 the reset, so that it reads an entry that was not written since (a case
 shown by the formal proof of the lane reader, make formal-open).
 
-The core reset is signalled to the pclk side by a reset synchronizer in
-pclk whose asynchronous input is core_rst_n, so a core reset of any length
-is seen there. After every core reset the core ignores the request line
-until it has seen it low. A core-domain access that overlaps the start of
-a core reset therefore ends with PSLVERR, registers keep their reset
-values, and a script entry commit in it may or may not have been written. The
-exception is a reset that starts in the access's last pclk cycle, after
-the pclk side has registered the response: the core took that access
-ahead of the reset, so it ends without PSLVERR, a read returns the value
-from before the reset, and a register that it wrote is then reset (lle_port
-Interface, section 2.1). A core-domain access that starts while the core
-is in reset, or its indication is still held, ends with PSLVERR and no
-effect. No port accepts a transfer while the logic
-behind it is in reset.
+A core reset of any length is seen on the pclk side from the first rising
+pclk edge after core_rst_n falls. After every core reset the core ignores
+the request line until it has seen it low, and the pclk side drops the
+request of every access that it ends for the reset. A core-domain access
+in which a core reset starts before its response edge therefore ends once,
+with PSLVERR, registers keep their reset values, and a script entry commit
+in it is written whole or not at all. The exception is a reset that starts
+in the access's last pclk cycle, after the response edge. The core took
+that access ahead of the reset, so it ends without PSLVERR, a read returns
+the value from before the reset, and a register that it wrote is then
+reset (lle_port Interface, section 2.1). A core-domain access that starts
+while the core is in reset, or its indication is still held, ends with
+PSLVERR and no effect. No port accepts a transfer while the logic behind
+it is in reset.
 
 5.3 Modes
 ---------
@@ -416,15 +432,34 @@ enables are held off while scan_en is high.
 
 Each lane_rx works on raw 64-bit words from its PIPE lane, taken only when
 pipe_rx_valid is high. A bit aligner searches every one of the 64 bit
-offsets for SKP word 0 followed by 0xE1 in the low byte of word 1, and
-locks to the offset where it finds them. It relocks whenever it finds them
-at another offset. The search starts once three words taken since the lane
-reset fill its window, so the power-up state or words from before a lane
-reset never cause a lock. The aligned words then pass the SKP remover and the
-descrambler. SKP ordered sets are not written to the lane buffer. Word 1
-loads the descrambler, and the first data word after a SKP ordered set is
-written with its mark bit set. A lane is up once it has locked and loaded
-its descrambler. Lane reset is the only way down.
+offsets for the SKP ordered set, SKP word 0 followed by a word with 0xE1 in
+bits [7:0] and 0 in bits [63:31]. The search starts once three words taken
+since the lane reset fill its window, so the power-up state or words from
+before a lane reset never cause a lock. Until its first lock after a lane
+reset the aligner takes every match, so it locks at the first SKP ordered
+set. The aligned words then pass the SKP remover and the descrambler. SKP
+ordered sets are not written to the lane buffer. Word 1 loads the
+descrambler, and the first data word after a SKP ordered set is written
+with its mark bit set. A lane is up once it has locked and loaded its
+descrambler. Lane reset is the only way down.
+
+Once locked, the aligner counts the data words at its offset modulo 8 from
+the last SKP ordered set that it took, so the next one is due where the
+count returns to 0 (section 2.6). A match is taken only when its word 0
+starts from 64 bits before to 63 bits after that point, and the aligner
+then relocks to the match's offset. Every other match is data. A slip of
+up to 63 bits in either direction stays inside that window, and the lane
+realigns at the next SKP ordered set. A SKP ordered set that is not taken
+counts as two data words and moves the due point by two words, so after a
+false lock, or after the partner's transmitter restarts without a lane
+reset here, the lane realigns at one of the next four SKP ordered sets.
+
+The rule cannot tell payload from a SKP ordered set inside that window.
+Scrambled lane words that hold the whole pattern, SKP word 0 and then a
+word with 0xE1 in bits [7:0] and 0 in bits [63:31], with word 0 starting in
+beat 7 or beat 0 of a flit, are taken as a SKP ordered set. The lane then
+loses that flit and the flits after it until it realigns at one of the
+next SKP ordered sets.
 
 The lane buffer is an elastic and deskew buffer of LANE_BUFFER_DEPTH
 entries, each 64 data bits and the mark. The depth is 6, the nearest to the
@@ -1405,7 +1440,7 @@ bench overflow run at a fixed skew  D - 1.5                          6.5 ns (4.5
 lane bench sweeps                   within D - 3                     5 ns (3 ns)
 lane bench transients               D - 4.5, D - 3.5 and D - 3 ns    3.5, 4.5, 5.0 ns (1.5, 2.5,
                                     start, each ending beyond D - 2  3.0 ns)
-lane bench corner and its twin      at and beyond the bench's N      520 and 540 words (same)
+lane bench corner and its twin      at and beyond the bench's N      520 and 544 words (same)
 lane reader proof, shown distance   D + 3 words                      11 (9)
 =================================== ================================ ===============================
 

@@ -42,8 +42,11 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
 # Build
 # ------------------------------------------------------------------------------
 
+# The high effort also builds at medium and keeps the better. At medium
+# the mended RTL of lle_port came out 1,400 cells larger in flit receive and
+# flit transmit, whose RTL is unchanged (run record r41).
 file delete -force $stages
-synthesize -stages $stages
+synthesize -effort high -stages $stages
 write_netlist -flat $netlist
 
 report_results

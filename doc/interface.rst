@@ -81,16 +81,26 @@ and at most the longest when the rx clocks run 600 ppm fast (lle_port
 Specification, sections 2.6, 6.3 and 10.3). The figures of each level are
 given in the following table.
 
-============ ============ =============== ============== ====================
-Level        Lane buffer  Tolerated skew  Shortest SKP   Longest SKP interval
-                                          interval       at 600 ppm
-============ ============ =============== ============== ====================
-lle_port     6 entries    3 ns            16 data words  515 data words
-lle_port_d8  8 entries    5 ns            16 data words  513 data words
-============ ============ =============== ============== ====================
+============ ============ =============== ============== ============== ====================
+Level        Lane buffer  Tolerated skew  Skew at the    Shortest SKP   Longest SKP interval
+                                          pins, any bit  interval       at 600 ppm
+                                          offset
+============ ============ =============== ============== ============== ====================
+lle_port     6 entries    3 ns            2.49 ns        16 data words  512 data words
+lle_port_d8  8 entries    5 ns            4.42 ns        16 data words  512 data words
+============ ============ =============== ============== ============== ====================
 
-The skew counts at the lane buffers, so the difference of the lanes' rx
-clock insertion delays (section 4.4) adds to the skew at the pins. Beyond
+The tolerated skew is the skew of the lanes' words at their lane buffers.
+A lane at bit offset o > 0 builds each word from two raw words and writes
+it with the second, 64 - o bit times (up to 63/64 ns at o = 1) after the
+word's last bit reached its pins, while a lane at offset 0 writes it at
+once. The difference of the lanes' rx clock insertion delays (section
+4.4) adds to the skew as well. The tolerated skew therefore holds at the
+pins only where the latest lane writes its words no later after their
+last bit than the earliest lane, for example at equal bit offsets or with
+the latest lane at offset 0. For any bit offsets the lanes tolerate the
+skew at the pins of the fourth column, from the occupancy budget of each
+level's layout in run r42 (lle_port Specification, section 6.3). Beyond
 the tolerated skew a lane overflows, is counted in LANE_OVERFLOWS and is
 deskewed again once the skew is back within it.
 
@@ -608,7 +618,7 @@ lle_port_d8 is integrated as lle_port is, with the differences given
 here. Its ports, pin order on every edge, clocks, modes, port budgets,
 resets, registers and abstract follow sections 1 to 4.9. Its lane buffers
 hold eight entries, so the lanes may arrive up to 5 ns apart, with SKP
-ordered sets at most 513 data words apart at 600 ppm (section 1.3). Its
+ordered sets at most 512 data words apart at 600 ppm (section 1.3). Its
 views are written into ``build/lle_port_d8/views`` under the name
 lle_port_d8 (lle_port_d8.gds, lle_port_d8.lef and so on).
 

@@ -524,7 +524,8 @@ The budget assumes depth D, skew s between the earliest and latest lane,
 rx period 1 ns, core clock phase up to 1 ns and a pointer bus delay B of
 at most 0.6 ns. The skew s is taken between the writes of the lanes'
 marked words into their buffers, so it holds the skew at the PIPE inputs
-plus the difference of the lanes' rx clock insertion delays. The latest
+plus the difference of the lanes' rx clock insertion delays and of the
+delays with which their bit offsets write their words (below). The latest
 lane's marked word is written at time t. Its pointer left one cycle
 earlier, reaches the second synchronizer stage by t + 1 + B and is read
 directly into the merge at t + 2 + B. The earliest lane wrote its marked
@@ -569,10 +570,26 @@ the transmitter's own 512 with 1.8 ps to spare. The lane budget report
 checks this sum on the final layout, with B from the slowest pointer bit
 at the slow corner and c and r from the propagated clocks at both corners,
 and gives N with the term of the level's depth. Because the tolerated
-skew is given at the pins, the report adds to the sum the spread d of the
+skew is given at the pins, for lanes of equal bit offset, the report adds
+to the sum the spread d of the
 lanes' mean rx clock arrivals at their entries, which turns skew at the
 pins into skew at the buffers. When the rx clocks run
 slow, the buffers run dry and the merge inserts gaps instead.
+
+A lane at bit offset o > 0 writes each word with the raw word that
+completes it, 64 - o bit times after the word's last bit reached its
+pins, up to 63/64 ns at o = 1, and a lane at offset 0 writes it at once.
+With the latest lane at offset 1 and the earliest at 0, the skew at the
+pins that the budget tolerates with N data words between SKP ordered sets
+is therefore D - 3 + m - 0.0006 N - 63/64 ns. With the sums of the
+layouts in run r42, 183.4 ps at depth 6 and 251.8 ps at depth 8, and the
+transmitter's 512 words, that is 2.49 ns for lle_port and 4.42 ns for
+lle_port_d8, short of the tolerated skew of D - 3 ns, which holds at the
+pins only where the latest lane's write delay is no longer than the
+earliest lane's. The skew runs with routed crossing delays check the
+figure on each final layout, with lane 3 at offset 1, the other lanes at
+0 and lane 3's data that far behind at the pins (make
+skew-delayed-offset).
 
 The bound serves a limited range of depths, because the term grows with
 D. For 512 words a depth D needs B + c + 2r below 668.4 - 0.6 D ps. The

@@ -86,7 +86,7 @@ Level        Lane buffer  Tolerated skew  Skew at the    Shortest SKP   Longest 
                                           pins, any bit  interval       at 600 ppm
                                           offset
 ============ ============ =============== ============== ============== ====================
-lle_port     6 entries    3 ns            2.49 ns        16 data words  512 data words
+lle_port     6 entries    3 ns            2.42 ns        16 data words  512 data words
 lle_port_d8  8 entries    5 ns            4.42 ns        16 data words  512 data words
 ============ ============ =============== ============== ============== ====================
 

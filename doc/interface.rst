@@ -155,7 +155,9 @@ core_rst_n falls, and sees the core leave reset two pclk edges after
 core_rst_n rises. The APB slave is cleared from the second rising edge
 after presetn falls, and leaves reset two pclk edges after presetn rises.
 A transfer whose setup phase falls before that is taken up once the slave
-leaves reset, and completes late.
+leaves reset, and completes late. Once the slave is out of reset,
+apb_pready and apb_pslverr are low except in the last cycle of an access
+phase.
 
 The response edge of an access is the rising pclk edge one cycle before
 the completing edge at which apb_pready is sampled high. An access in

@@ -225,8 +225,9 @@ and that by the 515 of row DR-11.
      - None. The pointer is a 5-bit Gray count modulo 32 at both depths,
        with the entry index modulo DEPTH, and the derivative changes the
        parameter alone (specification section 10.2).
-     - equivalence of lle_port's synthesis with release 1.3's RTL after any
-       change of the common RTL (make equiv-release), and the derivative's
+     - equivalence of lle_port's synthesis with release 1.3's RTL after
+       each change of the common RTL up to the six repairs of run record
+       r40, which change the function by design, and the derivative's
        Gray-bus report
    * - DR-13
      - A wider bottom edge changes the PIPE pin pitch. Once cells and SRAMs

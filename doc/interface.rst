@@ -100,7 +100,7 @@ pins only where the latest lane writes its words no later after their
 last bit than the earliest lane, for example at equal bit offsets or with
 the latest lane at offset 0. For any bit offsets the lanes tolerate the
 skew at the pins of the fourth column, from the occupancy budget of each
-level's layout in run r42 (lle_port Specification, section 6.3). Beyond
+level's layout in runs r42 and r41 (lle_port Specification, section 6.3). Beyond
 the tolerated skew a lane overflows, is counted in LANE_OVERFLOWS and is
 deskewed again once the skew is back within it.
 

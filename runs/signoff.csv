@@ -13,7 +13,7 @@ lle_port,power_mw,77.2949
 lle_port,setup_slack_ns,0.041801
 lle_port,synth_cells,60892
 lle_port,timed_endpoints,55794
-lle_port,wire_length_um,613114
+lle_port,wire_length_um,582722
 lle_port_d8,bench_rx_cycles_per_flit,8
 lle_port_d8,bench_tx_cycles_per_flit,8
 lle_port_d8,cell_area_um2,11409.2

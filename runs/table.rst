@@ -446,3 +446,33 @@ run is named in the last column.
      - 0 (534 notch pin markers apart)
      - 15,077 / 15,575.8
      - r39_signoff_bench_period
+   * - r40
+     - 6df96f1 and mended RTL (both levels)
+     - bench cases and reset split before and after the six repairs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r40_rtl_repairs
+   * - r41
+     - mended RTL (both levels)
+     - GDS, forms of the word 1 check, synthesis effort, derivative routing
+     - +30.4 / +41.3
+     - 0
+     - +7.9 / +8.7
+     - 0 (2 tracks at the notch corner, d8)
+     - 0
+     - 11,044.9 / 11,409.2
+     - r41_mended_layouts
+   * - r42
+     - 48b5f8a (both levels)
+     - GDS, sign-off with the release bars; lle_port FAIL on record alone, stopped at lle_port_d8
+     - +41.8
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 11,044.9 (68,640 cells)
+     - r42_signoff_mended

@@ -30,9 +30,13 @@ lle_port passed, the hold-buffer classes excepted, which are listed. The
 lane budget sum is 252.1 ps, N = 1,199.8 words, and the skew runs at the
 pins with lane 3 at bit offset 1 passed at 2.42 ns.
 
+The layout picture (runs/layout.png) and the clock tree pictures of
+lle_port are those that r42 drew.
+
 lle_port_d8's sign-off reached its goals check, which failed on the cell
 area as listed (11,409 um2, at most 11,376). The rest of its sign-off,
-its own checks and its documents did not run, and its figures in the
+its own checks, its documents and its pictures did not run, so
+runs/layout_d8.png still shows release 1.1's layout, and its figures in the
 README are those of its layout in run r41. No new release is named at
 either level; a whole run of ``make signoff`` from the present commit is
 still to be made.

@@ -115,7 +115,8 @@ set_false_path -hold -from $lane_entries -to [get_clocks core_clk]
 
 set core_stages [required_pins {*.u_lane_up_sync.u_stage0/D u_apb_regs.u_request_sync.u_stage0/D}]
 set pclk_stages [required_pins {u_apb_regs.u_acknowledge_sync.u_stage0/D}]
-require_all_synchronizers [concat $pointer_stages $core_stages $pclk_stages]
+set rx_stages   [required_pins {*.u_deskewed_sync.u_stage0/D}]
+require_all_synchronizers [concat $pointer_stages $core_stages $pclk_stages $rx_stages]
 
 # Single-bit crossings into the first stage of a synchronizer are bounded by
 # one period of the receiving clock and have no hold check
@@ -123,6 +124,8 @@ set_max_delay $core_period -ignore_clock_latency -to $core_stages
 set_false_path -hold -to $core_stages
 set_max_delay $pclk_period -ignore_clock_latency -to $pclk_stages
 set_false_path -hold -to $pclk_stages
+set_max_delay $rx_period -ignore_clock_latency -to $rx_stages
+set_false_path -hold -to $rx_stages
 
 # Bridge words held stable by the APB handshake cross between pclk and
 # core_clk; each is bounded by one period of the receiving clock

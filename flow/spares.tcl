@@ -83,8 +83,9 @@ dict for {unit insts} $registers {
 # ------------------------------------------------------------------------------
 
 # Rows are kept by their lower edge. Every fixed cell, SRAM with its halo
-# and placement blockage, soft ones included, is taken out of the rows it
-# covers. The exclusive regions are taken out for the core domain only.
+# and hard placement blockage is taken out of the rows it covers, and soft
+# blockages are kept apart. The exclusive regions are taken out for the
+# core domain only.
 set row_height 0
 set rows_at [dict create]
 foreach row [$block getRows] {
@@ -116,9 +117,20 @@ foreach inst [$block getInsts] {
   take taken [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
+# Soft blockages keep groups out of the SRAM pin channels, except for a
+# register that placement left inside one, whose nearest sites outside can
+# lie half the channel's length away
+set soft [dict create]
+set soft_boxes {}
+set in_channel 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  take taken [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  if {[$blockage isSoft]} {
+    take soft [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    take taken [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
 }
 dict for {domain box} $domains {
   if {$domain ne "core"} {
@@ -145,6 +157,9 @@ proc nearest_site {domain width tx ty} {
     set spans [expr {[dict exists $::taken $y] ? [dict get $::taken $y] : {}}]
     if {$domain eq "core" && [dict exists $::fenced $y]} {
       lappend spans {*}[dict get $::fenced $y]
+    }
+    if {!$::in_channel && [dict exists $::soft $y]} {
+      lappend spans {*}[dict get $::soft $y]
     }
     foreach row [dict get $::rows_at $y] {
       set box [$row getBBox]
@@ -326,7 +341,15 @@ while 1 {
   }
   dict set served $farthest 1
   lassign [dict get $nearest $farthest] unit x y
+  set in_channel 0
+  foreach box $soft_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x * $dbu >= $bx0 && $x * $dbu <= $bx1 && $y * $dbu >= $by0 && $y * $dbu <= $by1} {
+      set in_channel 1
+    }
+  }
   set group [make_group [domain_of $farthest] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  set in_channel 0
   update_nearest $group
   puts [format "spares: %s added for %s, from %.1f to %.1f um" $group [$farthest getName] $worst \
     [lindex [dict get $nearest $farthest] 3]]

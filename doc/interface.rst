@@ -217,16 +217,16 @@ Address   Name                Type  Content
 Bits that a register does not list read 0, and writes to them are ignored.
 
 Counters are 32 bits wide, wrap, and are cleared by a core reset and by
-CTRL.clear. An event is counted 2 core cycles after it occurs. TX_FLITS
-and TX_REPLAYED count a flit 3 cycles after its boundary, and TX_NAKS
-12 cycles after it. LANE_OVERFLOWS adds one for each lane that overflows,
-so lanes that overflow in the same cycle add their number. In
-ALIGN_LOSSES each loss counts once: a deskew loss (marks split, a lane
+CTRL.clear. An event is counted 2 core cycles after it occurs. TX_FLITS and
+TX_REPLAYED count a flit 3 cycles after its boundary, and TX_NAKS 12 cycles
+after it. LANE_OVERFLOWS adds one for each lane that overflows, so lanes
+that overflow in the same cycle add their number. In ALIGN_LOSSES each loss
+counts once: a deskew loss (marks split, 1,023 sets without a mark, a lane
 overflowing or going down while the lanes are aligned) or a marked beat
 inside a flit. A lane going down while the lanes are not aligned is not
-counted. A read returns the count of one core cycle. An increment in
-that cycle may or may not be included. A clear in the same cycle as an
-increment leaves 0.
+counted. A read returns the count of one core cycle. An increment in that
+cycle may or may not be included. A clear in the same cycle as an increment
+leaves 0.
 
 2.3 CTRL
 --------

@@ -445,21 +445,35 @@ descrambler. Lane reset is the only way down.
 
 Once locked, the aligner counts the data words at its offset modulo 8 from
 the last SKP ordered set that it took, so the next one is due where the
-count returns to 0 (section 2.6). A match is taken only when its word 0
-starts from 64 bits before to 63 bits after that point, and the aligner
-then relocks to the match's offset. Every other match is data. A slip of
-up to 63 bits in either direction stays inside that window, and the lane
-realigns at the next SKP ordered set. A SKP ordered set that is not taken
-counts as two data words and moves the due point by two words, so after a
-false lock, or after the partner's transmitter restarts without a lane
-reset here, the lane realigns at one of the next four SKP ordered sets.
+count returns to 0 (section 2.6). It also keeps the scrambler state of each
+word, which it hands to the descrambler with the word. Payload can form the
+whole pattern on one lane, and only a SKP ordered set comes on every lane at
+once. While the merge is deskewed (section 6.2), a locked lane therefore
+takes a match only when its word 0 starts from 64 bits before to 63 bits
+after the due point and word 1 carries in bits [30:8] the scrambler state
+that the lane expects for its next data word. The aligner then relocks to
+the match's offset. Every other match is data. A match that starts in the
+word before the due point must carry the state of one word later, and a
+match that starts in the word after it the state of one word earlier,
+because a slip across a word edge gains or loses one word.
 
-The rule cannot tell payload from a SKP ordered set inside that window.
-Scrambled lane words that hold the whole pattern, SKP word 0 and then a
-word with 0xE1 in bits [7:0] and 0 in bits [63:31], with word 0 starting in
-beat 7 or beat 0 of a flit, are taken as a SKP ordered set. The lane then
-loses that flit and the flits after it until it realigns at one of the
-next SKP ordered sets.
+A slip of up to 63 bits in either direction at a data word keeps the count
+and the scrambler state in step, so the lane realigns at the next SKP
+ordered set. A SKP ordered set that a lane does not take, because a bit
+error spoiled it, a slip fell inside it or the lane is out of step after a
+false lock, splits the marks at the merge, which ends its alignment. Each
+lane receives the merge's alignment through a synchronizer, and while the
+merge is not deskewed every lane takes every match, as before its first
+lock. The lanes therefore realign at the next SKP ordered set that arrives
+whole, and the flits of one interval are lost. After a restart of the
+partner's transmitter without a lane reset here, no lane takes the next
+set, and the merge ends its alignment once 1,023 sets have passed without
+a mark (section 6.2).
+
+On a deskewed lane, payload is taken as a SKP ordered set only where it
+holds the whole pattern and word 1 also carries that lane's scrambler
+state at the due point. That flit is lost with the flits up to the next
+SKP ordered set, after which the lanes realign.
 
 The lane buffer is an elastic and deskew buffer of LANE_BUFFER_DEPTH
 entries, each 64 data bits and the mark. The depth is 6, the nearest to the
@@ -491,7 +505,10 @@ cycle in which all four hold a word, and inserts a gap otherwise.
 
 A set with marks on some lanes and not on others is a deskew loss. It is
 counted, the unmarked lanes are popped, the marked heads are held, and the
-search starts again. A lane going down while the lanes are aligned is a
+search starts again. While aligned, the merge also counts the sets
+since the last marked one. A marked set comes at least every 515 sets
+(section 2.6), and 1,023 sets without one, about twice that, are a deskew
+loss as well. A lane going down while the lanes are aligned is a
 deskew loss too. A lane whose marked head waits longer than its buffer can
 hold, because another lane is down or locked one SKP ordered set later,
 overflows. The overflow is counted, the lane's read side empties, and

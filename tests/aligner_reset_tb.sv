@@ -28,6 +28,7 @@ module aligner_reset_tb;
   logic        pipe_valid = 1'b0;
   logic        word_valid;
   logic [63:0] word_data;
+  logic [22:0] word_lfsr;
   logic        word_skp0;
   logic        word_skp1;
 
@@ -38,8 +39,10 @@ module aligner_reset_tb;
     .rst_n      (rst_n),
     .pipe_data  (pipe_data),
     .pipe_valid (pipe_valid),
+    .deskewed   (1'b0),
     .word_valid (word_valid),
     .word_data  (word_data),
+    .word_lfsr  (word_lfsr),
     .word_skp0  (word_skp0),
     .word_skp1  (word_skp1)
   );

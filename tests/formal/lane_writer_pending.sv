@@ -16,6 +16,7 @@ module lane_writer_pending #(
   input logic        rst_n,
   input logic        word_valid,
   input logic [63:0] word_data,
+  input logic [22:0] word_lfsr,
   input logic        word_skp0,
   input logic        word_skp1
 );
@@ -39,6 +40,7 @@ module lane_writer_pending #(
     .rst_n       (rst_n),
     .word_valid  (word_valid),
     .word_data   (word_data),
+    .word_lfsr   (word_lfsr),
     .word_skp0   (word_skp0),
     .word_skp1   (word_skp1),
     .entries     (entries_original),
@@ -54,6 +56,7 @@ module lane_writer_pending #(
     .rst_n       (rst_n),
     .word_valid  (word_valid),
     .word_data   (word_data),
+    .word_lfsr   (word_lfsr),
     .word_skp0   (word_skp0),
     .word_skp1   (word_skp1),
     .entries     (entries_mutant),

@@ -147,8 +147,10 @@ module aligner_reset_tb;
             fail(stream_reported, $sformatf("unexpected word %h", word_data));
             return;
           end
+          // SKP word 0 goes out at the offset held before the match, and
+          // only its flag is used
           word = expected.pop_front();
-          if (word_data !== word.data || word_skp0 !== word.skp0 || word_skp1 !== word.skp1)
+          if ((word_data !== word.data && !word.skp0) || word_skp0 !== word.skp0 || word_skp1 !== word.skp1)
             fail(stream_reported, $sformatf("word %0d after the SKP ordered set is %h skp0 %b skp1 %b, expected %h skp0 %b skp1 %b",
                                             received, word_data, word_skp0, word_skp1, word.data, word.skp0, word.skp1));
           received++;

@@ -734,9 +734,9 @@ stands.
 .. include:: unit_sizes.rst
 
 The estimate was off in two units. lane_rx is about twice its estimate,
-because each lane keeps 985 registers: six buffer entries of 65 bits
-(390), the aligner's input and history words (384) and the holding and
-pending words (129). Its aligner also compares the words at all 64 bit
+because each lane keeps 954 registers: six buffer entries of 65 bits
+(390), the aligner's input, history and aligned words (320) and the
+holding and pending words (129). Its aligner also compares the words at all 64 bit
 offsets. flit_rx is half as large again as estimated, because its two flit
 banks hold 4,096 flops. The other units come in at or under their
 estimate, and script_seq and flit_tx are far under it because their

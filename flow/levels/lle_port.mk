@@ -30,3 +30,9 @@ AREA_RECOVERY := 0
 HOLD_BALANCE_STEP          := 0
 BALANCE_AFTER_SETUP_REPAIR := 0
 BALANCE_BACKOFF            := 0
+
+# The gcell at the inner corner of the notch straddles the notch's
+# obstruction, which takes part of its vertical tracks, and global routing
+# can leave it one or two tracks over. Detailed routing clears them, and the
+# route stage still fails on any routing violation.
+ROUTE_OVERFLOW_LIMIT := 2

@@ -122,6 +122,11 @@ reason = "lane buffer Gray write pointer and lane-up level into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_rx_merge.aligned"]
+reason = "merge alignment level into each lane's rx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_apb_regs.u_apb_slave.request", "u_apb_regs.u_apb_core_regs.acknowledge"]
 reason = "four-phase request and acknowledge of the APB bridge"
 

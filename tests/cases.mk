@@ -23,9 +23,9 @@ CASES_RUNS   = $(foreach test,$(CASES_TESTS),$(foreach seed,$(CASES_SEEDS),$(tes
 
 # One simulator thread a run, THREADS runs at a time unless CASES_JOBS says
 CASES_JOBS := $(THREADS)
-bench-cases bench-cases-fault: THREADS = 1
+bench-cases bench-cases-fault bench-cases-misses: THREADS = 1
 
-.PHONY: bench-cases bench-cases-fault
+.PHONY: bench-cases bench-cases-fault bench-cases-misses
 
 # $(call cases_runs,DIR,RUNS): every test:seed of RUNS on DIR/files.f, then
 # one verdict line a run in DIR/verdict.log
@@ -66,6 +66,31 @@ bench-cases: $(CELL_MODELS)
 	$(call cases_errors,$(CASES_DIR),$(CASES_RUNS)); \
 	cat $(CASES_DIR)/verdict.log
 	@grep -q '^BENCH CASES PASS' $(CASES_DIR)/verdict.log
+
+# ------------------------------------------------------------------------------
+# Listed misses
+# ------------------------------------------------------------------------------
+
+# skp_payload_state puts whole SKP ordered sets into the payload next to a
+# flit boundary, with word 1 carrying the lane's own scrambler state for
+# the data word at that boundary. The aligner cannot tell such a set from a
+# SKP ordered set, so the test is expected to fail, and it stays outside
+# CASES_TESTS and CI. The target prints each run's verdict and pattern lines.
+# It fails only when a run ends without a verdict.
+CASES_MISSES_DIR   := $(OWN_DIR)/bench_cases_misses
+CASES_MISSES_TESTS := skp_payload_state
+CASES_MISSES_RUNS   = $(foreach test,$(CASES_MISSES_TESTS),$(foreach seed,$(CASES_SEEDS),$(test):$(seed)))
+
+bench-cases-misses: $(CELL_MODELS)
+	@rm -rf $(CASES_MISSES_DIR) && mkdir -p $(CASES_MISSES_DIR) && \
+	printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(CASES_MISSES_DIR)/files.f && \
+	$(call cases_runs,$(CASES_MISSES_DIR),$(CASES_MISSES_RUNS)); \
+	for run in $(CASES_MISSES_RUNS); do \
+	  log=$(CASES_MISSES_DIR)/$$(echo $$run | tr : _).log; test=$${run%:*}; \
+	  grep "^$$test: " $$log | sed "s|^|$$log: |"; \
+	done; \
+	cat $(CASES_MISSES_DIR)/verdict.log
+	@! grep -q '^NO VERDICT' $(CASES_MISSES_DIR)/verdict.log
 
 # ------------------------------------------------------------------------------
 # Faults

@@ -8,17 +8,19 @@
 # CASES_JOBS runs at a time. nak_boundary, store_full_ack and jump_chain
 # sweep their own phases against the transmit flit boundaries, skp_payload
 # its beats and bit shifts, and skp_payload_boundary the sets in the
-# payload next to a flit boundary. skp_bit_error inverts each part of a SKP
-# ordered set on every lane, skp_slip slips a lane by 1 to 63 bits either
-# way at the raw words of a set and at a data word, and skp_restart
-# restarts the partner's transmitter at every word position against the
-# flit boundary. The seeds move the clocks' phases and the lanes' skews and
-# bit offsets. DIR/verdict.log holds one line a run and a last line for all
-# runs. A run that ends without BENCH PASS or BENCH FAIL, the time limit's
-# included, counts as failed.
+# payload next to a flit boundary. skp_payload_near sends sets that carry a
+# lane's own scrambler state but have a clear bit of word 1 set or lie away
+# from the boundary. skp_bit_error inverts each part of a SKP ordered set
+# on every lane, skp_slip slips a lane by 1 to 63 bits either way at the
+# raw words of a set and at a data word, and skp_restart restarts the
+# partner's transmitter at every word position against the flit boundary.
+# The seeds move the clocks' phases and the lanes' skews and bit offsets.
+# DIR/verdict.log holds one line a run and a last line for all runs. A run
+# that ends without BENCH PASS or BENCH FAIL, the time limit's included,
+# counts as failed.
 CASES_DIR   := $(OWN_DIR)/bench_cases
 CASES_TESTS := nak_boundary store_full_ack jump_chain skp_payload skp_payload_boundary \
-               skp_bit_error skp_slip skp_restart
+               skp_payload_near skp_bit_error skp_slip skp_restart
 CASES_SEEDS ?= 1 2 3
 CASES_LIMIT := 300
 CASES_RUNS   = $(foreach test,$(CASES_TESTS),$(foreach seed,$(CASES_SEEDS),$(test):$(seed)))

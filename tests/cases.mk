@@ -107,8 +107,9 @@ bench-cases-misses: $(CELL_MODELS)
 CASES_FAULT_DIR   := $(OWN_DIR)/bench_cases_fault
 CASES_FAULT_SEEDS ?= 1 2 3
 CASES_FAULTS      := replay_nak_after_boundary:nak_boundary store_full_registered_ack:store_full_ack \
-                     jump_fetch_after_offer:jump_chain skp_any_word:skp_payload skp_word1_unchecked:skp_payload \
-                     skp_boundary_unchecked:skp_payload
+                     jump_fetch_after_offer:jump_chain skp_any_word:skp_payload skp_word1_unchecked:skp_payload_near \
+                     skp_boundary_unchecked:skp_payload_near skp_state_unchecked:skp_payload_boundary \
+                     skp_deskew_ignored:skp_bit_error skp_state_word_edge:skp_slip skp_overdue_removed:skp_restart
 
 # $(call cases_fault,PATCH,TEST)
 define cases_fault

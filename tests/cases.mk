@@ -7,21 +7,29 @@
 # RTL with the project's simulator at the design file's core period,
 # CASES_JOBS runs at a time. nak_boundary, store_full_ack and jump_chain
 # sweep their own phases against the transmit flit boundaries, skp_payload
-# its beats and bit shifts, and the seeds move the clocks' phases and the
-# lanes' skews and bit offsets. DIR/verdict.log holds one line a run and a
-# last line for all runs. A run that ends without BENCH PASS or BENCH FAIL,
-# the time limit's included, counts as failed.
+# its beats and bit shifts, and skp_payload_boundary the sets in the
+# payload next to a flit boundary. skp_payload_near sends sets that carry a
+# lane's own scrambler state but have a clear bit of word 1 set or lie away
+# from the boundary. skp_bit_error inverts each part of a SKP ordered set
+# on every lane, skp_slip slips a lane by 1 to 63 bits either way at the
+# raw words of a set and at a data word, and skp_restart restarts the
+# partner's transmitter at every word position against the flit boundary.
+# The seeds move the clocks' phases and the lanes' skews and bit offsets.
+# DIR/verdict.log holds one line a run and a last line for all runs. A run
+# that ends without BENCH PASS or BENCH FAIL, the time limit's included,
+# counts as failed.
 CASES_DIR   := $(OWN_DIR)/bench_cases
-CASES_TESTS := nak_boundary store_full_ack jump_chain skp_payload
+CASES_TESTS := nak_boundary store_full_ack jump_chain skp_payload skp_payload_boundary \
+               skp_payload_near skp_bit_error skp_slip skp_restart
 CASES_SEEDS ?= 1 2 3
 CASES_LIMIT := 300
 CASES_RUNS   = $(foreach test,$(CASES_TESTS),$(foreach seed,$(CASES_SEEDS),$(test):$(seed)))
 
 # One simulator thread a run, THREADS runs at a time unless CASES_JOBS says
 CASES_JOBS := $(THREADS)
-bench-cases bench-cases-fault: THREADS = 1
+bench-cases bench-cases-fault bench-cases-misses: THREADS = 1
 
-.PHONY: bench-cases bench-cases-fault
+.PHONY: bench-cases bench-cases-fault bench-cases-misses
 
 # $(call cases_runs,DIR,RUNS): every test:seed of RUNS on DIR/files.f, then
 # one verdict line a run in DIR/verdict.log
@@ -64,6 +72,31 @@ bench-cases: $(CELL_MODELS)
 	@grep -q '^BENCH CASES PASS' $(CASES_DIR)/verdict.log
 
 # ------------------------------------------------------------------------------
+# Listed misses
+# ------------------------------------------------------------------------------
+
+# skp_payload_state puts whole SKP ordered sets into the payload next to a
+# flit boundary, with word 1 carrying the lane's own scrambler state for
+# the data word at that boundary. The aligner cannot tell such a set from a
+# SKP ordered set, so the test is expected to fail, and it stays outside
+# CASES_TESTS and CI. The target prints each run's verdict and pattern lines.
+# It fails only when a run ends without a verdict.
+CASES_MISSES_DIR   := $(OWN_DIR)/bench_cases_misses
+CASES_MISSES_TESTS := skp_payload_state
+CASES_MISSES_RUNS   = $(foreach test,$(CASES_MISSES_TESTS),$(foreach seed,$(CASES_SEEDS),$(test):$(seed)))
+
+bench-cases-misses: $(CELL_MODELS)
+	@rm -rf $(CASES_MISSES_DIR) && mkdir -p $(CASES_MISSES_DIR) && \
+	printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(CASES_MISSES_DIR)/files.f && \
+	$(call cases_runs,$(CASES_MISSES_DIR),$(CASES_MISSES_RUNS)); \
+	for run in $(CASES_MISSES_RUNS); do \
+	  log=$(CASES_MISSES_DIR)/$$(echo $$run | tr : _).log; test=$${run%:*}; \
+	  grep "^$$test: " $$log | sed "s|^|$$log: |"; \
+	done; \
+	cat $(CASES_MISSES_DIR)/verdict.log
+	@! grep -q '^NO VERDICT' $(CASES_MISSES_DIR)/verdict.log
+
+# ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
 
@@ -74,8 +107,9 @@ bench-cases: $(CELL_MODELS)
 CASES_FAULT_DIR   := $(OWN_DIR)/bench_cases_fault
 CASES_FAULT_SEEDS ?= 1 2 3
 CASES_FAULTS      := replay_nak_after_boundary:nak_boundary store_full_registered_ack:store_full_ack \
-                     jump_fetch_after_offer:jump_chain skp_any_word:skp_payload skp_word1_unchecked:skp_payload \
-                     skp_boundary_unchecked:skp_payload
+                     jump_fetch_after_offer:jump_chain skp_any_word:skp_payload skp_word1_unchecked:skp_payload_near \
+                     skp_boundary_unchecked:skp_payload_near skp_state_unchecked:skp_payload_boundary \
+                     skp_deskew_ignored:skp_bit_error skp_state_word_edge:skp_slip skp_overdue_removed:skp_restart
 
 # $(call cases_fault,PATCH,TEST)
 define cases_fault

@@ -143,3 +143,32 @@ gets its own group in that channel. lle_port's global route left the
 gcell at the notch's inner corner one track over (capacity 25, usage 26),
 as lle_port_d8's did in run r41, and takes the same allowance of two
 tracks, which detailed routing clears with no violation.
+
+5 Sign-off of the layouts
+=========================
+
+The sign-off ran on both layouts of the second form, without the release
+bars, in a checkout that had no start database for the frozen check. The
+verdicts were:
+
+::
+
+  SIGNOFF FAIL lle_port (not signed off): 29 passed; failed: frozen, record;
+    not applicable: antenna, rebuilt, levels
+  SIGNOFF FAIL lle_port_d8 (not signed off): 28 passed; failed: record; open: goals;
+    not applicable: frozen, antenna, rebuilt, levels
+
+The frozen check had no start database to compare with, and the record
+check failed because runs/signoff.csv held the figures of runs r41 and
+r42 (setup, wire length, exceptions and excepted endpoints). The figures
+were renewed from these runs: lle_port 11,170.4 um2 of cells, 78.247 mW,
+setup +68.9 ps, hold +7.8 ps, 629,411 um of wire; lle_port_d8 11,548.1
+um2, 79.383 mW, setup +32.8 ps, hold +2.8 ps, 641,916 um. The two new
+exceptions are the bound and the hold exclusion of the merge's alignment
+into each lane's synchronizer, whose crossing is listed in both
+configurations. The hold-buffer report gives lle_port four classes above
+release 1.1 (core_clk,core_clk,SI 61 against 43, input port,rx_clk2,SI 2
+and input port,rx_clk3,SI 1 against 0, pclk,pclk,D 2 against 0) and
+lle_port_d8 three (core_clk,pclk,D 15 against 7, pclk,pclk,D 1 against
+0, core_clk,core_clk,SI 47 against 43), with 73,918 placed cells against
+its limit of 73,596.

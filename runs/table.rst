@@ -476,3 +476,13 @@ run is named in the last column.
      - 0
      - 11,044.9 (68,640 cells)
      - r42_signoff_mended
+   * - r43
+     - faa59fb to 67851ae (both levels)
+     - GDS, two forms of the aligner's mend, sign-off figures without the frozen start
+     - +68.9 / +32.8
+     - 0
+     - +7.8 / +2.8
+     - within the 2 tracks allowed at the notch corner
+     - 0
+     - 11,170.4 / 11,548.1
+     - r43_aligner_mend

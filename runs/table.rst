@@ -486,3 +486,13 @@ run is named in the last column.
      - 0
      - 11,170.4 / 11,548.1
      - r43_aligner_mend
+   * - r44
+     - 67851ae (both levels)
+     - GDS, sign-off with the release bars; lle_port PASS (release 1.4), lle_port_d8 FAIL on its cell area goal alone
+     - +68.9 / +32.8
+     - 0
+     - +7.8 / +2.8 (FF)
+     - within the 2 tracks allowed at the notch corner
+     - 0
+     - 11,170.4 / 11,548.1 (70,059 / 73,918 cells)
+     - r44_signoff_aligner

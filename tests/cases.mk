@@ -10,17 +10,24 @@
 # its beats and bit shifts, and skp_payload_boundary the sets in the
 # payload next to a flit boundary. skp_payload_near sends sets that carry a
 # lane's own scrambler state but have a clear bit of word 1 set or lie away
-# from the boundary. skp_bit_error inverts each part of a SKP ordered set
-# on every lane, skp_slip slips a lane by 1 to 63 bits either way at the
-# raw words of a set and at a data word, and skp_restart restarts the
-# partner's transmitter at every word position against the flit boundary.
+# from the boundary. skp_payload_boundary and skp_payload_near send one
+# uncorrectable flit ahead of their sets and wait for good flits again.
+# skp_bit_error inverts each part of a SKP ordered set on every lane,
+# skp_slip slips a lane by 1 to 63 bits either way at the raw words of a set
+# and at a data word, and skp_restart restarts the partner's transmitter at
+# every word position against the flit boundary, at SKP intervals of 2 and
+# 16 flits, and requires good flits again within four sets.
+# skp_all_bit_error inverts a bit of the same set on all four lanes, and
+# skp_all_slip slips all four lanes at the raw word where word 1 of a set
+# ends, so that no lane can take that set. Both require the lanes to realign
+# at the next set, at intervals of 4 to 9 flits.
 # The seeds move the clocks' phases and the lanes' skews and bit offsets.
 # DIR/verdict.log holds one line a run and a last line for all runs. A run
 # that ends without BENCH PASS or BENCH FAIL, the time limit's included,
 # counts as failed.
 CASES_DIR   := $(OWN_DIR)/bench_cases
 CASES_TESTS := nak_boundary store_full_ack jump_chain skp_payload skp_payload_boundary \
-               skp_payload_near skp_bit_error skp_slip skp_restart
+               skp_payload_near skp_bit_error skp_slip skp_restart skp_all_bit_error skp_all_slip
 CASES_SEEDS ?= 1 2 3
 CASES_LIMIT := 300
 CASES_RUNS   = $(foreach test,$(CASES_TESTS),$(foreach seed,$(CASES_SEEDS),$(test):$(seed)))
@@ -75,12 +82,13 @@ bench-cases: $(CELL_MODELS)
 # Listed misses
 # ------------------------------------------------------------------------------
 
-# skp_payload_state puts whole SKP ordered sets into the payload next to a
-# flit boundary, with word 1 carrying the lane's own scrambler state for
-# the data word at that boundary. The aligner cannot tell such a set from a
-# SKP ordered set, so the test is expected to fail, and it stays outside
-# CASES_TESTS and CI. The target prints each run's verdict and pattern lines.
-# It fails only when a run ends without a verdict.
+# skp_payload_state puts a whole SKP ordered set into the payload of one
+# lane at beat 0, at every bit shift, with word 1 carrying that lane's own
+# scrambler state for beat 0. Each such flit must be captured good with
+# nothing lost. The aligner cannot tell such a set from a SKP ordered set,
+# so the test fails, and it stays outside CASES_TESTS and CI. The target
+# prints each run's verdict and pattern lines. It fails only when a run
+# ends without a verdict.
 CASES_MISSES_DIR   := $(OWN_DIR)/bench_cases_misses
 CASES_MISSES_TESTS := skp_payload_state
 CASES_MISSES_RUNS   = $(foreach test,$(CASES_MISSES_TESTS),$(foreach seed,$(CASES_SEEDS),$(test):$(seed)))
@@ -109,7 +117,8 @@ CASES_FAULT_SEEDS ?= 1 2 3
 CASES_FAULTS      := replay_nak_after_boundary:nak_boundary store_full_registered_ack:store_full_ack \
                      jump_fetch_after_offer:jump_chain skp_any_word:skp_payload skp_word1_unchecked:skp_payload_near \
                      skp_boundary_unchecked:skp_payload_near skp_state_unchecked:skp_payload_boundary \
-                     skp_deskew_ignored:skp_bit_error skp_state_word_edge:skp_slip skp_overdue_removed:skp_restart
+                     skp_deskew_ignored:skp_bit_error skp_state_word_edge:skp_slip skp_flit_check_ignored:skp_all_bit_error \
+                     skp_flit_bad_held:skp_payload_boundary
 
 # $(call cases_fault,PATCH,TEST)
 define cases_fault

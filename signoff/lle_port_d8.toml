@@ -122,8 +122,8 @@ reason = "lane buffer Gray write pointer and lane-up level into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_merge.aligned"]
-reason = "merge alignment level into each lane's rx_clk"
+from   = ["u_rx_merge.deskewed"]
+reason = "merge alignment and flit check level into each lane's rx_clk"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -119,9 +119,9 @@ MUTANT_EDIT_threshold_depth       := s/(occupancy >= POINTER_WIDTH'(DEPTH - 1))/
 MUTANT_FILE_hold_shown            := lane_reader.sv
 MUTANT_EDIT_hold_shown            := s/= (hold_valid | available) \& ~overflow_now;/= hold_valid | (available \& ~overflow_now);/
 MUTANT_FILE_merge_keeps_alignment := rx_merge.sv
-MUTANT_EDIT_merge_keeps_alignment := s/^      if (~all_up | mark_split | skp_overdue | (|lane_overflowing))$$/      if (~all_up | mark_split | skp_overdue)/
+MUTANT_EDIT_merge_keeps_alignment := s/ \& ~mark_split \& ~(|lane_overflowing);$$/ \& ~mark_split;/
 MUTANT_FILE_merge_no_loss         := rx_merge.sv
-MUTANT_EDIT_merge_no_loss         := s/deskew_loss <= aligned \& (~all_up | mark_split | skp_overdue | (|lane_overflowing));/deskew_loss <= aligned \& (~all_up | mark_split | skp_overdue);/
+MUTANT_EDIT_merge_no_loss         := s/deskew_loss <= aligned \& (~all_up | mark_split | (|lane_overflowing));/deskew_loss <= aligned \& (~all_up | mark_split);/
 MUTANT_FILE_step_any_lane         := apb_core_regs.sv
 MUTANT_EDIT_step_any_lane         := s/overflow_step <= 3'(lane_overflow\[0\]) + .*;/overflow_step <= 3'(|lane_overflow);/
 MUTANT_FILE_step_low_bit          := apb_counter.sv

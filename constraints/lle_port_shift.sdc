@@ -45,3 +45,15 @@ set_input_delay {*}$pclk_outside -max 4500.0 $shift_inputs
 set_input_delay {*}$pclk_outside -min 0.0 $shift_inputs
 set_output_delay {*}$pclk_outside -max 4500.0 $shift_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $shift_outputs
+
+# ------------------------------------------------------------------------------
+# Gray pointer synchronizers
+# ------------------------------------------------------------------------------
+
+# The Gray pointer buses' first stages are in no chain, and every scan flop
+# takes SI, so nothing that they capture during shift reaches a chain, a
+# clock gate, a macro or a port (make sync-shift checks the netlist). Their
+# hold checks are removed, as in func, so that the hold repair puts no
+# shift-mode delay on the buses, whose delay the lane budget counts.
+set pointer_stages [required_pins {*.u_reader.g_pointer_sync*.u_stage0/D}]
+set_false_path -hold -to $pointer_stages

@@ -24,6 +24,14 @@ def scan_input(text, name):
     return match.group(1)
 
 
+def output_net(text, name, pin):
+    start, end = instance_span(text, name)
+    match = re.search(r"\." + pin + r"\(([^()]*)\)", text[start:end])
+    if not match:
+        sys.exit("damage_netlist: %s has no %s pin" % (name, pin))
+    return match.group(1)
+
+
 def set_scan_input(text, name, net):
     start, end = instance_span(text, name)
     block = re.sub(r"\.SI\([^()]*\)", ".SI(%s)" % net, text[start:end])
@@ -48,6 +56,8 @@ def main():
             text = set_scan_input(text, words[2], first)
         elif words[0] == "tie_scan_input" and len(words) == 3:
             text = set_scan_input(text, words[1], words[2])
+        elif words[0] == "scan_input_from" and len(words) == 4:
+            text = set_scan_input(text, words[1], output_net(text, words[2], words[3]))
         else:
             sys.exit("damage_netlist: cannot read '%s'" % line.strip())
         changes += 1

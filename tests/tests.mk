@@ -21,9 +21,10 @@ BENCH_PERIOD := +period_ns=$(CORE_PERIOD)
 # file sets it
 LANE_BUFFER_DEPTH := $(or $(patsubst LLE_LANE_BUFFER_DEPTH=%,%,$(filter LLE_LANE_BUFFER_DEPTH=%,$(RTL_DEFINES))),6)
 
-.PHONY: own-checks nak-latency xcheck scan-shift nak-latency-fault xcheck-fault scan-shift-fault
+.PHONY: own-checks nak-latency xcheck scan-shift nak-latency-fault xcheck-fault scan-shift-fault sync-shift sync-shift-fault
 
-own-checks: nak-latency xcheck scan-shift aligner-reset nak-latency-fault xcheck-fault scan-shift-fault aligner-reset-fault
+own-checks: nak-latency xcheck scan-shift sync-shift aligner-reset nak-latency-fault xcheck-fault scan-shift-fault \
+            sync-shift-fault aligner-reset-fault
 
 # ------------------------------------------------------------------------------
 # Shared inputs
@@ -193,6 +194,28 @@ scan-shift-fault: scan-shift
 	    tail -5 $(SCAN_DIR)/$$name.log; echo "FAIL $$case: the shift did not run"; exit 1; \
 	  fi; \
 	done
+
+# ------------------------------------------------------------------------------
+# Synchronizers in shift
+# ------------------------------------------------------------------------------
+
+# The shift constraints remove the hold checks into the Gray pointers' first
+# stages, so the netlist must show that nothing that a data synchronizer's
+# first stage captures during shift reaches a scan input, a clock gate, a
+# macro or a port
+SYNC_SHIFT_DIR  := $(OWN_DIR)/sync_shift
+SYNC_SHIFT_CASE := tests/cases/sync_shift_into_chain.case
+
+sync-shift: own-netlist
+	@mkdir -p $(SYNC_SHIFT_DIR)
+	@python3 tests/sync_shift.py $(OWN_NETLIST) > $(SYNC_SHIFT_DIR)/sync_shift.log 2>&1; status=$$?; \
+	  cat $(SYNC_SHIFT_DIR)/sync_shift.log; test $$status -eq 0 && grep -q '^SYNC SHIFT PASS' $(SYNC_SHIFT_DIR)/sync_shift.log
+
+sync-shift-fault: own-netlist
+	@mkdir -p $(SYNC_SHIFT_DIR)
+	@python3 tests/damage_netlist.py $(SYNC_SHIFT_CASE) $(OWN_NETLIST) $(SYNC_SHIFT_DIR)/damaged.v
+	@python3 tests/sync_shift.py $(SYNC_SHIFT_DIR)/damaged.v > $(SYNC_SHIFT_DIR)/damaged.log 2>&1; true
+	$(call expect_failure,$(SYNC_SHIFT_DIR)/damaged.log,SYNC SHIFT)
 
 # ------------------------------------------------------------------------------
 # Aligner reset

@@ -221,10 +221,12 @@ CTRL.clear. An event is counted 2 core cycles after it occurs. TX_FLITS and
 TX_REPLAYED count a flit 3 cycles after its boundary, and TX_NAKS 12 cycles
 after it. LANE_OVERFLOWS adds one for each lane that overflows, so lanes
 that overflow in the same cycle add their number. In ALIGN_LOSSES each loss
-counts once: a deskew loss (marks split, 1,023 sets without a mark, a lane
-overflowing or going down while the lanes are aligned) or a marked beat
-inside a flit. A lane going down while the lanes are not aligned is not
-counted. A read returns the count of one core cycle. An increment in that
+counts once: a deskew loss (marks split, a lane overflowing or going down
+while the lanes are aligned) or a marked beat inside a flit. A lane going
+down while the lanes are not aligned is not counted. After a SKP ordered
+set that every lane misses, or a restart of the partner's transmitter, the
+lanes realign at a later set (Specification, section 6.1), which adds 1
+only where their marks split there. A read returns the count of one core cycle. An increment in that
 cycle may or may not be included. A clear in the same cycle as an increment
 leaves 0.
 

@@ -461,19 +461,26 @@ A slip of up to 63 bits in either direction at a data word keeps the count
 and the scrambler state in step, so the lane realigns at the next SKP
 ordered set. A SKP ordered set that a lane does not take, because a bit
 error spoiled it, a slip fell inside it or the lane is out of step after a
-false lock, splits the marks at the merge, which ends its alignment. Each
-lane receives the merge's alignment through a synchronizer, and while the
-merge is not deskewed every lane takes every match, as before its first
-lock. The lanes therefore realign at the next SKP ordered set that arrives
-whole, and the flits of one interval are lost. After a restart of the
-partner's transmitter without a lane reset here, no lane takes the next
-set, and the merge ends its alignment once 1,023 sets have passed without
-a mark (section 6.2).
+false lock, splits the marks at the merge, which ends its alignment. A set
+that every lane misses splits nothing. Every lane then counts its two
+words as data and falls out of step, as every lane does after a restart of
+the partner's transmitter without a lane reset here, and the flits turn
+bad. Each lane therefore receives from the merge, through a synchronizer,
+a level that is high only while the merge is deskewed and the last flit
+that flit receive checked (section 6.4) was good. While it is low every
+lane takes every match, as before its first lock. The lanes then realign
+at the next SKP ordered set that arrives whole, and the flits of one
+interval are lost. After a set that every lane misses, the first bad
+flit's verdict must reach the lanes before the next set does, which holds
+for sets 3 flits apart or more (run record r45). At 2 flits the lanes
+realign one set later. After a restart the lanes take the first or the
+second set that follows it.
 
-On a deskewed lane, payload is taken as a SKP ordered set only where it
-holds the whole pattern and word 1 also carries that lane's scrambler
-state at the due point. That flit is lost with the flits up to the next
-SKP ordered set, after which the lanes realign.
+On a deskewed lane, payload is taken as a SKP ordered set where it holds
+the whole pattern and word 1 also carries that lane's scrambler state at
+the due point, and anywhere from a bad flit to the next good one. That
+flit is lost with the flits up to the next SKP ordered set, after which
+the lanes realign.
 
 The lane buffer is an elastic and deskew buffer of LANE_BUFFER_DEPTH
 entries, each 64 data bits and the mark. The depth is 6, the nearest to the
@@ -505,11 +512,11 @@ cycle in which all four hold a word, and inserts a gap otherwise.
 
 A set with marks on some lanes and not on others is a deskew loss. It is
 counted, the unmarked lanes are popped, the marked heads are held, and the
-search starts again. While aligned, the merge also counts the sets
-since the last marked one. A marked set comes at least every 515 sets
-(section 2.6), and 1,023 sets without one, about twice that, are a deskew
-loss as well. A lane going down while the lanes are aligned is a
-deskew loss too. A lane whose marked head waits longer than its buffer can
+search starts again. A lane going down while the lanes are aligned is a
+deskew loss too. The level that the lanes receive (section 6.1) is
+registered from the alignment's next state and the last verdict of flit
+receive, so that a deskew loss reaches the lanes in the same cycle as the
+merge's own alignment. A lane whose marked head waits longer than its buffer can
 hold, because another lane is down or locked one SKP ordered set later,
 overflows. The overflow is counted, the lane's read side empties, and
 deskew is found again at a later SKP ordered set once the lanes' skew is
@@ -760,6 +767,15 @@ bus and on each lane buffer's entry path to the core side, and one period
 of the destination clock elsewhere. The bit-to-bit spread of each Gray
 pointer bus must stay within 100 ps, which a script measures on the routed
 parasitics.
+
+In shift mode pclk reaches every root, and the hold checks into the first
+stages of the Gray pointer synchronizers are removed as well. These stages
+are in no chain and every scan flop takes SI, so nothing that they capture
+during shift reaches a chain, a clock gate, a macro or a port, which an own
+check (make sync-shift) shows on the netlist for every data synchronizer.
+Without the exception the hold repair put shift-mode delay cells on the
+Gray pointer buses wherever the test clock balance left an rx root ahead
+of the core root, up to 255 ps on a bus of lle_port_d8 (run record r45).
 
 8.4 Floorplan
 -------------
@@ -1500,7 +1516,7 @@ place of lle_port release 1.3 in the top level's floorplan and pin plan.
 The top level then runs the SerDes PCLK at 1.1 GHz, which is 70.4 GT/s a
 lane over the 64-bit PIPE interface, and its trace-capture block takes
 35.2 GB/s from each port, 140.8 GB/s from four. The RTL is
-release 1.3's at LANE_BUFFER_DEPTH = 6, and the outline of 229.77 x
+lle_port's at LANE_BUFFER_DEPTH = 6, and the outline of 229.77 x
 143.64 um, the pins, their order and the 0.288 um PIPE pitch are those of
 lle_port, held as lle_port's are by the frozen check against the placed
 database of release 1.2. Only the layout is new. The top module, level,
@@ -1651,8 +1667,9 @@ bound on B + c + 2r + d            section 11.3                     663 ps     3
 The synchronizers are two flops of the receiving clock: sync_cell for the
 Gray pointers, the lane-up level and the APB handshake, and reset_sync
 for the resets (section 5). Their stages stay out of the scan chains
-(section 5.3), and no pointer is synchronized into an rx clock, so the rx
-domains hold reset synchronizers alone. A first stage that goes
+(section 5.3). The only level synchronized into an rx clock is the
+merge's level for the lanes' step check (section 6.1), which each lane
+takes through a sync_cell of its rx clock. A first stage that goes
 metastable has until
 the second stage's setup time to settle. That time is the period less the
 setup uncertainty, the first stage's clock-to-output delay late-derated
@@ -1665,6 +1682,7 @@ between the stages. The estimates are given in the following table.
 Synchronizer         Flops       Clock to output Setup   lle_port lle_port_1100
 ==================== =========== =============== ======= ======== =============
 sync_cell, core_clk  DFFHQNx1    94.6 ps         17.1 ps 853.6 ps 765.4 ps
+sync_cell, rx_clk k  DFFHQNx1    94.6 ps         17.1 ps 853.0 ps 764.9 ps
 reset_sync, core_clk DFFASRHQNx1 107.8 ps        26.3 ps 830.5 ps 742.3 ps
 reset_sync, rx_clk k DFFASRHQNx1 107.8 ps        26.3 ps 829.9 ps 741.8 ps
 ==================== =========== =============== ======= ======== =============

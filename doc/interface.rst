@@ -86,8 +86,8 @@ Level        Lane buffer  Tolerated skew  Skew at the    Shortest SKP   Longest 
                                           pins, any bit  interval       at 600 ppm
                                           offset
 ============ ============ =============== ============== ============== ====================
-lle_port     6 entries    3 ns            2.51 ns        16 data words  512 data words
-lle_port_d8  8 entries    5 ns            4.33 ns        16 data words  512 data words
+lle_port     6 entries    3 ns            2.47 ns        16 data words  512 data words
+lle_port_d8  8 entries    5 ns            4.52 ns        16 data words  512 data words
 ============ ============ =============== ============== ============== ====================
 
 The tolerated skew is the skew of the lanes' words at their lane buffers.
@@ -100,7 +100,7 @@ pins only where the latest lane writes its words no later after their
 last bit than the earliest lane, for example at equal bit offsets or with
 the latest lane at offset 0. For any bit offsets the lanes tolerate the
 skew at the pins of the fourth column, from the occupancy budget of each
-level's layout in run r44 (lle_port Specification, section 6.3). Beyond
+level's layout in run r45 (lle_port Specification, section 6.3). Beyond
 the tolerated skew a lane overflows, is counted in LANE_OVERFLOWS and is
 deskewed again once the skew is back within it.
 

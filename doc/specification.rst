@@ -606,8 +606,8 @@ pins, up to 63/64 ns at o = 1, and a lane at offset 0 writes it at once.
 With the latest lane at offset 1 and the earliest at 0, the skew at the
 pins that the budget tolerates with N data words between SKP ordered sets
 is therefore D - 3 + m - 0.0006 N - 63/64 ns. With the sums of the
-layouts in run r44, 160.1 ps at depth 6 and 342.0 ps at depth 8, and the
-transmitter's 512 words, that is 2.51 ns for lle_port and 4.33 ns for
+layouts in run r45, 209.6 ps at depth 6 and 155.4 ps at depth 8, and the
+transmitter's 512 words, that is 2.47 ns for lle_port and 4.52 ns for
 lle_port_d8, short of the tolerated skew of D - 3 ns, which holds at the
 pins only where the latest lane's write delay is no longer than the
 earliest lane's. The skew runs with routed crossing delays check the

@@ -496,3 +496,23 @@ run is named in the last column.
      - 0
      - 11,170.4 / 11,548.1 (70,059 / 73,918 cells)
      - r44_signoff_aligner
+   * - r45
+     - 2ddb080 to c49bb48 (both levels)
+     - GDS, trial layouts of the flit check and the shift exception; make signoff with the release bars, both FAIL on the record check (exception count not yet recorded), lle_port_d8 also on its cell area goal
+     - +73.5 / +43.0
+     - 0
+     - +8.2 / +8.8 (FF)
+     - none
+     - 0
+     - 11,204.4 / 11,522.6 (70,160 / 72,206 cells)
+     - r45_flit_check
+   * - r46
+     - fa002f7 (lle_port)
+     - GDS, make signoff-level with the release bars after the recorded figures were renewed; PASS (release 1.5)
+     - +73.5
+     - 0
+     - +8.2 (FF)
+     - none
+     - 0
+     - 11,204.4 (70,160 cells)
+     - r45_flit_check

@@ -218,6 +218,19 @@ budget rose by 49.5 ps and its skew at the pins fell by 0.04 ns, and the
 item stays open at both levels. lle_port_d8's placed cells are within
 their limit again and leave ``signoff/pending``.
 
+``make skew-delayed-offset`` now also holds the figure to depth - 3 ns:
+it prints OPEN while ``signoff/pending`` lists the miss and fails without
+the row (run by hand on the layouts of r46 and r45):
+
+::
+
+  OPEN  any_bit_offset: 2.46 ns against depth - 3 = 3 ns, listed in signoff/pending
+  OPEN  any_bit_offset: 4.51 ns against depth - 3 = 5 ns, listed in signoff/pending
+  FAIL  any_bit_offset: 2.46 ns against depth - 3 = 3 ns   (row removed)
+
+It reads the SKP interval of 520 words that its runs use, so its figures
+lie 0.01 ns below those of 512 words that the documents state.
+
 7 Not checked
 =============
 

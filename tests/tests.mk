@@ -317,10 +317,19 @@ skew_offset_ns = $$(python3 tests/skew_at_pins.py $(LANE_BUDGET_LOG) --depth $(L
 
 .PHONY: skew-delayed-offset skew-delayed-offset-fault
 
+# The runs pass at the figure that the budget leaves. That figure misses the
+# tolerated skew of depth - 3 ns, which signoff/pending must then list.
 skew-delayed-offset: $(CELL_MODELS)
 	@skew=$(skew_offset_ns) && echo "skew at the pins $$skew ns, lane 3 at bit offset 1" && \
 	  $(MAKE) --no-print-directory skew-offset-runs SKEW_OFFSET_NS=$$skew
 	@grep -q '^SKEW DELAYED PASS' $(SKEW_OFFSET_DIR)/verdict.log
+	@skew=$(skew_offset_ns) && target=$$(( $(LANE_BUFFER_DEPTH) - 3 )) && \
+	  listed=$$(grep -c '^skew/any_bit_offset ' signoff/pending || true) && \
+	  if awk "BEGIN { exit !($$skew < $$target) }"; then \
+	    if [ $$listed -eq 1 ]; then echo "OPEN  any_bit_offset: $$skew ns against depth - 3 = $$target ns, listed in signoff/pending"; \
+	    else echo "FAIL  any_bit_offset: $$skew ns against depth - 3 = $$target ns"; exit 1; fi; \
+	  elif [ $$listed -ne 0 ]; then echo "FAIL  signoff/pending lists skew/any_bit_offset, which passes"; exit 1; \
+	  else echo "PASS  any_bit_offset: $$skew ns, depth - 3 = $$target ns"; fi
 
 skew-offset-runs:
 	$(call skew_runs,$(SKEW_OFFSET_DIR),$(GRAY_REPORT),$(SKEW_CASES),+skew_ns=$(SKEW_OFFSET_NS) +late_offset=1 +early_offset=0)

@@ -112,13 +112,15 @@ bench-cases-misses: $(CELL_MODELS)
 # its name must fail there. Every seed of CASES_FAULT_SEEDS runs, and the
 # summary line counts the failing runs. A run without a verdict, after a
 # compile error for example, leaves no summary line, so the check fails.
+# The test for trigger_jump_stop_and is injection, one of the design file's
+# bench runs, whose closing jump carries the trigger bit.
 CASES_FAULT_DIR   := $(OWN_DIR)/bench_cases_fault
 CASES_FAULT_SEEDS ?= 1 2 3
 CASES_FAULTS      := replay_nak_after_boundary:nak_boundary store_full_registered_ack:store_full_ack \
                      jump_fetch_after_offer:jump_chain skp_any_word:skp_payload skp_word1_unchecked:skp_payload_near \
                      skp_boundary_unchecked:skp_payload_near skp_state_unchecked:skp_payload_boundary \
                      skp_deskew_ignored:skp_bit_error skp_state_word_edge:skp_slip skp_flit_check_ignored:skp_all_bit_error \
-                     skp_flit_bad_held:skp_payload_boundary
+                     skp_flit_bad_held:skp_payload_boundary trigger_jump_stop_and:injection
 
 # $(call cases_fault,PATCH,TEST)
 define cases_fault

@@ -516,3 +516,13 @@ run is named in the last column.
      - 0
      - 11,204.4 (70,160 cells)
      - r45_flit_check
+   * - r47
+     - 890d207 (both levels)
+     - GDS, sign-off gate-level check alone with the bench's trigger test; PASS at both levels
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - r47_trigger_bench

@@ -10,8 +10,15 @@
 # its beats and bit shifts, and skp_payload_boundary the sets in the
 # payload next to a flit boundary. skp_payload_near sends sets that carry a
 # lane's own scrambler state but have a clear bit of word 1 set or lie away
-# from the boundary. skp_payload_boundary and skp_payload_near send one
-# uncorrectable flit ahead of their sets and wait for good flits again.
+# from the boundary. skp_payload_state puts a whole set at beat 0 of one
+# lane, at every bit shift, with word 1 carrying that lane's own scrambler
+# state for beat 0. skp_payload_boundary, skp_payload_near and
+# skp_payload_state send one uncorrectable flit ahead of their sets and
+# wait for good flits again. skp_payload_after_bad sends a flit with a CRC
+# error and then four good flits back to back, each with whole sets from
+# beats 1 and 4 on one lane or on two, at several shifts and word 1 states,
+# with SKP ordered sets 16 flits apart. Every such flit must be captured
+# good with nothing lost and ALIGN_LOSSES unchanged.
 # skp_bit_error inverts each part of a SKP ordered set on every lane,
 # skp_slip slips a lane by 1 to 63 bits either way at the raw words of a set
 # and at a data word, and skp_restart restarts the partner's transmitter at
@@ -20,23 +27,26 @@
 # skp_all_bit_error inverts a bit of the same set on all four lanes, and
 # skp_all_slip slips all four lanes at the raw word where word 1 of a set
 # ends, so that no lane can take that set. Both require the lanes to realign
-# at the next set, at intervals of 4 to 9 flits.
+# at the next set, at intervals of 4 to 9 flits. skp_all_bit_error_short
+# does the same as skp_all_bit_error at intervals of 2 and 3 flits, with
+# the lanes' words depth - 3 ns apart.
 # The seeds move the clocks' phases and the lanes' skews and bit offsets.
 # DIR/verdict.log holds one line a run and a last line for all runs. A run
 # that ends without BENCH PASS or BENCH FAIL, the time limit's included,
 # counts as failed.
 CASES_DIR   := $(OWN_DIR)/bench_cases
 CASES_TESTS := nak_boundary store_full_ack jump_chain skp_payload skp_payload_boundary \
-               skp_payload_near skp_bit_error skp_slip skp_restart skp_all_bit_error skp_all_slip
+               skp_payload_near skp_payload_state skp_payload_after_bad skp_bit_error skp_slip skp_restart \
+               skp_all_bit_error skp_all_bit_error_short skp_all_slip
 CASES_SEEDS ?= 1 2 3
 CASES_LIMIT := 300
 CASES_RUNS   = $(foreach test,$(CASES_TESTS),$(foreach seed,$(CASES_SEEDS),$(test):$(seed)))
 
 # One simulator thread a run, THREADS runs at a time unless CASES_JOBS says
 CASES_JOBS := $(THREADS)
-bench-cases bench-cases-fault bench-cases-misses: THREADS = 1
+bench-cases bench-cases-fault: THREADS = 1
 
-.PHONY: bench-cases bench-cases-fault bench-cases-misses
+.PHONY: bench-cases bench-cases-fault
 
 # $(call cases_runs,DIR,RUNS): every test:seed of RUNS on DIR/files.f, then
 # one verdict line a run in DIR/verdict.log
@@ -77,32 +87,6 @@ bench-cases: $(CELL_MODELS)
 	$(call cases_errors,$(CASES_DIR),$(CASES_RUNS)); \
 	cat $(CASES_DIR)/verdict.log
 	@grep -q '^BENCH CASES PASS' $(CASES_DIR)/verdict.log
-
-# ------------------------------------------------------------------------------
-# Listed misses
-# ------------------------------------------------------------------------------
-
-# skp_payload_state puts a whole SKP ordered set into the payload of one
-# lane at beat 0, at every bit shift, with word 1 carrying that lane's own
-# scrambler state for beat 0. Each such flit must be captured good with
-# nothing lost. The aligner cannot tell such a set from a SKP ordered set,
-# so the test fails, and it stays outside CASES_TESTS and CI. The target
-# prints each run's verdict and pattern lines. It fails only when a run
-# ends without a verdict.
-CASES_MISSES_DIR   := $(OWN_DIR)/bench_cases_misses
-CASES_MISSES_TESTS := skp_payload_state
-CASES_MISSES_RUNS   = $(foreach test,$(CASES_MISSES_TESTS),$(foreach seed,$(CASES_SEEDS),$(test):$(seed)))
-
-bench-cases-misses: $(CELL_MODELS)
-	@rm -rf $(CASES_MISSES_DIR) && mkdir -p $(CASES_MISSES_DIR) && \
-	printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $(CASES_MISSES_DIR)/files.f && \
-	$(call cases_runs,$(CASES_MISSES_DIR),$(CASES_MISSES_RUNS)); \
-	for run in $(CASES_MISSES_RUNS); do \
-	  log=$(CASES_MISSES_DIR)/$$(echo $$run | tr : _).log; test=$${run%:*}; \
-	  grep "^$$test: " $$log | sed "s|^|$$log: |"; \
-	done; \
-	cat $(CASES_MISSES_DIR)/verdict.log
-	@! grep -q '^NO VERDICT' $(CASES_MISSES_DIR)/verdict.log
 
 # ------------------------------------------------------------------------------
 # Faults

@@ -115,7 +115,7 @@ set_false_path -hold -from $lane_entries -to [get_clocks core_clk]
 
 set core_stages [required_pins {*.u_lane_up_sync.u_stage0/D u_apb_regs.u_request_sync.u_stage0/D}]
 set pclk_stages [required_pins {u_apb_regs.u_acknowledge_sync.u_stage0/D}]
-set rx_stages   [required_pins {*.u_deskewed_sync.u_stage0/D}]
+set rx_stages   [required_pins {*.g_shift_sync*.u_sync.u_stage0/D}]
 require_all_synchronizers [concat $pointer_stages $core_stages $pclk_stages $rx_stages]
 
 # Single-bit crossings into the first stage of a synchronizer are bounded by

@@ -16,6 +16,7 @@
     "rtl/flit_rx_bank.sv",
     "rtl/flit_tx.sv",
     "rtl/lane_aligner.sv",
+    "rtl/lane_frame.sv",
     "rtl/lane_reader.sv",
     "rtl/lane_rx.sv",
     "rtl/lane_tx.sv",

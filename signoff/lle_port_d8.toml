@@ -122,8 +122,8 @@ reason = "lane buffer Gray write pointer and lane-up level into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_merge.deskewed"]
-reason = "merge alignment and flit check level into each lane's rx_clk"
+from   = ["g_lane_rx*.u_lane_rx.u_frame.shift_back*"]
+reason = "each lane's framing return request into its rx_clk, held longer than the aligner's guard so that its bits agree when read"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,6 +1,6 @@
 // ============================================================================
 // lane_frame.sv
-// Lane framing, set restore and descrambler
+// Lane set restore and descrambler
 // ============================================================================
 
 module lane_frame (
@@ -9,6 +9,7 @@ module lane_frame (
   input  logic        read_valid,
   input  logic [63:0] read_data,
   input  logic [1:0]  read_tag,
+  input  logic [29:0] set_info,
   input  logic        aligned,
   input  logic        take,
   input  logic        set_real,
@@ -57,59 +58,43 @@ module lane_frame (
   localparam keystream_matrix_t KEYSTREAM_ROWS = keystream_rows();
 
   // --------------------------------------------------------------------------
-  // Set entry
+  // Candidates
   // --------------------------------------------------------------------------
 
+  // A set entry taken as payload stands for words 0 and 1 of its match,
+  // given over two takes. A tagged word away from the lane's offset is data
+  // as it stands, and its set register says where the match lies.
   logic        head_set;
+  logic        head_shifted;
+  logic        second;
+  logic        skip;
   logic [22:0] set_state;
-  logic [5:0]  set_start;
-  logic        set_before;
-  logic [63:0] set_word1;
-  logic [63:0] set_middle;
+  logic [5:0]  shifted_distance;
+  logic        shifted_before;
+  logic [63:0] current;
 
-  assign head_set   = (read_tag == TAG_SET);
-  assign set_state  = read_data[22:0];
-  assign set_start  = read_data[28:23];
-  assign set_before = read_data[29];
-  assign set_word1  = {33'd0, set_state, SKP_END_CODE};
-
-  // Pattern of the rx word after the one where the match starts
-  logic [127:0] pattern;
-
-  assign pattern    = {set_word1, SKP_WORD0};
-  assign set_middle = pattern[7'd64 - {1'b0, set_start} +: 64];
-
-  // --------------------------------------------------------------------------
-  // Rx words to lane words
-  // --------------------------------------------------------------------------
-
-  // The rx side's framing lies late bits after the lane's own and never
-  // before it, so each lane word ends in the rx word taken with it. A set
-  // entry taken as payload stands for the rx words that it replaced: words
-  // 0 and 1 of an exact match over two takes, else the one word between
-  // the match's start and its end.
-  logic [63:0]  previous;
-  logic [5:0]   late;
-  logic         second;
-  logic         skip;
-  logic [22:0]  state;
-  logic [63:0]  current;
-  logic [5:0]   shift;
-  logic [127:0] joined;
-  logic [63:0]  keystream;
-  logic [22:0]  state_next;
+  assign head_set         = (read_tag == TAG_SET);
+  assign head_shifted     = (read_tag == TAG_SHIFTED);
+  assign set_state        = head_set ? read_data[22:0] : set_info[22:0];
+  assign shifted_distance = set_info[28:23];
+  assign shifted_before   = set_info[29];
 
   always_comb begin
     if (second)
-      current = set_word1;
+      current = {33'd0, read_data[22:0], SKP_END_CODE};
     else if (head_set)
-      current = (set_start == 6'd0) ? SKP_WORD0 : set_middle;
+      current = SKP_WORD0;
     else
       current = read_data;
   end
 
-  assign shift  = (read_tag == TAG_MOVED && !second) ? 6'd0 : late;
-  assign joined = {current, previous};
+  // --------------------------------------------------------------------------
+  // Descrambler
+  // --------------------------------------------------------------------------
+
+  logic [22:0] state;
+  logic [22:0] state_next;
+  logic [63:0] keystream;
 
   always_comb begin
     for (int r = 0; r < 64; r++)
@@ -118,55 +103,47 @@ module lane_frame (
       state_next[r] = ^(state & ADVANCE_ROWS[r]);
   end
 
-  assign word_valid = read_valid & ~skip;
-  assign word_set   = head_set & ~second;
-
-  // A set in step carries the state of the lane's next data word
+  assign word_valid   = read_valid & ~skip;
+  assign word_data    = current ^ keystream;
+  assign word_set     = (head_set & ~second) | head_shifted;
   assign word_in_step = (set_state == state);
-  assign word_data  = joined[7'd64 - {1'b0, shift} +: 64] ^ keystream;
 
-  // The second take of an exact match leaves the entry in the buffer, and
-  // the rx word after a real set that began in the word before is dropped
-  assign read_enable = (take & ~(word_set & ~set_real & (set_start == 6'd0))) | (skip & read_valid);
+  // The first take of a set entry restored as payload leaves it in the
+  // buffer. After a set taken away from the lane's offset that began in the
+  // rx word before, the rx word after it holds the set's end and is dropped.
+  assign read_enable = (take & ~(head_set & ~second & ~set_real)) | (skip & read_valid);
 
-  // --------------------------------------------------------------------------
-  // State
-  // --------------------------------------------------------------------------
+  logic [5:0] move_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      late   <= '0;
-      second <= 1'b0;
-      skip   <= 1'b0;
+      second       <= 1'b0;
+      skip         <= 1'b0;
+      move_request <= '0;
     end else if (skip) begin
       if (read_valid)
         skip <= 1'b0;
     end else if (take) begin
-      if (word_set && set_real) begin
-        late <= set_before ? 6'd0 - set_start : 6'd0;
-        skip <= set_before;
-      end else if (word_set) begin
-        second <= (set_start == 6'd0);
-        if (!set_before)
-          late <= late + set_start;
-      end else begin
-        second <= 1'b0;
-        if (read_tag == TAG_MOVED && !second)
-          late <= '0;
-      end
+      second <= head_set & ~second & ~set_real;
+      skip   <= head_shifted & set_real & shifted_before;
+
+      // The lane's offset is to move by the distance of a set taken away
+      // from it, until the lane shows the move
+      if (head_set && set_real)
+        move_request <= '0;
+      else if (head_shifted && set_real)
+        move_request <= shifted_distance;
+      else if (read_tag == TAG_MOVED)
+        move_request <= '0;
     end
   end
 
+  // Request to the rx side, from a flop for the crossing
   always_ff @(posedge clk) begin
-    if (skip) begin
-      if (read_valid)
-        previous <= read_data;
-    end else if (take) begin
-      if (word_set && !set_real && set_start != 6'd0 && !set_before)
-        previous <= set_word1;
-      else
-        previous <= current;
-    end
+    if (!rst_n)
+      shift_back <= '0;
+    else
+      shift_back <= aligned ? move_request : 6'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -176,14 +153,6 @@ module lane_frame (
       else
         state <= state_next;
     end
-  end
-
-  // Return request to the rx side, from a flop for the crossing
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      shift_back <= '0;
-    else
-      shift_back <= aligned ? late : 6'd0;
   end
 
 endmodule

@@ -98,11 +98,12 @@ set_false_path -hold -from $reset_ports
 # ------------------------------------------------------------------------------
 
 set pointer_stages [required_pins {*.u_reader.g_pointer_sync*.u_stage0/D}]
-set lane_entries [required_cells {*.u_writer.entry*}]
+set lane_entries [required_cells {*.u_writer.entry* *.u_aligner.set_info*}]
 
 # Each lane publishes its Gray write pointer one rx cycle ahead of the entry
 # write. The pointer bus and the entry path into the core are both held to
-# 0.6 ns, so an entry is stable before the core can see its pointer. The
+# 0.6 ns, so an entry is stable before the core can see its pointer. The set
+# register is written ahead of its tagged entry and read with it. The
 # hold checks are removed because the clocks are asynchronous.
 set_max_delay 600.0 -ignore_clock_latency -to $pointer_stages
 set_false_path -hold -to $pointer_stages
@@ -115,7 +116,7 @@ set_false_path -hold -from $lane_entries -to [get_clocks core_clk]
 
 set core_stages [required_pins {*.u_lane_up_sync.u_stage0/D u_apb_regs.u_request_sync.u_stage0/D}]
 set pclk_stages [required_pins {u_apb_regs.u_acknowledge_sync.u_stage0/D}]
-set rx_stages   [required_pins {*.g_shift_sync*.u_sync.u_stage0/D}]
+set rx_stages   [required_pins {*.g_framing_sync*.u_sync.u_stage0/D}]
 require_all_synchronizers [concat $pointer_stages $core_stages $pclk_stages $rx_stages]
 
 # Single-bit crossings into the first stage of a synchronizer are bounded by

@@ -13,7 +13,7 @@ load_final_layout
 set lanes        {0 1 2 3}
 set pointer_bits 5
 set depth        $::env(LANE_BUFFER_DEPTH)
-set entry_bits   65
+set entry_bits   66
 
 # Figure lines go to the log and to the report table
 proc figure {name value unit corner detail} {

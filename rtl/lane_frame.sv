@@ -1,6 +1,6 @@
 // ============================================================================
 // lane_frame.sv
-// Lane set restore and descrambler
+// Lane framing, set restore and descrambler
 // ============================================================================
 
 module lane_frame (
@@ -9,8 +9,7 @@ module lane_frame (
   input  logic        read_valid,
   input  logic [63:0] read_data,
   input  logic [1:0]  read_tag,
-  input  logic [29:0] set_info,
-  input  logic        aligned,
+  input  logic [28:0] set_info,
   input  logic        take,
   input  logic        set_real,
   output logic        read_enable,
@@ -18,7 +17,7 @@ module lane_frame (
   output logic [63:0] word_data,
   output logic        word_set,
   output logic        word_in_step,
-  output logic [5:0]  shift_back
+  output logic [5:0]  framing
 );
 
   import lle_pkg::*;
@@ -58,26 +57,29 @@ module lane_frame (
   localparam keystream_matrix_t KEYSTREAM_ROWS = keystream_rows();
 
   // --------------------------------------------------------------------------
-  // Candidates
+  // Framing and candidates
   // --------------------------------------------------------------------------
 
-  // A set entry taken as payload stands for words 0 and 1 of its match,
-  // given over two takes. A tagged word away from the lane's offset is data
-  // as it stands, and its set register says where the match lies.
+  // Each lane word is framed from the raw word taken and the one before it,
+  // so that it ends in the raw word taken. A set entry taken as payload
+  // gives words 0 and 1 over two takes, and a tagged raw word is data as it
+  // stands. Where a set is taken away from the lane's offset, after a slip,
+  // the framing moves to it, and the raw word after the tagged one only
+  // completes the first word after the set. The framing register also goes
+  // to the rx side.
   logic        head_set;
   logic        head_shifted;
   logic        second;
   logic        skip;
+  logic [63:0] previous;
   logic [22:0] set_state;
-  logic [5:0]  shifted_distance;
-  logic        shifted_before;
+  logic [5:0]  set_offset;
   logic [63:0] current;
 
-  assign head_set         = (read_tag == TAG_SET);
-  assign head_shifted     = (read_tag == TAG_SHIFTED);
-  assign set_state        = head_set ? read_data[22:0] : set_info[22:0];
-  assign shifted_distance = set_info[28:23];
-  assign shifted_before   = set_info[29];
+  assign head_set     = (read_tag == TAG_SET);
+  assign head_shifted = (read_tag == TAG_SHIFTED);
+  assign set_state    = head_set ? read_data[22:0] : set_info[22:0];
+  assign set_offset   = head_set ? read_data[28:23] : set_info[28:23];
 
   always_comb begin
     if (second)
@@ -85,7 +87,7 @@ module lane_frame (
     else if (head_set)
       current = SKP_WORD0;
     else
-      current = read_data;
+      current = 64'({read_data, previous} >> framing);
   end
 
   // --------------------------------------------------------------------------
@@ -109,41 +111,32 @@ module lane_frame (
   assign word_in_step = (set_state == state);
 
   // The first take of a set entry restored as payload leaves it in the
-  // buffer. After a set taken away from the lane's offset that began in the
-  // rx word before, the rx word after it holds the set's end and is dropped.
+  // buffer
   assign read_enable = (take & ~(head_set & ~second & ~set_real)) | (skip & read_valid);
-
-  logic [5:0] move_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      second       <= 1'b0;
-      skip         <= 1'b0;
-      move_request <= '0;
+      second  <= 1'b0;
+      skip    <= 1'b0;
+      framing <= '0;
     end else if (skip) begin
       if (read_valid)
         skip <= 1'b0;
     end else if (take) begin
-      second <= head_set & ~second & ~set_real;
-      skip   <= head_shifted & set_real & shifted_before;
-
-      // The lane's offset is to move by the distance of a set taken away
-      // from it, until the lane shows the move
-      if (head_set && set_real)
-        move_request <= '0;
-      else if (head_shifted && set_real)
-        move_request <= shifted_distance;
-      else if (read_tag == TAG_MOVED)
-        move_request <= '0;
+      second  <= head_set & ~second & ~set_real;
+      skip    <= head_shifted & set_real;
+      if (word_set && set_real)
+        framing <= set_offset;
     end
   end
 
-  // Request to the rx side, from a flop for the crossing
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      shift_back <= '0;
-    else
-      shift_back <= aligned ? move_request : 6'd0;
+    if (skip) begin
+      if (read_valid)
+        previous <= read_data;
+    end else if (take && !head_set) begin
+      previous <= read_data;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -122,8 +122,8 @@ reason = "lane buffer Gray write pointer and lane-up level into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_lane_rx*.u_lane_rx.u_frame.shift_back*"]
-reason = "each lane's framing return request into its rx_clk, held longer than the aligner's guard so that its bits agree when read"
+from   = ["g_lane_rx*.u_lane_rx.u_frame.framing*"]
+reason = "each lane's core-side framing into its rx_clk, which changes only at a set taken away from the lane's offset and is read well after that, when its bits agree"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -132,8 +132,8 @@ reason = "four-phase request and acknowledge of the APB bridge"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["g_lane_rx*.u_lane_rx.u_writer.entry*"]
-reason = "lane buffer entries, read only after the synchronized write pointer shows them written"
+from   = ["g_lane_rx*.u_lane_rx.u_writer.entry*", "g_lane_rx*.u_lane_rx.u_aligner.set_info*"]
+reason = "lane buffer entries and each lane's set register, read only after the synchronized write pointer shows the entry that they belong to written"
 
 [[crossing]]
 scheme = "qualified"

@@ -16,7 +16,9 @@ module lane_frame (
   output logic        word_valid,
   output logic [63:0] word_data,
   output logic        word_set,
+  output logic        word_ready,
   output logic        word_in_step,
+  output logic        word_in_step_held,
   output logic [5:0]  framing
 );
 
@@ -71,9 +73,11 @@ module lane_frame (
   logic        head_shifted;
   logic        second;
   logic        skip;
+  logic        loaded;
   logic [63:0] previous;
   logic [22:0] set_state;
   logic [5:0]  set_offset;
+  logic [22:0] held_state;
   logic [63:0] current;
 
   assign head_set     = (read_tag == TAG_SET);
@@ -83,7 +87,7 @@ module lane_frame (
 
   always_comb begin
     if (second)
-      current = {33'd0, read_data[22:0], SKP_END_CODE};
+      current = {33'd0, held_state, SKP_END_CODE};
     else if (head_set)
       current = SKP_WORD0;
     else
@@ -94,58 +98,83 @@ module lane_frame (
   // Descrambler
   // --------------------------------------------------------------------------
 
+  // A set's state is loaded one cycle after its take, which the free slot
+  // or dropped word after a set covers, so that the state compare does not
+  // reach the state register
   logic [22:0] state;
+  logic [22:0] state_used;
   logic [22:0] state_next;
   logic [63:0] keystream;
 
+  assign state_used = loaded ? held_state : state;
+
   always_comb begin
     for (int r = 0; r < 64; r++)
-      keystream[r] = ^(state & KEYSTREAM_ROWS[r]);
+      keystream[r] = ^(state_used & KEYSTREAM_ROWS[r]);
     for (int r = 0; r < 23; r++)
-      state_next[r] = ^(state & ADVANCE_ROWS[r]);
+      state_next[r] = ^(state_used & ADVANCE_ROWS[r]);
   end
 
-  assign word_valid   = read_valid & ~skip;
+  assign word_valid   = (read_valid | second) & ~skip;
   assign word_data    = current ^ keystream;
-  assign word_set     = (head_set & ~second) | head_shifted;
-  assign word_in_step = (set_state == state);
+  assign word_set     = (head_set | head_shifted) & ~second;
+  assign word_in_step = (set_state == state_used);
 
-  // The first take of a set entry restored as payload leaves it in the
-  // buffer
-  assign read_enable = (take & ~(head_set & ~second & ~set_real)) | (skip & read_valid);
+  // Three set entries are judged once each has been shown for a cycle, on
+  // the state compared in that cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_ready        <= 1'b0;
+      word_in_step_held <= 1'b0;
+    end else begin
+      word_ready        <= word_valid & word_set & ~take;
+      word_in_step_held <= word_in_step;
+    end
+  end
+
+  // A set entry goes at its first take whatever the merge decides, and a
+  // set entry restored as payload gives word 1 from its held state
+  assign read_enable = (take & ~second) | (skip & read_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second  <= 1'b0;
       skip    <= 1'b0;
+      loaded  <= 1'b0;
       framing <= '0;
-    end else if (skip) begin
-      if (read_valid)
-        skip <= 1'b0;
-    end else if (take) begin
-      second  <= head_set & ~second & ~set_real;
-      skip    <= head_shifted & set_real;
-      if (word_set && set_real)
-        framing <= set_offset;
+    end else begin
+      loaded <= take & ~second & ~skip & word_set & set_real;
+      if (skip) begin
+        if (read_valid)
+          skip <= 1'b0;
+      end else if (take) begin
+        second <= head_set & ~second & ~set_real;
+        skip   <= head_shifted & ~second & set_real;
+        if (word_set && set_real)
+          framing <= set_offset;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && word_set)
+      held_state <= set_state;
   end
 
   always_ff @(posedge clk) begin
     if (skip) begin
       if (read_valid)
         previous <= read_data;
-    end else if (take && !head_set) begin
+    end else if (take && !second && !head_set) begin
       previous <= read_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take && !skip) begin
-      if (word_set && set_real)
-        state <= set_state;
-      else
-        state <= state_next;
-    end
+    if (take && !skip)
+      state <= state_next;
+    else if (loaded)
+      state <= held_state;
   end
 
 endmodule

@@ -221,12 +221,15 @@ CTRL.clear. An event is counted 2 core cycles after it occurs. TX_FLITS and
 TX_REPLAYED count a flit 3 cycles after its boundary, and TX_NAKS 12 cycles
 after it. LANE_OVERFLOWS adds one for each lane that overflows, so lanes
 that overflow in the same cycle add their number. In ALIGN_LOSSES each loss
-counts once: a deskew loss (marks split, a lane overflowing or going down
-while the lanes are aligned) or a marked beat inside a flit. A lane going
-down while the lanes are not aligned is not counted. After a SKP ordered
-set that every lane misses, or a restart of the partner's transmitter, the
-lanes realign at a later set (Specification, section 6.1), which adds 1
-only where their marks split there. A read returns the count of one core cycle. An increment in that
+counts once: a deskew loss (set entries on three lanes, or on one or two
+once two flits in a row were bad, a lane overflowing or going down while
+the lanes are aligned) or a marked beat inside a flit. A lane going down
+while the lanes are not aligned is not counted. After a SKP ordered set
+that one lane misses the count adds 1. After a set that two or more lanes
+miss, or a restart of the partner's transmitter, the lanes realign at the
+next set that arrives whole (Specification, section 6.2), which adds 1
+where its first beat falls inside a flit. Payload that forms a SKP ordered
+set on one or two lanes adds nothing. A read returns the count of one core cycle. An increment in that
 cycle may or may not be included. A clear in the same cycle as an increment
 leaves 0.
 

@@ -435,55 +435,53 @@ pipe_rx_valid is high. A bit aligner searches every one of the 64 bit
 offsets for the SKP ordered set, SKP word 0 followed by a word with 0xE1 in
 bits [7:0] and 0 in bits [63:31]. The search starts once three words taken
 since the lane reset fill its window, so the power-up state or words from
-before a lane reset never cause a lock. Until its first lock after a lane
-reset the aligner takes every match, so it locks at the first SKP ordered
-set. The aligned words then pass the SKP remover and the descrambler. SKP
-ordered sets are not written to the lane buffer. Word 1 loads the
-descrambler, and the first data word after a SKP ordered set is written
-with its mark bit set. A lane is up once it has locked and loaded its
-descrambler. Lane reset is the only way down.
+before a lane reset never cause a lock. The aligner locks at the first
+match after a lane reset and takes its bit offset. A lane is up once it has
+locked. Lane reset is the only way down.
 
-Once locked, the aligner counts the data words at its offset modulo 8 from
-the last SKP ordered set that it took, so the next one is due where the
-count returns to 0 (section 2.6). It also keeps the scrambler state of each
-word, which it hands to the descrambler with the word. Payload can form the
-whole pattern on one lane, and only a SKP ordered set comes on every lane at
-once. While the merge is deskewed (section 6.2), a locked lane therefore
-takes a match only when its word 0 starts from 64 bits before to 63 bits
-after the due point and word 1 carries in bits [30:8] the scrambler state
-that the lane expects for its next data word. The aligner then relocks to
-the match's offset. Every other match is data. A match that starts in the
-word before the due point must carry the state of one word later, and a
-match that starts in the word after it the state of one word earlier,
-because a slip across a word edge gains or loses one word.
+The lane writes raw words to its lane buffer, and its core side
+(lane_frame) frames them at the lane's offset: each lane word is taken
+from the raw word read and the one before it, and so ends in the raw word
+read. The descrambler, which a set's word 1 loads, follows the framing.
 
-A slip of up to 63 bits in either direction at a data word keeps the count
-and the scrambler state in step, so the lane realigns at the next SKP
-ordered set. A SKP ordered set that a lane does not take, because a bit
-error spoiled it, a slip fell inside it or the lane is out of step after a
-false lock, splits the marks at the merge, which ends its alignment. A set
-that every lane misses splits nothing. Every lane then counts its two
-words as data and falls out of step, as every lane does after a restart of
-the partner's transmitter without a lane reset here, and the flits turn
-bad. Each lane therefore receives from the merge, through a synchronizer,
-a level that is high only while the merge is deskewed and the last flit
-that flit receive checked (section 6.4) was good. While it is low every
-lane takes every match, as before its first lock. The lanes then realign
-at the next SKP ordered set that arrives whole, and the flits of one
-interval are lost. After a set that every lane misses, the first bad
-flit's verdict must reach the lanes before the next set does, which holds
-for sets 3 flits apart or more (run record r45). At 2 flits the lanes
-realign one set later. After a restart the lanes take the first or the
-second set that follows it.
+Payload can form the whole pattern on one lane, at any offset and with any
+bits in word 1, and only a SKP ordered set comes on every lane at once. A
+lane therefore cannot tell a set from payload alone, and every match is a
+candidate that the merge judges with the other lanes (section 6.2). The
+aligner writes each candidate in a form from which the core side can drop
+it as a set or restore it as payload, as given in the following table.
 
-On a deskewed lane, payload is taken as a SKP ordered set where it holds
-the whole pattern and word 1 also carries that lane's scrambler state at
-the due point, and anywhere from a bad flit to the next good one. That
-flit is lost with the flits up to the next SKP ordered set, after which
-the lanes realign.
+==================== ===================================================================
+Match                Lane buffer
+==================== ===================================================================
+at the lane's offset the raw word in which the match starts, with its bits from the
+                     match's start on replaced by the bits after the match's end, then
+                     one set entry with word 1 bits [30:8] and the offset in word 1's
+                     slot, and nothing in the next slot
+at another offset    every raw word as data, the one that lies wholly inside the match
+                     tagged, and word 1 bits [30:8] and the match's offset in the
+                     lane's set register
+==================== ===================================================================
+
+Every SKP ordered set of normal operation lies at the lane's offset and
+takes two entries for its three raw words, so a set frees one entry of the
+buffer (section 6.3). A set entry found to be payload gives its words 0 and
+1 over two reads. The set register holds for LANE_BUFFER_DEPTH + 8 words,
+by when the core side has read it with its tagged word, and a second match
+away from the offset in that time is left as data.
+
+A slip of up to 63 bits in either direction, at a data word or in a set,
+leaves the next set that arrives whole away from the lane's offset. Where
+the merge takes it, the core side frames the lane at the set's offset from
+the first word after it, so the lane realigns at that set and loses nothing
+after it. The aligner takes the new offset from the core side, through six
+synchronizers, LANE_BUFFER_DEPTH + 8 words after the tagged word, when the
+core side has judged it and the synchronized bits agree, and its later
+sets are exact again.
 
 The lane buffer is an elastic and deskew buffer of LANE_BUFFER_DEPTH
-entries, each 64 data bits and the mark. The depth is 6, the nearest to the
+entries, each 64 bits of raw word or set entry and a two-bit tag (data,
+set entry, or tagged word of a match away from the offset). The depth is 6, the nearest to the
 size estimate within the accepted 6 to 12 (run record r01), so the
 tolerated lane-to-lane skew is 3 ns. The derivative lle_port_d8 takes a
 depth of 8 (section 10). The
@@ -505,25 +503,62 @@ shows that every overwrite of an unread entry is preceded by an overflow.
 6.2 Merge, deskew and flit alignment
 ------------------------------------
 
-While not aligned, rx_merge discards the head of every lane whose head is
-not marked and holds marked heads. Once all four heads are marked the
-lanes are deskewed. The merge then reads all four lanes together in every
-cycle in which all four hold a word, and inserts a gap otherwise.
+While not aligned, rx_merge discards every lane head that is not a set
+entry and holds set entries. Once all four heads are set entries the set is
+taken and the lanes are deskewed. The merge then reads all four lanes
+together in every cycle in which all four hold a word, and inserts a gap
+otherwise.
 
-A set with marks on some lanes and not on others is a deskew loss. It is
-counted, the unmarked lanes are popped, the marked heads are held, and the
-search starts again. A lane going down while the lanes are aligned is a
-deskew loss too. The level that the lanes receive (section 6.1) is
-registered from the alignment's next state and the last verdict of flit
-receive, so that a deskew loss reaches the lanes in the same cycle as the
-merge's own alignment. A lane whose marked head waits longer than its buffer can
-hold, because another lane is down or locked one SKP ordered set later,
-overflows. The overflow is counted, the lane's read side empties, and
-deskew is found again at a later SKP ordered set once the lanes' skew is
-within the tolerated skew again. A lane that overflows while the lanes are
-aligned ends the alignment in that cycle. The merge takes no set, counts a
-deskew loss and starts the search, so no beat with a gap in one lane's
-words reaches flit receive.
+While aligned, the merge judges each place at which one or more lanes show
+a set entry, as given in the following table.
+
+================== ==========================================================
+Set entries        Outcome
+================== ==========================================================
+on all four lanes  a SKP ordered set, taken when it is in step or the last
+                   flit was bad
+on three lanes     a set that the fourth lane missed or holds one word later,
+                   when in step or the last flit was bad: a deskew loss
+on one or two      payload, which those lanes restore, or a deskew loss
+                   once the last two flits were bad
+================== ==========================================================
+
+A set is in step when it comes a whole number of flits after the last one
+and each lane's set entry carries the scrambler state that the lane holds
+for its next data word. Payload can form the pattern on every lane at
+once, so while the flits are good a set out of step is payload as well.
+From a flit that flit receive found bad (section 6.4) to the next good one
+the merge takes any set on all four lanes. This lets the lanes realign at
+the next set that arrives whole after a set that every lane missed, which
+leaves every lane two words out of step, after a restart of the partner's
+transmitter without a lane reset here, and after a slip. A tagged word's
+state is that of its set register. The first bad flit's verdict comes from
+the merge's own domain within a flit of the missed set, so this holds at
+every interval from 2 flits. The flits of one interval are lost. A set that
+two or three lanes miss leaves one or two set entries, which are restored,
+and the lanes realign in the same way at the next set. A slip that loses a
+word brings the slipped lane's set one word early, so once two flits in a
+row are bad, set entries on one or two lanes end the alignment and the
+search holds them for the others.
+
+A deskew loss is counted, the lanes without a set entry are popped, the
+set entries are held, and the search starts again. A lane that holds the
+set one word later takes it in the next cycle, and a lane that missed it
+holds up the others until they overflow. A lane going down while the
+lanes are aligned is a deskew loss too. A lane whose set entry waits
+longer than its buffer can hold, because another lane is down or locked
+one SKP ordered set later, overflows. The overflow is counted, the lane's
+read side empties, and deskew is found again at a later SKP ordered set
+once the lanes' skew is within the tolerated skew again. A lane that
+overflows while the lanes are aligned ends the alignment in that cycle.
+The merge takes no set, counts a deskew loss and starts the search, so no
+beat with a gap in one lane's words reaches flit receive.
+
+Payload that forms the pattern at the same place on three lanes, or on all
+four in step, is taken as a set, and the flits up to the next set are
+lost. From a bad flit to the next good one, so is payload that forms it on
+all four lanes at one place, and after two bad flits in a row, payload that
+forms it on one or two lanes ends the alignment.
 
 In the cycle in which the merge drops alignment it reads no lane, so an
 early lane one word short of the threshold (DEPTH - 2 words waiting) can
@@ -537,7 +572,8 @@ only the synchronized pointer, cannot tell the two cases apart. Section
 intact. LANE_OVERFLOWS therefore counts the lanes that discarded their
 words, and these include every lane whose unread entry was overwritten.
 
-flit_rx counts beats from each marked beat, which is beat 0. A marked beat
+The first beat after a set is marked. flit_rx counts beats from each
+marked beat, which is beat 0. A marked beat
 anywhere else restarts the count and drops the partial flit. Gaps may fall
 anywhere inside a flit.
 
@@ -547,13 +583,13 @@ anywhere inside a flit.
 The budget assumes depth D, skew s between the earliest and latest lane,
 rx period 1 ns, core clock phase up to 1 ns and a pointer bus delay B of
 at most 0.6 ns. The skew s is taken between the writes of the lanes'
-marked words into their buffers, so it holds the skew at the PIPE inputs
+set entries into their buffers, so it holds the skew at the PIPE inputs
 plus the difference of the lanes' rx clock insertion delays and of the
 delays with which their bit offsets write their words (below). The latest
-lane's marked word is written at time t. Its pointer left one cycle
+lane's set entry is written at time t. Its pointer left one cycle
 earlier, reaches the second synchronizer stage by t + 1 + B and is read
-directly into the merge at t + 2 + B. The earliest lane wrote its marked
-word at t - s and holds it in its holding word, so its next entry was
+directly into the merge at t + 2 + B. The earliest lane wrote its set
+entry at t - s and holds it in its holding word, so its next entry was
 written at t - s + 1 and is overwritten at t - s + 1 + D. The entry
 survives when s < D - 1 - B.
 
@@ -576,7 +612,7 @@ exactly 1 ns this happens when s >= D - 2 - B - c - 2r - w, where r counts
 twice because it can publish the early lane's pointer early and the late
 lane's pointer late, and w is the first stage's capture window (25 ps at
 the slow corner). The early lane publishes the pointer that shows D - 1
-words waiting D - 1 rx cycles after the pointer of its marked word. When
+words waiting D - 1 rx cycles after the pointer of its set entry. When
 the rx clocks run 600 ppm fast, each of these cycles is 0.6 ps short, so
 that pointer comes (D - 1) x 0.6 ps sooner, 3.0 ps at depth 6. At the
 tolerated skew of D - 3 ns the margin is therefore
@@ -584,7 +620,13 @@ tolerated skew of D - 3 ns the margin is therefore
    m = 1 - B - c - 2r - w - 0.0006 (D - 1)  ns.
 
 The fast writers also outrun the core by 0.0006 words per word between
-SKP ordered sets, which the gap of a SKP ordered set then drains. An
+SKP ordered sets. A SKP ordered set at the lane's offset writes two
+entries in its three slots, and the free slot drains up to one word, more
+than the 0.3 words that 512 data words add. A set that a lane meets at
+another offset, after a slip, frees no slot, and the merge spends a cycle
+on the raw word after its tagged word, which only completes the first word
+after the set. The lane's offset has moved by the next set, which drains
+again. An
 interval of N data words takes 0.0006 N ns of m, so the longest interval
 at the tolerated skew is N = m / 0.0006 words. At the bounds of the
 crossings (B = 0.6 ns, c = r = 80 ps) m is 0.132 ns at depth 6 and allows

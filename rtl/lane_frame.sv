@@ -73,7 +73,6 @@ module lane_frame (
   logic        head_shifted;
   logic        second;
   logic        skip;
-  logic        loaded;
   logic [63:0] previous;
   logic [22:0] set_state;
   logic [5:0]  set_offset;
@@ -98,27 +97,21 @@ module lane_frame (
   // Descrambler
   // --------------------------------------------------------------------------
 
-  // A set's state is loaded one cycle after its take, which the free slot
-  // or dropped word after a set covers, so that the state compare does not
-  // reach the state register
   logic [22:0] state;
-  logic [22:0] state_used;
   logic [22:0] state_next;
   logic [63:0] keystream;
 
-  assign state_used = loaded ? held_state : state;
-
   always_comb begin
     for (int r = 0; r < 64; r++)
-      keystream[r] = ^(state_used & KEYSTREAM_ROWS[r]);
+      keystream[r] = ^(state & KEYSTREAM_ROWS[r]);
     for (int r = 0; r < 23; r++)
-      state_next[r] = ^(state_used & ADVANCE_ROWS[r]);
+      state_next[r] = ^(state & ADVANCE_ROWS[r]);
   end
 
   assign word_valid   = (read_valid | second) & ~skip;
   assign word_data    = current ^ keystream;
   assign word_set     = (head_set | head_shifted) & ~second;
-  assign word_in_step = (set_state == state_used);
+  assign word_in_step = (set_state == state);
 
   // Three set entries are judged once each has been shown for a cycle, on
   // the state compared in that cycle
@@ -140,10 +133,8 @@ module lane_frame (
     if (!rst_n) begin
       second  <= 1'b0;
       skip    <= 1'b0;
-      loaded  <= 1'b0;
       framing <= '0;
     end else begin
-      loaded <= take & ~second & ~skip & word_set & set_real;
       if (skip) begin
         if (read_valid)
           skip <= 1'b0;
@@ -172,9 +163,7 @@ module lane_frame (
 
   always_ff @(posedge clk) begin
     if (take && !skip)
-      state <= state_next;
-    else if (loaded)
-      state <= held_state;
+      state <= (word_set && set_real) ? set_state : state_next;
   end
 
 endmodule

@@ -101,13 +101,15 @@ set pointer_stages [required_pins {*.u_reader.g_pointer_sync*.u_stage0/D}]
 set lane_entries [required_cells {*.u_writer.entry* *.u_aligner.set_info*}]
 
 # Each lane publishes its Gray write pointer one rx cycle ahead of the entry
-# write. The pointer bus and the entry path into the core are both held to
-# 0.6 ns, so an entry is stable before the core can see its pointer. The set
-# register is written ahead of its tagged entry and read with it. The
-# hold checks are removed because the clocks are asynchronous.
+# write, and the core reads an entry only at the second core edge after the
+# pointer reached the first synchronizer stage. An entry path shorter than
+# that core period less the rx period, setup and the clock skews is stable
+# when read, so the entry path is held to 0.8 ns and the pointer bus to
+# 0.6 ns. The set register is written ahead of its tagged entry and read
+# with it. The hold checks are removed because the clocks are asynchronous.
 set_max_delay 600.0 -ignore_clock_latency -to $pointer_stages
 set_false_path -hold -to $pointer_stages
-set_max_delay 600.0 -ignore_clock_latency -from $lane_entries -to [get_clocks core_clk]
+set_max_delay 800.0 -ignore_clock_latency -from $lane_entries -to [get_clocks core_clk]
 set_false_path -hold -from $lane_entries -to [get_clocks core_clk]
 
 # ------------------------------------------------------------------------------

@@ -120,8 +120,9 @@ module lane_frame (
       word_ready        <= 1'b0;
       word_in_step_held <= 1'b0;
     end else begin
-      word_ready        <= word_valid & word_set & ~take;
-      word_in_step_held <= word_in_step;
+      word_ready <= word_valid & word_set & ~take;
+      if (word_valid && word_set)
+        word_in_step_held <= word_in_step;
     end
   end
 

@@ -16,9 +16,7 @@ module lane_frame (
   output logic        word_valid,
   output logic [63:0] word_data,
   output logic        word_set,
-  output logic        word_ready,
   output logic        word_in_step,
-  output logic        word_in_step_held,
   output logic [5:0]  framing
 );
 
@@ -76,7 +74,6 @@ module lane_frame (
   logic [63:0] previous;
   logic [22:0] set_state;
   logic [5:0]  set_offset;
-  logic [22:0] held_state;
   logic [63:0] current;
 
   assign head_set     = (read_tag == TAG_SET);
@@ -86,7 +83,7 @@ module lane_frame (
 
   always_comb begin
     if (second)
-      current = {33'd0, held_state, SKP_END_CODE};
+      current = {33'd0, read_data[22:0], SKP_END_CODE};
     else if (head_set)
       current = SKP_WORD0;
     else
@@ -108,27 +105,14 @@ module lane_frame (
       state_next[r] = ^(state & ADVANCE_ROWS[r]);
   end
 
-  assign word_valid   = (read_valid | second) & ~skip;
+  assign word_valid   = read_valid & ~skip;
   assign word_data    = current ^ keystream;
   assign word_set     = (head_set | head_shifted) & ~second;
   assign word_in_step = (set_state == state);
 
-  // Three set entries are judged once each has been shown for a cycle, on
-  // the state compared in that cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_ready        <= 1'b0;
-      word_in_step_held <= 1'b0;
-    end else begin
-      word_ready <= word_valid & word_set & ~take;
-      if (word_valid && word_set)
-        word_in_step_held <= word_in_step;
-    end
-  end
-
-  // A set entry goes at its first take whatever the merge decides, and a
-  // set entry restored as payload gives word 1 from its held state
-  assign read_enable = (take & ~second) | (skip & read_valid);
+  // The first take of a set entry restored as payload leaves it in the
+  // buffer for word 1
+  assign read_enable = (take & ~(head_set & ~second & ~set_real)) | (skip & read_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,11 +130,6 @@ module lane_frame (
           framing <= set_offset;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take && word_set)
-      held_state <= set_state;
   end
 
   always_ff @(posedge clk) begin

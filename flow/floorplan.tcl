@@ -380,7 +380,8 @@ proc scan_area {inst} {
   }
   return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
 }
-# Registers and named cells carry their lane in the name. A gate joins a
+# Registers and named cells carry their lane in the name, but for the parts
+# that serve the merge, which stay with the core logic. A gate joins a
 # lane when every labelled neighbour on its nets belongs to that lane, which
 # takes in the logic between a lane's registers. A last pass also takes the
 # gates at the lane's edge that meet core logic too, since the fence keeps
@@ -394,6 +395,11 @@ foreach inst [$block getInsts] {
       if {[string first $prefix $name] == 0} {
         set label $lane
       }
+    }
+  }
+  foreach part $::env(LANE_CORE_PARTS) {
+    if {$label ne "" && [string first $part $name] >= 0} {
+      set label core
     }
   }
   if {$label eq "" && ([[$inst getMaster] isBlock] || [string index $name 0] ne "_")} {

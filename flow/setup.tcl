@@ -109,9 +109,13 @@ proc check_macros {} {
   }
 }
 
+# The layout holds each Gray pointer bus to a bound well below the
+# constraints' 0.6 ns, because the slowest bit sets the lane budget and so
+# the skew that the lanes tolerate at the pins for any bit offset
 proc load_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
   read_sdc $::env(SDC_FUNC)
+  set_max_delay $::env(POINTER_DELAY_BOUND) -ignore_clock_latency -to [get_pins {*.u_reader.g_pointer_sync*.u_stage0/D}]
   source $::platform_dir/setRC.tcl
 }
 

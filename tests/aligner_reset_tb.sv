@@ -9,9 +9,19 @@ module aligner_reset_tb;
 
   localparam logic [63:0] SKP_WORD0    = 64'hAAAA_AAAA_AAAA_AAAA;
   localparam logic [7:0]  SKP_END_CODE = 8'hE1;
+  localparam logic [1:0]  TAG_DATA     = 2'b00;
+  localparam logic [1:0]  TAG_SET      = 2'b01;
+  localparam logic [1:0]  TAG_SHIFTED  = 2'b11;
 
-  // A locked lane takes SKP ordered sets only a whole number of flits
-  // apart, so every lock is followed by two flits of data words
+  // The guard that the lane gives its aligner at the level's depth
+`ifdef LLE_LANE_BUFFER_DEPTH
+  localparam int GUARD_WORDS = `LLE_LANE_BUFFER_DEPTH + 8;
+`else
+  localparam int GUARD_WORDS = 6 + 8;
+`endif
+
+  // SKP ordered sets come a whole number of flits apart, so every lock is
+  // followed by two flits of data words
   localparam int CHECKED_WORDS = 8;
   localparam int FLUSH_WORDS   = 8;
   localparam int FLIT_WORDS    = 8;
@@ -26,25 +36,28 @@ module aligner_reset_tb;
   logic        rst_n = 1'b0;
   logic [63:0] pipe_data = '0;
   logic        pipe_valid = 1'b0;
+  logic [5:0]  framing = '0;
+  logic        locked;
+  logic [28:0] set_info;
   logic        word_valid;
   logic [63:0] word_data;
-  logic [22:0] word_lfsr;
-  logic        word_skp0;
-  logic        word_skp1;
+  logic [1:0]  word_tag;
 
   always #1 clk = ~clk;
 
-  lane_aligner u_aligner (
+  lane_aligner #(
+    .GUARD_WORDS (GUARD_WORDS)
+  ) u_aligner (
     .clk        (clk),
     .rst_n      (rst_n),
     .pipe_data  (pipe_data),
     .pipe_valid (pipe_valid),
-    .deskewed   (1'b0),
+    .framing    (framing),
+    .locked     (locked),
+    .set_info   (set_info),
     .word_valid (word_valid),
     .word_data  (word_data),
-    .word_lfsr  (word_lfsr),
-    .word_skp0  (word_skp0),
-    .word_skp1  (word_skp1)
+    .word_tag   (word_tag)
   );
 
   // --------------------------------------------------------------------------
@@ -71,9 +84,13 @@ module aligner_reset_tb;
     return word;
   endfunction
 
-  function automatic logic [63:0] skp_word1();
-    logic [22:0] state = 23'($urandom());
+  function automatic logic [63:0] skp_word1(input logic [22:0] state);
     return {33'd0, state, SKP_END_CODE};
+  endfunction
+
+  // A framing value other than the one given
+  function automatic logic [5:0] other_framing(input int unsigned value);
+    return 6'(value + $urandom_range(63, 1));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -100,11 +117,15 @@ module aligner_reset_tb;
   // --------------------------------------------------------------------------
 
   typedef enum {WATCH_NONE, WATCH_QUIET, WATCH_STREAM} watch_t;
+  typedef enum {SEND_DATA, SEND_SKP0, SEND_SKP1} send_t;
 
   typedef struct {
+    int          raw;
     logic [63:0] data;
-    logic        skp0;
-    logic        skp1;
+    logic [1:0]  tag;
+    logic        locked;
+    bit          info_due;
+    logic [28:0] info;
   } lane_word_t;
 
   watch_t     watch = WATCH_NONE;
@@ -113,6 +134,7 @@ module aligner_reset_tb;
   bit         synced = 1'b0;
   lane_word_t expected [$];
   int         received;
+  int         raw_count = 0;
   string      case_name = "power-up";
   bit         quiet_reported;
   bit         stream_reported;
@@ -132,32 +154,203 @@ module aligner_reset_tb;
 
     case (watch)
       WATCH_QUIET:
-        if ({word_valid, word_skp0, word_skp1} !== 3'b000)
-          fail(quiet_reported, $sformatf("word_valid %b word_skp0 %b word_skp1 %b in cycle %0d after reset, before any SKP ordered set (word_data %h)",
-                                         word_valid, word_skp0, word_skp1, cycle_index, word_data));
+        if ({word_valid, locked, word_tag} !== 4'b0000)
+          fail(quiet_reported, $sformatf("word_valid %b locked %b word_tag %b in cycle %0d after reset, before any SKP ordered set (word_data %h)",
+                                         word_valid, locked, word_tag, cycle_index, word_data));
 
       WATCH_STREAM:
         if (word_valid === 1'bx || word_valid === 1'bz)
           fail(stream_reported, "word_valid unknown");
         else if (word_valid) begin
-          if (!synced && !strict && word_skp0 !== 1'b1)
+          if (!synced && !strict && word_tag === TAG_DATA)
             return;
           synced = 1'b1;
           if (expected.size() == 0) begin
-            fail(stream_reported, $sformatf("unexpected word %h", word_data));
+            fail(stream_reported, $sformatf("unexpected word %h tag %b", word_data, word_tag));
             return;
           end
-          // SKP word 0 goes out at the offset held before the match, and
-          // only its flag is used
           word = expected.pop_front();
-          if ((word_data !== word.data && !word.skp0) || word_skp0 !== word.skp0 || word_skp1 !== word.skp1)
-            fail(stream_reported, $sformatf("word %0d after the SKP ordered set is %h skp0 %b skp1 %b, expected %h skp0 %b skp1 %b",
-                                            received, word_data, word_skp0, word_skp1, word.data, word.skp0, word.skp1));
+          if (word_data !== word.data || word_tag !== word.tag || locked !== word.locked)
+            fail(stream_reported, $sformatf("word %0d from the lock's match is %h tag %b locked %b, expected %h tag %b locked %b",
+                                            received, word_data, word_tag, locked, word.data, word.tag, word.locked));
+          else if (word.raw != raw_count - 2)
+            fail(stream_reported, $sformatf("word %0d from the lock's match (%h tag %b) in raw word %0d's slot, expected raw word %0d's",
+                                            received, word_data, word_tag, raw_count - 2, word.raw));
+          else if (word.info_due && set_info !== word.info)
+            fail(stream_reported, $sformatf("word %0d from the lock's match has set_info %h, expected %h",
+                                            received, set_info, word.info));
           received++;
         end
 
       default: ;
     endcase
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Expected aligner words
+  // --------------------------------------------------------------------------
+
+  // The aligner sends the raw pipe words from its history, two valid words
+  // behind the input, and judges a match in the cycle of the raw word after
+  // the one that holds word 1's start (the take word). A match at the
+  // offset, or any match while unlocked, is exact: the raw word where it
+  // starts goes out with its bits from the offset on taken from the take
+  // word, the next slot stays empty and the take word's slot carries the
+  // set entry. A match whose take word comes two words after an exact one's,
+  // so that it starts in that set entry's slot, is not taken. Elsewhere
+  // every raw word goes out, the one after the match's start tagged, with
+  // the match in set_info. Such a match starts a guard of GUARD_WORDS valid
+  // words, through which set_info holds and a second one is plain data, and
+  // at its end the offset is read once from the framing bus. The bus shows
+  // the old framing up to a draw inside the guard, then the match's offset
+  // up to the read, then a wrong value, so that a bus read early or twice
+  // fails. At the lock's own match in a lock that is not strict, the raw
+  // word where it starts is not recorded, because such a lock skips the
+  // data words ahead of the first tagged word. Every word must come out in
+  // its own raw word's slot.
+  bit          model_locked = 1'b0;
+  int unsigned model_offset = 0;
+  int          since = GUARD_WORDS;
+  bit          read_due = 1'b0;
+  int          guard_word = -1;
+  int          framing_switch;
+  logic [5:0]  framing_old;
+  logic [5:0]  framing_new;
+  logic [5:0]  framing_wrong;
+  logic [28:0] guard_info;
+  int          match_stage = 0;
+  int unsigned match_offset;
+  logic [22:0] match_state;
+  int unsigned sent_offset;
+  logic [22:0] sent_state;
+  logic [63:0] match_start;
+  bit          start_recorded;
+  bit          middle_recorded;
+  bit          lock_match = 1'b0;
+  int          match_kinds [4] = '{0, 0, 0, 0};
+  int          exact_age = -1;
+  int          framing_reads = 0;
+
+  task automatic expect_word(input logic [63:0] data, input logic [1:0] tag);
+    lane_word_t entry;
+    entry = '{raw: raw_count, data: data, tag: tag, locked: 1'b1, info_due: 1'b0, info: '0};
+    expected.push_back(entry);
+  endtask
+
+  // The match's own values are taken at its word 0, because the next
+  // match can be sent before this one is judged
+  task automatic match_at(input logic [22:0] state);
+    sent_offset = offset;
+    sent_state  = state;
+  endtask
+
+  task automatic reset_model();
+    model_locked = 1'b0;
+    model_offset = 0;
+    since        = GUARD_WORDS;
+    read_due     = 1'b0;
+    guard_word   = -1;
+    match_stage  = 0;
+    exact_age    = -1;
+  endtask
+
+  // Framing bus for the next valid word, ahead of any gap before it
+  task automatic drive_framing();
+    if (guard_word < 0)
+      return;
+    guard_word++;
+    if (guard_word < framing_switch)
+      framing = framing_old;
+    else if (guard_word <= GUARD_WORDS + 1)
+      framing = framing_new;
+    else begin
+      framing    = framing_wrong;
+      guard_word = -1;
+    end
+  endtask
+
+  // One valid raw word out of reset, in the order of the aligner's cycles
+  task automatic model_word(input logic [63:0] raw, input send_t kind);
+    bit          take;
+    bit          exact;
+    bit          shifted;
+    bit          set_slot;
+    logic [63:0] keep_mask;
+
+    raw_count++;
+    if (exact_age >= 0)
+      exact_age++;
+    set_slot = (exact_age == 2);
+
+    // The edge that starts this word's cycle reads the bus
+    if (read_due) begin
+      model_offset = framing;
+      framing_reads++;
+      read_due     = 1'b0;
+    end
+
+    take    = (match_stage == 2) && !set_slot;
+    exact   = take && (!model_locked || match_offset == model_offset);
+    shifted = take && !exact && since == GUARD_WORDS;
+    if (match_stage == 2) begin
+      match_stage = 0;
+      match_kinds[set_slot ? 3 : exact ? 0 : shifted ? 1 : 2]++;
+    end
+    if (exact)
+      exact_age = 0;
+
+    if (exact && recording) begin
+      keep_mask = ~(64'hFFFF_FFFF_FFFF_FFFF << match_offset);
+      if (start_recorded) begin
+        expected[expected.size() - 1 - middle_recorded].data   = (match_start & keep_mask) | (raw & ~keep_mask);
+        expected[expected.size() - 1 - middle_recorded].locked = model_locked;
+      end
+      if (middle_recorded)
+        void'(expected.pop_back());
+      expected.push_back('{raw: raw_count, data: {35'd0, 6'(match_offset), match_state}, tag: TAG_SET, locked: 1'b1,
+                           info_due: 1'b1, info: {6'(match_offset), match_state}});
+    end else if (shifted && recording && middle_recorded) begin
+      expected[expected.size() - 1].tag      = TAG_SHIFTED;
+      expected[expected.size() - 1].info_due = 1'b1;
+      expected[expected.size() - 1].info     = {6'(match_offset), match_state};
+    end
+
+    if (recording && !exact && !(kind == SEND_SKP0 && lock_match && !strict)) begin
+      expect_word(raw, TAG_DATA);
+      if (guard_word >= 0 && guard_word <= GUARD_WORDS - 2) begin
+        expected[expected.size() - 1].info_due = 1'b1;
+        expected[expected.size() - 1].info     = guard_info;
+      end
+    end
+    if (kind == SEND_SKP0) begin
+      match_offset    = sent_offset;
+      match_state     = sent_state;
+      match_stage     = 1;
+      match_start     = raw;
+      start_recorded  = recording && !(lock_match && !strict);
+      middle_recorded = 1'b0;
+    end else if (kind == SEND_SKP1 && match_stage == 1) begin
+      match_stage     = 2;
+      middle_recorded = recording;
+    end
+
+    // Registers at the end of the cycle
+    if (exact && !model_locked) begin
+      model_locked = 1'b1;
+      model_offset = match_offset;
+    end
+    read_due = (since == GUARD_WORDS - 1);
+    if (shifted) begin
+      since          = 0;
+      guard_word     = 0;
+      framing_switch = $urandom_range(GUARD_WORDS - 4, 1);
+      framing_old    = framing;
+      framing_new    = 6'(match_offset);
+      framing_wrong  = other_framing(match_offset);
+      guard_info     = {6'(match_offset), match_state};
+    end else if (since != GUARD_WORDS) begin
+      since++;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -176,32 +369,39 @@ module aligner_reset_tb;
     check_outputs(cycle_count);
   endtask
 
-  task automatic send_word(input logic [63:0] word, input logic skp0, input logic skp1,
-                           input logic reset = 1'b0);
-    lane_word_t entry;
+  task automatic send_word(input logic [63:0] word, input send_t kind, input logic reset = 1'b0);
+    logic [63:0] raw;
+
+    raw = pipe_word(word);
+    if (reset)
+      reset_model();
+    drive_framing();
 
     // Gaps of invalid words between the checked words
-    if (recording) begin
-      if ($urandom_range(3) == 0)
-        idle($urandom_range(2, 1));
-      entry = '{data: word, skp0: skp0, skp1: skp1};
-      expected.push_back(entry);
-    end
-    cycle(1'b1, pipe_word(word), reset);
+    if (recording && $urandom_range(3) == 0)
+      idle($urandom_range(2, 1));
+    if (!reset)
+      model_word(raw, kind);
+    cycle(1'b1, raw, reset);
     last_word = word;
   endtask
 
   task automatic send_data(input int count);
     repeat (count)
-      send_word(random_word(), 1'b0, 1'b0);
+      send_word(random_word(), SEND_DATA);
   endtask
 
   task automatic send_skp();
-    send_word(SKP_WORD0, 1'b1, 1'b0);
-    send_word(skp_word1(), 1'b0, 1'b1);
+    logic [22:0] state = 23'($urandom());
+    match_at(state);
+    send_word(SKP_WORD0, SEND_SKP0);
+    send_word(skp_word1(state), SEND_SKP1);
+    lock_match = 1'b0;
   endtask
 
   task automatic idle(input int count, input logic reset = 1'b0);
+    if (reset)
+      reset_model();
     repeat (count)
       cycle(1'b0, random_word(), reset);
   endtask
@@ -210,24 +410,58 @@ module aligner_reset_tb;
   // Lock on a SKP ordered set
   // --------------------------------------------------------------------------
 
-  // A strict lock fails on any word ahead of SKP word 0. Otherwise words
-  // still aligned at a previous offset are skipped until SKP word 0.
+  // A strict lock fails on any word ahead of the lock's match. Otherwise the
+  // data words still in the aligner are skipped up to the first tagged word.
   task automatic lock(input bit strict_lock, input int extra_words);
+    int unsigned stream_offset;
+    int unsigned guard_offset;
+
     expected.delete();
-    received  = 0;
-    strict    = strict_lock;
-    synced    = 1'b0;
-    recording = 1'b1;
-    watch     = WATCH_STREAM;
+    received   = 0;
+    strict     = strict_lock;
+    synced     = 1'b0;
+    recording  = 1'b1;
+    watch      = WATCH_STREAM;
+    lock_match = 1'b1;
 
     send_skp();
-    send_data(CHECKED_WORDS + extra_words);
+    send_data(CHECKED_WORDS);
+
+    // A second match away from the offset, inside the guard of the first,
+    // with its take word at its own offset
+    if (guard_word >= 0) begin
+      stream_offset = offset;
+      do
+        guard_offset = $urandom_range(63);
+      while (guard_offset == stream_offset || guard_offset == model_offset);
+      start_stream(guard_offset);
+      send_skp();
+      send_data(1);
+      start_stream(stream_offset);
+      send_data(extra_words - 3);
+    end else begin
+      send_data(extra_words);
+    end
   endtask
 
   task automatic check_lock();
-    if (received < CHECKED_WORDS + 2)
-      fail(stream_reported, $sformatf("%0d of %0d words reported after the SKP ordered set at offset %0d",
-                                      received, CHECKED_WORDS + 2, offset));
+    if (received < CHECKED_WORDS + 1)
+      fail(stream_reported, $sformatf("%0d of %0d words reported from the lock's match at offset %0d",
+                                      received, CHECKED_WORDS + 1, offset));
+  endtask
+
+  // Two SKP ordered sets back to back at the offset, the second starting
+  // in the first one's set entry slot, where it stays data
+  task automatic back_to_back();
+    int blocked = match_kinds[3];
+    int words   = received;
+
+    send_skp();
+    send_skp();
+    send_data(FLUSH_WORDS);
+    if (match_kinds[3] != blocked + 1 || received < words + FLUSH_WORDS + 3)
+      fail(stream_reported, $sformatf("%0d of %0d words reported over two SKP ordered sets back to back at offset %0d",
+                                      received - words, FLUSH_WORDS + 3, offset));
   endtask
 
   // --------------------------------------------------------------------------
@@ -236,6 +470,8 @@ module aligner_reset_tb;
 
   // Lock at offset a, then a second SKP ordered set, distance data words and
   // a lane reset. Data at offset b must not be taken before a SKP ordered set.
+  // A framing value stands from the reset to the lock at b, which no
+  // unlocked lane may take as its offset.
   task automatic reset_case(input int unsigned a, input int unsigned b, input int distance,
                             input bit valid_in_reset);
     cases++;
@@ -258,13 +494,14 @@ module aligner_reset_tb;
     expected.delete();
 
     // lane reset
+    framing = other_framing(b);
     if (valid_in_reset) begin
       watch = WATCH_NONE;
       start_stream(b);
-      send_word(random_word(), 1'b0, 1'b0, 1'b1);
+      send_word(random_word(), SEND_DATA, 1'b1);
       watch = WATCH_QUIET;
       repeat (3)
-        send_word(random_word(), 1'b0, 1'b0, 1'b1);
+        send_word(random_word(), SEND_DATA, 1'b1);
     end else begin
       watch = WATCH_NONE;
       idle(2);
@@ -278,10 +515,12 @@ module aligner_reset_tb;
     // data at B, no SKP
     send_data(QUIET_WORDS);
 
-    // lock at B
+    // lock at B, after which the core side frames at B
     lock(1'b1, FLUSH_WORDS);
     check_lock();
-    watch = WATCH_NONE;
+    back_to_back();
+    framing = 6'(b);
+    watch   = WATCH_NONE;
   endtask
 
   // --------------------------------------------------------------------------
@@ -300,23 +539,30 @@ module aligner_reset_tb;
 
     // power-up lock
     @(negedge clk);
+    framing = other_framing(pairs[0][0]);
     idle(4, 1'b1);
     idle(2);
     start_stream(pairs[0][0]);
     send_data(6);
     lock(1'b1, FLUSH_WORDS);
     check_lock();
-    watch = WATCH_NONE;
+    framing = 6'(pairs[0][0]);
+    watch   = WATCH_NONE;
 
     for (int valid_in_reset = 0; valid_in_reset <= 1; valid_in_reset++)
       foreach (pairs[index])
         for (int distance = 0; distance <= 4; distance++)
           reset_case(pairs[index][0], pairs[index][1], distance, valid_in_reset);
 
+    if (match_kinds[1] == 0 || match_kinds[2] == 0 || framing_reads != match_kinds[1] || match_kinds[3] != cases)
+      fail(stream_reported, $sformatf("%0d matches away from the offset, %0d in a guard, %0d framing reads and %0d in a set entry's slot in %0d cases",
+                                      match_kinds[1], match_kinds[2], framing_reads, match_kinds[3], cases));
     if (failures == 0)
-      $display("ALIGNER RESET PASS: %0d reset cases, seed %0d", cases, seed);
+      $display("ALIGNER RESET PASS: %0d reset cases, matches %0d exact, %0d away from the offset, %0d in its guard of %0d words and %0d in a set entry's slot, seed %0d",
+               cases, match_kinds[0], match_kinds[1], match_kinds[2], GUARD_WORDS, match_kinds[3], seed);
     else
-      $display("ALIGNER RESET FAIL: %0d failures in %0d reset cases, seed %0d", failures, cases, seed);
+      $display("ALIGNER RESET FAIL: %0d failures in %0d reset cases, matches %0d exact, %0d away from the offset, %0d in its guard of %0d words and %0d in a set entry's slot, seed %0d",
+               failures, cases, match_kinds[0], match_kinds[1], match_kinds[2], GUARD_WORDS, match_kinds[3], seed);
     $finish;
   end
 

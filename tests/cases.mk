@@ -97,14 +97,24 @@ bench-cases: $(CELL_MODELS)
 # summary line counts the failing runs. A run without a verdict, after a
 # compile error for example, leaves no summary line, so the check fails.
 # The test for trigger_jump_stop_and is injection, one of the design file's
-# bench runs, whose closing jump carries the trigger bit.
+# bench runs, whose closing jump carries the trigger bit. skp_three_kept
+# fails skp_slip alone, because skp_bit_error accepts a realignment by the
+# flit check as well as one after a deskew loss. skp_before_word_kept and
+# skp_framing_kept act only where a set is taken away from a lane's offset,
+# so they fail only skp_slip and skp_all_slip. No bench case fails
+# skp_framing_unread, skp_framing_unguarded, skp_set_info_unheld,
+# skp_set_entry_slot or skp_set_slot_taken, so make aligner-reset-fault
+# takes them.
 CASES_FAULT_DIR   := $(OWN_DIR)/bench_cases_fault
 CASES_FAULT_SEEDS ?= 1 2 3
 CASES_FAULTS      := replay_nak_after_boundary:nak_boundary store_full_registered_ack:store_full_ack \
-                     jump_fetch_after_offer:jump_chain skp_any_word:skp_payload skp_word1_unchecked:skp_payload_near \
+                     jump_fetch_after_offer:jump_chain skp_set_any_lanes:skp_payload skp_set_unchecked:skp_payload \
                      skp_boundary_unchecked:skp_payload_near skp_state_unchecked:skp_payload_boundary \
-                     skp_deskew_ignored:skp_bit_error skp_state_word_edge:skp_slip skp_flit_check_ignored:skp_all_bit_error \
-                     skp_flit_bad_held:skp_payload_boundary trigger_jump_stop_and:injection
+                     skp_flit_check_ignored:skp_all_bit_error skp_flit_bad_held:skp_payload_boundary \
+                     skp_three_kept:skp_slip skp_deskew_ignored:skp_bit_error skp_word1_unchecked:skp_payload_near \
+                     skp_exact_one_word:skp_payload skp_before_word_kept:skp_slip skp_framing_kept:skp_slip \
+                     skp_kept_word_unmerged:skp_payload skp_restore_read_early:skp_payload \
+                     trigger_jump_stop_and:injection
 
 # $(call cases_fault,PATCH,TEST)
 define cases_fault

@@ -23,11 +23,16 @@ overflow-formal: $(addprefix $(FORMAL_DIR)/,reader.pass reader_reach.pass reader
 # Seeded configurations within the tolerated skew, the corner of the
 # occupancy budget, and a skew beyond the tolerated skew for three SKP
 # intervals, with one lane late or one early, at both ppm limits. The bench
-# takes the depth D from the level and tolerates D - 3 ns.
+# takes the depth D from the level and tolerates D - 3 ns. Its entry delays
+# go up to the bound on the lane entries in the constraints, which it must
+# be given.
 LANE_BENCH_DIR    := $(OWN_DIR)/lane_bench
-LANE_BENCH_RTL    := lle_pkg sync_cell lane_aligner lane_writer lane_reader lane_rx rx_merge apb_counter apb_core_regs
+LANE_BENCH_RTL    := lle_pkg sync_cell lane_aligner lane_writer lane_reader lane_frame lane_rx rx_merge apb_counter \
+                     apb_core_regs
 LANE_BENCH_SWEEPS := 128
 LANE_BENCH_LIMIT  := 300
+LANE_ENTRY_BOUND  := $(shell sed -n 's/^set_max_delay  *\([0-9.]*\)  *-ignore_clock_latency  *-from  *\$$lane_entries .*/\1/p' \
+                       $(SDC_FUNC))
 
 # The transients start 1.5 ns and 0.5 ns short of the tolerated skew and at
 # it (ps): 1500, 2500 and 3000 at depth 6, 3500, 4500 and 5000 at depth 8.
@@ -39,11 +44,12 @@ LANE_TRANSIENT_SKEWS := $(shell expr $(LANE_TOLERATED_SKEW) - 1500) $(shell expr
                         $(LANE_TOLERATED_SKEW)
 
 # The corner runs with the crossings at the bench's bounds (B = 600 ps,
-# c = 80 ps, no r and no capture window), where the occupancy budget gives
+# the entries at their bound, c = 80 ps, no r and no capture window), where the occupancy budget gives
 # N = (1000 - B - c - (D - 1) x 0.6) / 0.6 = 528 words at depth 6 and 526 at
 # depth 8. The corner's 520 words lie inside N at both depths, and the
 # twin's 544 beyond it. Both are whole numbers of flits (65 and 68), because
-# a locked lane takes SKP ordered sets only at flit boundaries.
+# while the flits are good the merge takes a SKP ordered set only at a flit
+# boundary.
 LANE_BENCH_CORNER_WORDS := 520
 
 LANE_BENCH_RUNS   := $(foreach seed,$(shell seq $(LANE_BENCH_SWEEPS)),sweep_$(seed):+run=sweep,+seed=$(seed)) \
@@ -62,10 +68,13 @@ lane-bench lane-bench-fault overflow-mutants: THREADS = 1
 
 # $(call lane_bench,DIR,RTL DIR,RUNS): every run, then DIR/verdict.log with
 # the first failures of each failed run and one verdict line
-lane_bench = rm -rf $(1) && mkdir -p $(1) && start=$$(date +%s) && \
+lane_bench = { test $(words $(LANE_ENTRY_BOUND)) -eq 1 || \
+    { echo "FAIL $(SDC_FUNC): $(words $(LANE_ENTRY_BOUND)) bounds on the lane entries, expected one" >&2; exit 1; }; } && \
+  rm -rf $(1) && mkdir -p $(1) && start=$$(date +%s) && \
   printf '%s\n' $(CELL_MODELS) $(addprefix $(2)/,$(LANE_BENCH_RTL:=.sv)) tests/lane_merge_tb.sv > $(1)/files.f && \
   printf '%s\n' $(3) | xargs -P $(LANE_BENCH_JOBS) -I{} sh -c 'timeout $(LANE_BENCH_LIMIT) \
-    $(call SIMULATE_4STATE,$$1/files.f,lane_merge_tb) $$(echo $$0 | cut -d: -f2- | tr , " ") $(BENCH_PERIOD) \
+    $(call SIMULATE_4STATE,$$1/files.f,lane_merge_tb) $$(echo $$0 | cut -d: -f2- | tr , " ") \
+    +entry_bound_ps=$(LANE_ENTRY_BOUND) $(BENCH_PERIOD) \
     > $$1/$$(echo $$0 | cut -d: -f1).log 2>&1' {} $(1); \
   failed=""; \
   for run in $(3); do \
@@ -110,7 +119,9 @@ lane-bench-fault: $(CELL_MODELS)
 # the lane bench or one of the bench's runs fails on it. Every mutant goes
 # through all of the lane bench, which passes on the RTL first, and through
 # the bench up to its first failing run, the overflow runs first because
-# they are the ones aimed at this logic.
+# they are the ones aimed at this logic. The bench's runs go on the RTL
+# first as well, and a run that fails there is left out, because it would
+# catch every mutant.
 OVERFLOW_MUTANT_DIR := $(OWN_DIR)/mutants
 OVERFLOW_MUTANTS    := threshold_depth hold_shown merge_keeps_alignment merge_no_loss step_any_lane step_low_bit
 
@@ -138,6 +149,19 @@ MUTANT_BENCH_RUNS := $(shell python3 -c 'import json; runs = json.load(open("$(D
 
 overflow-mutants: $(CELL_MODELS) lane-bench
 	@rm -f $(OVERFLOW_MUTANT_DIR)/verdict.log; mkdir -p $(OVERFLOW_MUTANT_DIR); missed=0; \
+	base=$(OVERFLOW_MUTANT_DIR)/baseline; rm -rf $$base && mkdir -p $$base; \
+	printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(RTL_FILES) $(BENCH_FILES) > $$base/files.f; \
+	printf '%s\n' $(MUTANT_BENCH_RUNS) | xargs -P $(LANE_BENCH_JOBS) -I{} sh -c 'timeout 600 \
+	  $(call SIMULATE_4STATE,$$1/files.f,lle_port_tb) $$(echo $$0 | tr , " ") $(BENCH_PERIOD) \
+	  > $$1/$$(echo $$0 | tr -d "+=,").log 2>&1' {} $$base; \
+	usable=""; \
+	for run in $(MUTANT_BENCH_RUNS); do \
+	  log=$$base/$$(echo $$run | tr -d '+=,').log; \
+	  if grep -q '^BENCH PASS' $$log; then usable="$$usable $$run"; \
+	  elif grep -q '^BENCH FAIL' $$log; then \
+	    echo "OVERFLOW MUTANT BASELINE: $$run fails on the RTL, so it is left out" | tee -a $(OVERFLOW_MUTANT_DIR)/verdict.log; \
+	  else tail -3 $$log; echo "FAIL baseline run $$run ended without a verdict"; exit 1; fi; \
+	done; \
 	$(foreach m,$(OVERFLOW_MUTANTS), \
 	  dir=$(OVERFLOW_MUTANT_DIR)/$(m); rm -rf $$dir && mkdir -p $$dir && cp -r $(RTL_DIR) $$dir/rtl; \
 	  sed -e "$(MUTANT_EDIT_$(m))" $(RTL_DIR)/$(MUTANT_FILE_$(m)) > $$dir/rtl/$(MUTANT_FILE_$(m)); \
@@ -151,7 +175,7 @@ overflow-mutants: $(CELL_MODELS) lane-bench
 	    grep 'ended without a verdict' $$dir/lane_bench/verdict.log; echo "FAIL mutant $(m): a lane bench run gave no verdict"; exit 1; fi; \
 	  printf '%s\n' $(CELL_MODELS) $(RAM_MODEL) $(addprefix $$dir/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $$dir/files.f; \
 	  caught=""; \
-	  for run in $(MUTANT_BENCH_RUNS); do \
+	  for run in $$usable; do \
 	    log=$$dir/$$(echo $$run | tr -d '+=,').log; \
 	    timeout 600 $(call SIMULATE_4STATE,$$dir/files.f,lle_port_tb) $$(echo $$run | tr ',' ' ') $(BENCH_PERIOD) > $$log 2>&1; \
 	    if grep -q '^BENCH FAIL' $$log; then caught=$$run; break; fi; \

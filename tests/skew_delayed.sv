@@ -16,7 +16,7 @@ module skew_delayed;
   localparam int DEPTH         = 6;
 `endif
   localparam int POINTER_WIDTH = $clog2(DEPTH) + 2;
-  localparam int ENTRY_BITS    = DEPTH * 65;
+  localparam int ENTRY_BITS    = DEPTH * 66;
 
   // --------------------------------------------------------------------------
   // Delay settings
@@ -191,7 +191,7 @@ module skew_delayed;
           gray_source[lane] !== (count ^ (count >> 1)))
         writer_mismatches[lane]++;
       for (int e = 0; e < DEPTH; e++)
-        if (entry_source[lane][65*e +: 65] !== bench.dut.g_lane_rx[lane].u_lane_rx.u_writer.entry[e])
+        if (entry_source[lane][66*e +: 66] !== bench.dut.g_lane_rx[lane].u_lane_rx.u_writer.entry[e])
           writer_mismatches[lane]++;
     end
 

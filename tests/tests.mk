@@ -1,6 +1,6 @@
 # ==============================================================================
 # tests.mk
-# Own checks: Nak latency, reset X, scan shift, aligner reset, skew
+# Own checks: Nak latency, reset X, scan shift, aligner reset, merge, skew
 # ==============================================================================
 
 OWN_DIR      := build/own$(LEVEL_TAG)
@@ -23,8 +23,8 @@ LANE_BUFFER_DEPTH := $(or $(patsubst LLE_LANE_BUFFER_DEPTH=%,%,$(filter LLE_LANE
 
 .PHONY: own-checks nak-latency xcheck scan-shift nak-latency-fault xcheck-fault scan-shift-fault sync-shift sync-shift-fault
 
-own-checks: nak-latency xcheck scan-shift sync-shift aligner-reset nak-latency-fault xcheck-fault scan-shift-fault \
-            sync-shift-fault aligner-reset-fault
+own-checks: nak-latency xcheck scan-shift sync-shift aligner-reset merge-rules nak-latency-fault xcheck-fault \
+            scan-shift-fault sync-shift-fault aligner-reset-fault merge-rules-fault
 
 # ------------------------------------------------------------------------------
 # Shared inputs
@@ -224,23 +224,80 @@ sync-shift-fault: own-netlist
 ALIGNER_DIR       := $(OWN_DIR)/aligner
 ALIGNER_FAULT_DIR := $(OWN_DIR)/aligner_fault
 ALIGNER_FILES     := rtl/lle_pkg.sv rtl/lane_aligner.sv
+ALIGNER_SEEDS     := 1 2 3
 
 .PHONY: aligner-reset aligner-reset-fault
 
+# Every seed must pass
 aligner-reset:
 	$(call file_list,$(ALIGNER_DIR)/files.f,$(ALIGNER_FILES) tests/aligner_reset_tb.sv)
-	@$(call SIMULATE_4STATE,$(ALIGNER_DIR)/files.f,aligner_reset_tb) +seed=1 > $(ALIGNER_DIR)/aligner_reset.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|ALIGNER RESET)' $(ALIGNER_DIR)/aligner_reset.log | head -20; \
-	  test $$status -eq 0 && grep -q '^ALIGNER RESET PASS' $(ALIGNER_DIR)/aligner_reset.log
+	@status=0; for seed in $(ALIGNER_SEEDS); do \
+	  log=$(ALIGNER_DIR)/aligner_reset_$$seed.log; \
+	  $(call SIMULATE_4STATE,$(ALIGNER_DIR)/files.f,aligner_reset_tb) +seed=$$seed > $$log 2>&1 || status=1; \
+	  grep -E '^(FAIL|ALIGNER RESET)' $$log | head -20; \
+	  grep -q '^ALIGNER RESET PASS' $$log || status=1; \
+	done; test $$status -eq 0
 
 # A window searched before it holds words from after the reset must fail
+# on every seed. So must the aligner faults that no bench case catches: the
+# offset never read from the framing bus, or read at once after a tagged
+# match, the set register loaded by a match inside its guard, the set entry
+# in word 1's slot, and a match taken in an exact match's set entry slot.
+ALIGNER_FAULTS := aligner_stale_window skp_framing_unread skp_framing_unguarded skp_set_info_unheld skp_set_entry_slot \
+                  skp_set_slot_taken
+
 aligner-reset-fault:
 	rm -rf $(ALIGNER_FAULT_DIR) && mkdir -p $(ALIGNER_FAULT_DIR)
-	cp -r rtl $(ALIGNER_FAULT_DIR)/rtl
-	patch -s -d $(ALIGNER_FAULT_DIR) -p1 < tests/faults/aligner_stale_window.patch
-	$(call file_list,$(ALIGNER_FAULT_DIR)/files.f,$(addprefix $(ALIGNER_FAULT_DIR)/,$(ALIGNER_FILES)) tests/aligner_reset_tb.sv)
-	@$(call SIMULATE_4STATE,$(ALIGNER_FAULT_DIR)/files.f,aligner_reset_tb) +seed=1 > $(ALIGNER_FAULT_DIR)/aligner_reset.log 2>&1 || true
-	$(call expect_failure,$(ALIGNER_FAULT_DIR)/aligner_reset.log,ALIGNER RESET)
+	@for fault in $(ALIGNER_FAULTS); do \
+	  dir=$(ALIGNER_FAULT_DIR)/$$fault; mkdir -p $$dir && cp -r rtl $$dir/rtl && \
+	  patch -s -F0 -d $$dir -p1 < tests/faults/$$fault.patch || exit 1; \
+	  printf '%s\n' $(addprefix $$dir/,$(ALIGNER_FILES)) tests/aligner_reset_tb.sv > $$dir/files.f; \
+	  for seed in $(ALIGNER_SEEDS); do \
+	    $(call SIMULATE_4STATE,$$dir/files.f,aligner_reset_tb) +seed=$$seed > $$dir/aligner_reset_$$seed.log 2>&1; \
+	    grep -m 1 '^FAIL' $$dir/aligner_reset_$$seed.log | sed "s|^|$$fault seed $$seed: |"; \
+	  done; \
+	done
+	$(call expect_failures,ALIGNER RESET,$(foreach fault,$(ALIGNER_FAULTS),$(foreach seed,$(ALIGNER_SEEDS),\
+	  $(ALIGNER_FAULT_DIR)/$(fault)/aligner_reset_$(seed).log)))
+
+# ------------------------------------------------------------------------------
+# Merge rules
+# ------------------------------------------------------------------------------
+
+MERGE_DIR       := $(OWN_DIR)/merge
+MERGE_FAULT_DIR := $(OWN_DIR)/merge_fault
+MERGE_SEEDS     := 1 2 3
+
+.PHONY: merge-rules merge-rules-fault
+
+# Every seed must pass
+merge-rules:
+	$(call file_list,$(MERGE_DIR)/files.f,rtl/rx_merge.sv tests/rx_merge_tb.sv)
+	@status=0; for seed in $(MERGE_SEEDS); do \
+	  log=$(MERGE_DIR)/merge_rules_$$seed.log; \
+	  $(call SIMULATE_4STATE,$(MERGE_DIR)/files.f,rx_merge_tb) +seed=$$seed > $$log 2>&1 || status=1; \
+	  grep -E '^(FAIL|MERGE RULES)' $$log | head -10; \
+	  grep -q '^MERGE RULES PASS' $$log || status=1; \
+	done; test $$status -eq 0
+
+# Three set entries judged on the fourth lane's compare as well must fail on
+# every seed. The bench cases accept the realignment by the flit check that
+# follows, so none of them catches it.
+MERGE_FAULTS := skp_three_fourth_compared
+
+merge-rules-fault:
+	rm -rf $(MERGE_FAULT_DIR) && mkdir -p $(MERGE_FAULT_DIR)
+	@for fault in $(MERGE_FAULTS); do \
+	  dir=$(MERGE_FAULT_DIR)/$$fault; mkdir -p $$dir && cp -r rtl $$dir/rtl && \
+	  patch -s -F0 -d $$dir -p1 < tests/faults/$$fault.patch || exit 1; \
+	  printf '%s\n' $$dir/rtl/rx_merge.sv tests/rx_merge_tb.sv > $$dir/files.f; \
+	  for seed in $(MERGE_SEEDS); do \
+	    $(call SIMULATE_4STATE,$$dir/files.f,rx_merge_tb) +seed=$$seed > $$dir/merge_rules_$$seed.log 2>&1; \
+	    grep -m 1 '^FAIL' $$dir/merge_rules_$$seed.log | sed "s|^|$$fault seed $$seed: |"; \
+	  done; \
+	done
+	$(call expect_failures,MERGE RULES,$(foreach fault,$(MERGE_FAULTS),$(foreach seed,$(MERGE_SEEDS),\
+	  $(MERGE_FAULT_DIR)/$(fault)/merge_rules_$(seed).log)))
 
 # ------------------------------------------------------------------------------
 # Skew with routed crossing delays
@@ -304,44 +361,81 @@ skew-delayed-fault: $(CELL_MODELS)
 # Skew at the pins with a bit offset
 # ------------------------------------------------------------------------------
 
-# A lane at bit offset o writes each word (64 - o) bit times after its last
-# bit reaches the pins, so lane 3 runs at offset 1 and the others at 0. Its
-# lag at the pins is the skew that section 6.3's budget leaves for that
-# offset at the level's depth, from the final layout's B + c + 2r + d and
+# The core side frames a lane word when it reads the raw word after the one
+# where the word starts, which is written 64 - o bit times after the word's
+# last bit reaches the pins at a bit offset o > 0 and 64 bit times after at
+# offset 0. Lane 3 therefore runs at offset 0 and the others at 63. Its lag
+# at the pins is the skew that section 6.3's budget leaves for those
+# offsets at the level's depth, from the final layout's B + c + 2r + d and
 # the skew runs' SKP interval of 520 words, rounded down to 10 ps.
-SKEW_OFFSET_DIR       := $(OWN_DIR)/skew_offset
-SKEW_OFFSET_FAULT_DIR := $(OWN_DIR)/skew_offset_fault
-SKEW_OFFSET_WORDS     := 520
-skew_offset_ns = $$(python3 tests/skew_at_pins.py $(LANE_BUDGET_LOG) --depth $(LANE_BUFFER_DEPTH) \
-                   --window-ps $(LANE_CAPTURE_WINDOW) --words $(SKEW_OFFSET_WORDS) --offset 1)
+SKEW_OFFSET_DIR        := $(OWN_DIR)/skew_offset
+SKEW_OFFSET_FAULT_DIR  := $(OWN_DIR)/skew_offset_fault
+SKEW_OFFSET_WORDS      := 520
+SKEW_OFFSET_LATE       := 0
+SKEW_OFFSET_EARLY      := 63
+SKEW_OFFSET_ARGS       := +late_offset=$(SKEW_OFFSET_LATE) +early_offset=$(SKEW_OFFSET_EARLY)
+SKEW_OFFSET_BUDGET_CASE := tests/cases/skew_offset_larger_sum.sed
 
-.PHONY: skew-delayed-offset skew-delayed-offset-fault
+# The figure may not fall below the one stated for each depth before the
+# framing units left the lane regions
+SKEW_OFFSET_FLOOR_6 := 2.51
+SKEW_OFFSET_FLOOR_8 := 4.52
+SKEW_OFFSET_FLOOR   := $(SKEW_OFFSET_FLOOR_$(LANE_BUFFER_DEPTH))
+
+# $(call skew_offset_ns,BUDGET LOG)
+skew_offset_ns = $$(python3 tests/skew_at_pins.py $(1) --depth $(LANE_BUFFER_DEPTH) \
+                   --window-ps $(LANE_CAPTURE_WINDOW) --words $(SKEW_OFFSET_WORDS) \
+                   --late-offset $(SKEW_OFFSET_LATE) --early-offset $(SKEW_OFFSET_EARLY))
+
+# $(call skew_offset_verdict,BUDGET LOG): FAIL below the floor, and below
+# the tolerated skew of depth - 3 ns OPEN while signoff/pending lists it
+define skew_offset_verdict
+	@skew=$(call skew_offset_ns,$(1)) && floor=$(SKEW_OFFSET_FLOOR) && target=$$(( $(LANE_BUFFER_DEPTH) - 3 )) && \
+	  listed=$$(grep -c '^skew/any_bit_offset ' signoff/pending || true) && \
+	  if [ -z "$$floor" ]; then echo "FAIL  any_bit_offset: no floor for depth $(LANE_BUFFER_DEPTH)"; exit 1; \
+	  elif awk "BEGIN { exit !($$skew < $$floor) }"; then \
+	    echo "FAIL  any_bit_offset: $$skew ns below the floor of $$floor ns ($(1))"; exit 1; \
+	  elif awk "BEGIN { exit !($$skew < $$target) }"; then \
+	    if [ $$listed -eq 1 ]; then echo "OPEN  any_bit_offset: $$skew ns against depth - 3 = $$target ns, listed in signoff/pending, floor $$floor ns"; \
+	    else echo "FAIL  any_bit_offset: $$skew ns against depth - 3 = $$target ns"; exit 1; fi; \
+	  elif [ $$listed -ne 0 ]; then echo "FAIL  signoff/pending lists skew/any_bit_offset, which passes"; exit 1; \
+	  else echo "PASS  any_bit_offset: $$skew ns, depth - 3 = $$target ns, floor $$floor ns"; fi
+endef
+
+.PHONY: skew-delayed-offset skew-delayed-offset-fault skew-offset-runs skew-offset-fault-runs
 
 # The runs pass at the figure that the budget leaves. That figure misses the
 # tolerated skew of depth - 3 ns, which signoff/pending must then list.
 skew-delayed-offset: $(CELL_MODELS)
-	@skew=$(skew_offset_ns) && echo "skew at the pins $$skew ns, lane 3 at bit offset 1" && \
+	@skew=$(call skew_offset_ns,$(LANE_BUDGET_LOG)) && \
+	  echo "skew at the pins $$skew ns, lane 3 at bit offset $(SKEW_OFFSET_LATE), the others at $(SKEW_OFFSET_EARLY)" && \
 	  $(MAKE) --no-print-directory skew-offset-runs SKEW_OFFSET_NS=$$skew
 	@grep -q '^SKEW DELAYED PASS' $(SKEW_OFFSET_DIR)/verdict.log
-	@skew=$(skew_offset_ns) && target=$$(( $(LANE_BUFFER_DEPTH) - 3 )) && \
-	  listed=$$(grep -c '^skew/any_bit_offset ' signoff/pending || true) && \
-	  if awk "BEGIN { exit !($$skew < $$target) }"; then \
-	    if [ $$listed -eq 1 ]; then echo "OPEN  any_bit_offset: $$skew ns against depth - 3 = $$target ns, listed in signoff/pending"; \
-	    else echo "FAIL  any_bit_offset: $$skew ns against depth - 3 = $$target ns"; exit 1; fi; \
-	  elif [ $$listed -ne 0 ]; then echo "FAIL  signoff/pending lists skew/any_bit_offset, which passes"; exit 1; \
-	  else echo "PASS  any_bit_offset: $$skew ns, depth - 3 = $$target ns"; fi
+	$(call skew_offset_verdict,$(LANE_BUDGET_LOG))
 
 skew-offset-runs:
-	$(call skew_runs,$(SKEW_OFFSET_DIR),$(GRAY_REPORT),$(SKEW_CASES),+skew_ns=$(SKEW_OFFSET_NS) +late_offset=1 +early_offset=0)
+	$(call skew_runs,$(SKEW_OFFSET_DIR),$(GRAY_REPORT),$(SKEW_CASES),+skew_ns=$(SKEW_OFFSET_NS) $(SKEW_OFFSET_ARGS))
 
 # The same runs with the slow pointer bus of the Gray report's fault case
-# must fail
+# must fail, and so must the verdict on a budget log with a larger sum
 skew-delayed-offset-fault: $(CELL_MODELS)
 	@test -f $(GRAY_REPORT) || { echo "FAIL no Gray report $(GRAY_REPORT)"; exit 1; }
 	rm -rf $(SKEW_OFFSET_FAULT_DIR) && mkdir -p $(SKEW_OFFSET_FAULT_DIR)
 	sed -f $(SKEW_FAULT_CASE) $(GRAY_REPORT) > $(SKEW_OFFSET_FAULT_DIR)/report_gray.rpt
-	@skew=$(skew_offset_ns) && $(MAKE) --no-print-directory skew-offset-fault-runs SKEW_OFFSET_NS=$$skew
+	@skew=$(call skew_offset_ns,$(LANE_BUDGET_LOG)) && $(MAKE) --no-print-directory skew-offset-fault-runs SKEW_OFFSET_NS=$$skew
 	$(call expect_failure,$(SKEW_OFFSET_FAULT_DIR)/verdict.log,SKEW DELAYED)
+	sed -f $(SKEW_OFFSET_BUDGET_CASE) $(LANE_BUDGET_LOG) > $(SKEW_OFFSET_FAULT_DIR)/report_lane_budget.log
+	@! cmp -s $(LANE_BUDGET_LOG) $(SKEW_OFFSET_FAULT_DIR)/report_lane_budget.log || \
+	  { echo "FAIL $(SKEW_OFFSET_BUDGET_CASE) changed nothing in $(LANE_BUDGET_LOG)"; exit 1; }
+	@$(MAKE) --no-print-directory skew-offset-floor-fault > $(SKEW_OFFSET_FAULT_DIR)/floor.log 2>&1 || true
+	@if grep -q '^FAIL  any_bit_offset: .* below the floor' $(SKEW_OFFSET_FAULT_DIR)/floor.log; then \
+	  grep '^FAIL' $(SKEW_OFFSET_FAULT_DIR)/floor.log; echo "PASS $(SKEW_OFFSET_FAULT_DIR)/floor.log: the verdict failed on the larger sum"; \
+	else tail -3 $(SKEW_OFFSET_FAULT_DIR)/floor.log; echo "FAIL $(SKEW_OFFSET_FAULT_DIR)/floor.log: the verdict passed a larger sum"; exit 1; fi
 
 skew-offset-fault-runs:
-	$(call skew_runs,$(SKEW_OFFSET_FAULT_DIR),$(SKEW_OFFSET_FAULT_DIR)/report_gray.rpt,bit0_latest,+skew_ns=$(SKEW_OFFSET_NS) +late_offset=1 +early_offset=0)
+	$(call skew_runs,$(SKEW_OFFSET_FAULT_DIR),$(SKEW_OFFSET_FAULT_DIR)/report_gray.rpt,bit0_latest,+skew_ns=$(SKEW_OFFSET_NS) $(SKEW_OFFSET_ARGS))
+
+.PHONY: skew-offset-floor-fault
+
+skew-offset-floor-fault:
+	$(call skew_offset_verdict,$(SKEW_OFFSET_FAULT_DIR)/report_lane_budget.log)

@@ -50,7 +50,7 @@ $(FORMAL_SBY): tests/formal/lane_writer_pending.sby tests/formal/formal.mk tests
 # against itself
 FORMAL_MODULE := s/^module lane_writer \#/module lane_writer_mutant \#/
 FORMAL_STUCK  := s/if (pending_write \&\& /if (1'b1 \&\& /
-FORMAL_WRONG  := s/^    if (data_word) begin$$/    pending_data <= word_data ^ keystream;\n    if (data_word) begin/
+FORMAL_WRONG  := s/^    if (word_valid) begin$$/    pending_data <= word_data;\n    if (word_valid) begin/
 
 $(FORMAL_DIR)/lane_writer_mutant.sv: $(FORMAL_WRITER) tests/formal/formal.mk
 	@mkdir -p $(dir $@)

@@ -26,7 +26,7 @@ module lane_reader_env #(
   input                        loaded_late,
   output     [4:0]             write_gray_seen,
   output                       lane_loaded_seen,
-  input                        data_word,
+  input                        word_valid,
   input      [INDEX_WIDTH-1:0] write_index,
   input                        pending_write,
   input      [INDEX_WIDTH-1:0] pending_index,
@@ -156,14 +156,14 @@ module lane_reader_env #(
   // --------------------------------------------------------------------------
 
   reg                   write_rst_q;
-  reg                   data_word_q;
+  reg                   word_valid_q;
   reg [INDEX_WIDTH-1:0] write_index_q;
   reg                   pending_write_q;
   reg [INDEX_WIDTH-1:0] pending_index_q;
 
   always @($global_clock) begin
     write_rst_q     <= write_rst_n;
-    data_word_q     <= data_word;
+    word_valid_q    <= word_valid;
     write_index_q   <= write_index;
     pending_write_q <= pending_write;
     pending_index_q <= pending_index;
@@ -196,7 +196,7 @@ module lane_reader_env #(
       end else begin
         if (rx_edge && pending_write_q && pending_index_q == e)
           written[e] = 1'b1;
-        if (rx_edge && data_word_q && write_index_q == e && !published_q[e]) begin
+        if (rx_edge && word_valid_q && write_index_q == e && !published_q[e]) begin
           published[e] = 1'b1;
           age[e]       = 2'd0;
         end else if (published_q[e] && core_edge && age_q[e] != 2'd2) begin

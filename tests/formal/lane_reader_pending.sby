@@ -36,7 +36,7 @@ reader_short:   chparam -set RESET_EDGES 1 -set LEMMAS 0 lane_reader_env
 reader_first:   chparam -set RESET_EDGES 2 -set LEMMAS 0 lane_reader_env
 proof:          read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=1 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
 reach:          read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
-fault:          read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
+fault:          read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=0 -G LOADED_WORDS=1 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
 reader_short:   read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=0 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
 reader_first:   read_slang -DLLE_LANE_BUFFER_DEPTH=6 -G LEMMAS=0 -G FIRST_EDGE=1 lle_pkg.sv sync_cell.sv reset_sync.sv lane_writer.sv lane_reader.sv lane_reader_pending.sv --top lane_reader_pending
 prep -top lane_reader_pending

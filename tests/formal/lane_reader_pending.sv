@@ -11,15 +11,16 @@ module lane_reader_pending #(
 `endif
   parameter int POINTER_WIDTH = $clog2(DEPTH) + 2,
   parameter bit LEMMAS        = 1'b1,
-  parameter bit FIRST_EDGE    = 1'b0
+  parameter bit FIRST_EDGE    = 1'b0,
+  parameter bit LOADED_WORDS  = 1'b0
 ) (
   input logic                     rx_clk,
   input logic                     core_clk,
   input logic                     lane_rst_n,
+  input logic                     locked,
   input logic                     word_valid,
   input logic [63:0]              word_data,
-  input logic                     word_skp0,
-  input logic                     word_skp1,
+  input logic [1:0]               word_tag,
   input logic                     read_enable,
   input logic [POINTER_WIDTH-1:0] gray_late,
   input logic                     loaded_late
@@ -56,14 +57,14 @@ module lane_reader_pending #(
   // Writer and reader
   // --------------------------------------------------------------------------
 
-  logic [DEPTH*65-1:0]      entries;
+  logic [DEPTH*66-1:0]      entries;
   logic [POINTER_WIDTH-1:0] write_gray;
   logic [POINTER_WIDTH-1:0] write_gray_seen;
   logic                     lane_loaded;
   logic                     lane_loaded_seen;
   logic                     read_valid;
   logic [63:0]              read_data;
-  logic                     read_mark;
+  logic [1:0]               read_tag;
   logic                     lane_up;
   logic                     overflow;
 
@@ -73,10 +74,10 @@ module lane_reader_pending #(
   ) u_writer (
     .clk         (rx_clk),
     .rst_n       (write_rst_n),
+    .locked      (locked),
     .word_valid  (word_valid),
     .word_data   (word_data),
-    .word_skp0   (word_skp0),
-    .word_skp1   (word_skp1),
+    .word_tag    (word_tag),
     .entries     (entries),
     .write_gray  (write_gray),
     .lane_loaded (lane_loaded)
@@ -94,10 +95,18 @@ module lane_reader_pending #(
     .read_enable (read_enable),
     .read_valid  (read_valid),
     .read_data   (read_data),
-    .read_mark   (read_mark),
+    .read_tag    (read_tag),
     .lane_up     (lane_up),
     .overflow    (overflow)
   );
+
+  // The aligner sends words only while locked, so lane_loaded is up with
+  // its first word. The twins hold the words to that (LOADED_WORDS), so that
+  // a wrong reader shows up as a read of an unwritten entry, and the proofs
+  // leave them free.
+  always_comb
+    if (LOADED_WORDS)
+      assume (!word_valid || lane_loaded);
 
   // --------------------------------------------------------------------------
   // Crossing and head use
@@ -143,7 +152,7 @@ module lane_reader_pending #(
     .loaded_late      (loaded_late),
     .write_gray_seen  (write_gray_seen),
     .lane_loaded_seen (lane_loaded_seen),
-    .data_word        (u_writer.data_word),
+    .word_valid       (u_writer.word_valid),
     .write_index      (u_writer.write_index),
     .pending_write    (u_writer.pending_write),
     .pending_index    (u_writer.pending_index),
@@ -183,7 +192,7 @@ module lane_reader_pending #(
         changed[u_writer.pending_index] <= 1'b0;
       else if (held)
         changed[u_writer.pending_index] <= 1'b1;
-      if (u_writer.data_word)
+      if (u_writer.word_valid)
         held <= ~write_rst_n;
     end
 
@@ -260,7 +269,7 @@ module lane_reader_pending #(
       ghost_write     <= '0;
       ghost_write_sat <= '0;
       writer_started  <= 1'b1;
-    end else if (u_writer.data_word) begin
+    end else if (u_writer.word_valid) begin
       ghost_write <= (ghost_write == 7'(SPAN - 1)) ? '0 : ghost_write + 1'b1;
       if (ghost_write_sat != 4'd15)
         ghost_write_sat <= ghost_write_sat + 1'b1;

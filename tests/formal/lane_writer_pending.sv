@@ -14,19 +14,18 @@ module lane_writer_pending #(
 ) (
   input logic        clk,
   input logic        rst_n,
+  input logic        locked,
   input logic        word_valid,
   input logic [63:0] word_data,
-  input logic [22:0] word_lfsr,
-  input logic        word_skp0,
-  input logic        word_skp1
+  input logic [1:0]  word_tag
 );
 
   // --------------------------------------------------------------------------
   // Original and mutant
   // --------------------------------------------------------------------------
 
-  logic [DEPTH*65-1:0]      entries_original;
-  logic [DEPTH*65-1:0]      entries_mutant;
+  logic [DEPTH*66-1:0]      entries_original;
+  logic [DEPTH*66-1:0]      entries_mutant;
   logic [POINTER_WIDTH-1:0] write_gray_original;
   logic [POINTER_WIDTH-1:0] write_gray_mutant;
   logic                     lane_loaded_original;
@@ -38,11 +37,10 @@ module lane_writer_pending #(
   ) u_original (
     .clk         (clk),
     .rst_n       (rst_n),
+    .locked      (locked),
     .word_valid  (word_valid),
     .word_data   (word_data),
-    .word_lfsr   (word_lfsr),
-    .word_skp0   (word_skp0),
-    .word_skp1   (word_skp1),
+    .word_tag    (word_tag),
     .entries     (entries_original),
     .write_gray  (write_gray_original),
     .lane_loaded (lane_loaded_original)
@@ -54,11 +52,10 @@ module lane_writer_pending #(
   ) u_mutant (
     .clk         (clk),
     .rst_n       (rst_n),
+    .locked      (locked),
     .word_valid  (word_valid),
     .word_data   (word_data),
-    .word_lfsr   (word_lfsr),
-    .word_skp0   (word_skp0),
-    .word_skp1   (word_skp1),
+    .word_tag    (word_tag),
     .entries     (entries_mutant),
     .write_gray  (write_gray_mutant),
     .lane_loaded (lane_loaded_mutant)
@@ -88,7 +85,7 @@ module lane_writer_pending #(
 
   logic [DEPTH-1:0] written = '0;
 
-  // With RESET_ONCE clear, a reset forgets every entry. A data word taken in
+  // With RESET_ONCE clear, a reset forgets every entry. A word taken in
   // the first reset cycle is dropped by the original but still written by the
   // mutant, into an entry the original may have written before.
   always_ff @(posedge clk) begin
@@ -110,7 +107,7 @@ module lane_writer_pending #(
       assert (lane_loaded_mutant == lane_loaded_original);
       for (int e = 0; e < DEPTH; e++)
         if (written[e])
-          assert (entries_mutant[65*e +: 65] == entries_original[65*e +: 65]);
+          assert (entries_mutant[66*e +: 66] == entries_original[66*e +: 66]);
     end
   end
 
